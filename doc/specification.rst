@@ -1,0 +1,366 @@
+Petrolia-DFS specification
+==========================
+
+Petrolia-DFS is the radar detector for dynamic frequency selection (DFS) in
+a 5 GHz access point. It watches both 80 MHz segments of a 160 MHz or 80+80
+channel for chirp radar and tells the MAC when the channel must be vacated.
+Each segment has its own lane, which turns samples into pulse records with a
+chirp slope and a center frequency. A shared grouper joins pulses into
+bursts, and a scorer raises a detect event when enough consistent bursts
+fall within a 12 s window.
+
+The block is one flat sky130hd design with seven SRAM macros and about
+37,000 standard cells. The sample clock ``clk_dfs`` runs at 76.8 MHz in the
+base revision and at 80 MHz in the ECO revision, with the same netlist
+function. The ports and registers are given in the interface document
+(Petrolia-DFS interface). This document gives the function exactly enough to
+build a bit-accurate model, then the memories, clocks, floorplan and timing
+budgets.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``CORDIC_ITERATIONS``
+     - 12 planned, 10 to 14 accepted
+     - Vectoring iterations, set by trial synthesis to bring the block nearest 37,000 cells
+   * - Fit window
+     - 256 samples
+     - Length of the sliding least-squares fit
+   * - Pulse records
+     - 512 of 96 bits
+     - Pulse record memory
+   * - Burst entries
+     - 256 of 64 bits
+     - Burst entry memory
+
+Number formats
+--------------
+
+All arithmetic is on two's complement integers. ``>>>`` is an arithmetic
+shift right, which rounds toward minus infinity. ``sat16(x)`` clamps ``x``
+to the range -32,768 to 32,767. Rounding is always "add half, then shift
+right". The frequency unit is ``fs / 65536`` per sample. The slope unit is
+``2^-10`` frequency units per sample.
+
+Lane
+----
+
+A lane is a straight pipeline that advances in every ``clk_dfs`` cycle.
+Valid travels beside the data, and so does the lag that each sample was
+taken at. Stages hold their data in cycles without a valid sample. A lane
+takes a sample when its valid port is high and its enable bit in ``CTRL``
+is set.
+
+Lag product
+~~~~~~~~~~~
+
+Each accepted sample ``x[n] = I + jQ`` (12-bit signed parts) is shifted into
+a 16-deep delay line of accepted samples. With the sample's lag ``L``
+(``LAG`` field plus 1, from 1 to 16), the lane forms the conjugate product
+and the power:
+
+.. code-block:: text
+
+   y = x[n] * conj(x[n-L])
+   yr = I[n]*I[n-L] + Q[n]*Q[n-L]            25-bit signed
+   yi = Q[n]*I[n-L] - I[n]*Q[n-L]            25-bit signed
+   power = I[n]^2 + Q[n]^2                   24-bit unsigned
+   p16 = (power + 128) >> 8                  16-bit unsigned, at most 32,768
+
+``x[n-L]`` is the sample accepted ``L`` samples earlier. After a reset the
+delay line holds zeros, and it keeps its contents while a lane is disabled.
+
+CORDIC phase
+~~~~~~~~~~~~
+
+The phase of ``y`` is found by a vectoring CORDIC after a quadrant
+pre-rotation and a normalization. The phase unit is ``2 pi / 65536``.
+
+.. code-block:: text
+
+   if yr < 0:  x = -yr, v = -yi, z = -32768     (rotate by pi)
+   else:       x =  yr, v =  yi, z = 0
+   m = x | abs(v)                               24 bits, m < 2^24
+   s = 0 if m == 0 else 23 - floor(log2(m))     leading zeros in 24 bits
+   x = (x << s) >>> 6                           22-bit signed working width
+   v = (v << s) >>> 6
+   for i in 0 .. CORDIC_ITERATIONS-1:
+       if v >= 0: x, v, z = x + (v >>> i), v - (x >>> i), z + A[i]
+       else:      x, v, z = x - (v >>> i), v + (x >>> i), z - A[i]
+   phase = z wrapped to 16 bits, signed
+
+``A[i] = round(atan(2^-i) * 32768 / pi)``, so ``A[0] = 8192``. ``abs(v)``
+uses the full 25-bit value. The working registers are 22 bits wide, which
+holds the CORDIC gain without overflow.
+
+Frequency
+~~~~~~~~~
+
+The phase is divided by the lag through a multiply by a stored reciprocal:
+
+.. code-block:: text
+
+   R[L] = round(65536 / L)                      17-bit unsigned, R[1] = 65536
+   freq = (phase * R[L] + 32768) >>> 16         16-bit signed
+
+``freq`` is rounded exactly once, and that one value is used for the fit
+window, the fit sums and the framer. The reciprocal is looked up from the lag
+that travels with the sample, so a lag change never mixes two lags.
+
+Fit
+~~~
+
+The fit is a sliding least-squares line over the last 256 frequencies of the
+lane, oldest at position 0 and newest at 255:
+
+.. code-block:: text
+
+   S0 = sum of y[k]                  24-bit signed
+   S1 = sum of k * y[k]              32-bit signed
+
+With ``y_new`` the entering frequency and ``y_old`` the frequency that leaves
+the window, both sums are updated in one cycle:
+
+.. code-block:: text
+
+   D  = y_new - y_old
+   T  = y_old + 255 * y_new
+   S0' = S0 + D
+   S1' = S1 - S0 + T
+
+The recursion is the one loop of the lane and is never split, since
+splitting it changes the slope. A restart clears both sums, so that the
+first sample after a restart gives ``S0 = y_new`` and ``S1 = 255 * y_new``.
+A restart is made by a reset, by the rising edge of the lane's enable bit,
+and by the first sample whose lag differs from the lag of the lane's
+previous sample. After a restart ``y_old`` is taken as 0 until 256 samples
+have been written, because the fit window memory holds stale data.
+
+From the sums the fit gives the slope and the intercept of each sample:
+
+.. code-block:: text
+
+   Q = 2*S1 - 255*S0                                   34-bit signed
+   slope = sat16((Q * 1572884 + 2^31) >>> 32)          2^-10 frequency units a sample
+   intercept = (S0 + 128) >>> 8                        window mean, frequency units
+
+The constant 1,572,884 is ``round(2^42 / 2,796,160)``, where 2,796,160 is
+twice the fit's denominator ``256 * sum(k^2) - (sum k)^2`` divided by 256.
+The intercept is the fitted frequency at the window's center.
+
+Framer
+~~~~~~
+
+The framer decides pulse boundaries on ``p16``. A pulse opens on a valid
+sample with ``p16 >= THR_HIGH`` and takes every following valid sample with
+``p16 >= THR_LOW``. It is closed by the first cycle that has either a valid
+sample with ``p16 < THR_LOW`` or no valid sample. The closing sample is not
+part of the pulse. A pulse closed by a cycle without a valid sample is cut.
+
+The pulse's samples are numbered ``k = 0 .. W-1``, where ``W`` is the width.
+Counting and summing stop at ``W = 65,535``, and the pulse stays open. Each
+sample carries its own lag ``L``:
+
+* A sample is frequency-valid if ``k >= L``, because ``x[n-L]`` then lies
+  inside the pulse.
+* A sample is slope-valid if ``k >= L + 255`` and the fit has taken at least
+  256 samples since its last restart, this sample included, because the
+  whole fit window then lies inside the pulse.
+
+The framer keeps ``Nf`` and ``Ff``, the count and the sum of ``freq`` over
+frequency-valid samples, and ``Ns``, ``Fs`` and ``Fi``, the count and the
+sums of ``slope`` and ``intercept`` over slope-valid samples. At the close:
+
+.. code-block:: text
+
+   if Ns > 0:   slope = mean(Fs, Ns), freq = mean(Fi, Ns), short = 0
+   elif Nf > 0: slope = last slope,   freq = mean(Ff, Nf), short = 1
+   else:        slope = last slope,   freq = last freq,    short = 1
+   mean(F, N) = sat16((F * floor(2^24 / N) + 2^23) >>> 24)
+
+"Last" is the value of the pulse's last sample. Summing from the first
+slope-valid sample keeps the step from noise to pulse out of the mean. A
+slope taken over a window that still holds noise adds exactly the frequency
+step to the slope sum, since the sum of ``m(256-m)/2`` over such windows
+equals the fit's denominator, so such slopes are never summed.
+
+A pulse narrower than ``max(MIN_WIDTH, 8)`` is dropped: it gives no event
+and no record, and ``DROPPEDn`` counts it. Each lane therefore closes at most
+one recorded pulse in nine cycles.
+
+A recorded pulse is a continuation (``cont``) when it opens no more than
+``CONT_GAP`` cycles after the last sample of a recorded pulse of the same
+lane that was cut. The gap counts the cycles between the two samples, so
+back-to-back samples have a gap of 0. A cut piece that was dropped starts no
+continuation, so the pulse after it is a new pulse.
+
+The pulse event carries ``slope``, ``freq``, ``W``, ``cut``, ``cont`` and
+``short``, and the same figures go into the pulse record.
+
+Latency
+~~~~~~~
+
+The latency counts from the cycle in which a pulse's last sample is on the
+west ports to the cycle in which its event is on the east ports. It is set
+by the RTL, is the same for every pulse, and is the same in both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Input register at the west edge
+     - 1
+   * - Lag select into operand registers
+     - 1
+   * - Conjugate product and power
+     - 2
+   * - Normalization and pre-rotation
+     - 1
+   * - CORDIC, two iterations a stage
+     - 6 (5 at 10 iterations, 7 at 13 or 14)
+   * - Frequency, phase times reciprocal of lag
+     - 2
+   * - Fit: entering and leaving terms, sums, ``Q``, slope
+     - 4
+   * - Framer: last sample, final sums
+     - 1
+   * - Means: sums times reciprocal of the count
+     - 2
+   * - Output register at the east edge
+     - 1
+   * - Total
+     - 21 (20 at 10 iterations, 22 at 13 or 14)
+
+The limit is 24 cycles. Boundaries are known on the power path about twelve
+cycles before the last slope reaches the framer, so the reciprocal of the
+count is started early by a pipelined radix-4 unit and is ready with the
+final sums.
+
+Shared units
+------------
+
+Record writer
+~~~~~~~~~~~~~
+
+Each lane hands its records to a two-entry FIFO. An arbiter writes one
+96-bit record a cycle into the pulse record memory, lane 0 first when both
+are waiting. The write pointer has a wrap bit. A record that finds its FIFO
+full is lost and counted in ``FIFO_OVERFLOWS``, which the minimum width
+makes unreachable.
+
+Grouper
+~~~~~~~
+
+The grouper reads records in the order they were written, at most one in
+four cycles, through a read pointer with a wrap bit. If the writer has
+overwritten records that were not read, the grouper skips to the oldest
+record still held and ``RECORD_OVERRUNS`` counts the lost ones.
+
+Each lane has at most one open burst of one to three chirps. A record is
+handled in this order:
+
+#. Join. If the record is a continuation and the lane's open burst ends with
+   a cut chirp, the record is joined to that chirp. The widths are added
+   (saturating at 65,535). The center frequency is the width-weighted mean
+   of the two, truncated toward zero. The slope is the weighted mean of the
+   two if both are short or neither is, else the slope of the one that is
+   not short. The joined chirp is short only if both were short, and it is
+   cut if the record is. Joining skips the screen.
+#. Screen. A record that is not joined passes only if
+   ``CHIRP_WIDTH_MIN <= W <= CHIRP_WIDTH_MAX``, it is not short, and
+   ``abs(slope) >= CHIRP_SLOPE_MIN``. A record that fails is counted in
+   ``SCREENED`` and discarded, so ordinary packets, which have no slope,
+   never take a burst entry.
+#. Group. The chirp starts at ``start = time - W`` (32-bit arithmetic). It
+   joins the lane's open burst if the burst holds fewer than three chirps and
+   ``start - last_time``, as a signed 32-bit number, is at most
+   ``BURST_GAP``. Otherwise the open burst is closed and a new one is opened
+   with this chirp.
+
+An open burst is also closed when ``TIME - last_time``, as an unsigned
+32-bit number, exceeds ``BURST_TIMEOUT``. ``last_time`` is the record time
+of the burst's last chirp. A continuation that arrives after its burst was
+closed starts a new chirp, so ``BURST_TIMEOUT`` should exceed the longest
+chirp.
+
+A closed burst is written to the entry at the burst pointer, which then
+advances. The entry holds the first chirp's record time, the lane, the chirp
+count, the slope sign (01 when every chirp has a slope of 0 or more, 10 when
+every chirp has a negative slope, 11 when both occur, and 00 when a chirp is
+short), the first chirp's width divided by 32 and its center frequency. A
+valid flag for each entry is kept in flip-flops. If the entry was still
+valid, the oldest burst is lost and ``BURSTS_LOST`` counts it. The grouper
+waits while the scorer is busy.
+
+Scorer
+~~~~~~
+
+When a burst entry is written, the scorer reads every other valid entry and
+compares it with the new one. An entry whose age ``TIME - time`` (unsigned)
+exceeds ``WINDOW`` is expired, and its valid flag is cleared. An entry
+matches when it has the same lane, the same sign code, the new entry's sign
+code is 01 or 10, the center frequencies differ by at most ``FREQ_TOL``,
+and the width fields differ by at most ``WIDTH_TOL``. The count is the number
+of matches plus one, or 0 if the new entry's sign code is 00 or 11. When
+``DETECT_COUNT`` is not 0 and the count reaches it, the scorer raises a
+detect event with the new entry's lane and the count, sets ``DETECTED`` and
+increments ``DETECTS``.
+
+Between scans, the scorer reads one entry every 16 cycles in turn and clears
+the valid flag of an expired one. A whole sweep takes 4,096 cycles, far
+less than the 53 s in which ``TIME`` wraps at 80 MHz, so no entry outlives
+the wrap.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Ports used
+   * - Fit window, 256 x 32, one a lane
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - Port 0 writes every accepted sample, port 1 reads every cycle
+   * - Pulse records, 512 x 96
+     - 3 x ``sky130_sram_2kbyte_1rw1r_32x512_8``, one address
+     - Port 0: writer, grouper, record window; port 1 tied off
+   * - Burst entries, 256 x 64
+     - 2 x ``sky130_sram_1kbyte_1rw1r_32x256_8``, one address
+     - Port 0: grouper, scorer, burst window; port 1 tied off
+
+A fit window word holds ``freq`` in bits [15:0] and ``p16`` in bits [31:16].
+Every macro gives read data after the falling edge of its clock, so each
+``dout`` goes straight into a register with no logic between, and that path
+has half a cycle. The fit window's read port reads, in every cycle, the word
+that the next write will overwrite: the read address is the write pointer
+after this cycle's write. The two ports of a fit window therefore never
+address one word in the same cycle, and the read register holds ``y_old``
+when the next sample arrives.
+
+Clocks, resets and test
+-----------------------
+
+``clk_dfs`` clocks everything but the port front end. ``clk_reg`` clocks the
+front end's input, output and handshake registers. A request crosses into
+``clk_dfs`` as a level through a two-flop synchronizer, and the address,
+write flag and data cross as words that are held while the level is high.
+The acknowledge crosses back the same way, with the read data held. The
+synchronizers sit behind the ``dfs_sync`` wrapper, and each reset release
+behind ``dfs_reset_sync``. The resets and their minimum length are given in
+the interface document.
+
+Every register bank with an enable is clocked through ``dfs_clock_gate``
+(``sky130_fd_sc_hd__sdlclkp``), whose test enable is ``scan_en``. Scan is
+inserted by the flow into eight chains. Time-based settings (``BURST_GAP``,
+``BURST_TIMEOUT``, ``WINDOW``) are registers in ``clk_dfs`` cycles, because
+the ECO revision cannot change the function. Software writes the 80 MHz
+values for that revision.
