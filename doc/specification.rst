@@ -364,3 +364,97 @@ inserted by the flow into eight chains. Time-based settings (``BURST_GAP``,
 ``BURST_TIMEOUT``, ``WINDOW``) are registers in ``clk_dfs`` cycles, because
 the ECO revision cannot change the function. Software writes the 80 MHz
 values for that revision.
+
+Floorplan
+---------
+
+The die is a rectangle of 1.6:1 with its long side east to west. The core is
+sized at floorplan for 45% utilization, counted as standard-cell and macro
+area over the core area. The seven macros take 1.616 mm2 (four of
+479.78 x 397.5 um and three of 683.1 x 416.54 um). With about 0.55 mm2 of
+standard cells after synthesis, the core is about 4.81 mm2, which gives
+about 2,775 x 1,735 um. The flow derives the outline from the measured
+synthesis area, and the README gives the figure of the current build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - North row, 25 um inside the core's top edge
+     - FIT0 at the west end (mirrored, port 1 facing south), then PR0 and PR1 (port 0 facing south), 1,846 um of macros
+   * - South row, 25 um inside the core's bottom edge
+     - FIT1 at the west end (port 1 facing north), then PR2, BR0 and BR1 (mirrored, port 0 facing north), 2,123 um of macros
+   * - Middle band, about 870 um high
+     - Lane 0 in the upper half and lane 1 in the lower half, west to east in pipeline order, then the record writer, grouper and scorer between the record and burst macros
+   * - Gap between FIT0 and PR0
+     - North pin field (register port, resets, scan, ``clk_reg``), with the port front end and register file below it
+   * - West edge, within the band
+     - ``seg0_*`` in the upper part, ``clk_dfs``, then ``seg1_*`` in the lower part
+   * - East edge, within the band
+     - ``evt_pulse0_*`` upper, ``evt_detect*`` middle, ``evt_pulse1_*`` lower
+
+A 25 um routing channel under a hard placement blockage runs along the outer
+face of every macro and at the row ends. It carries the fit windows' write
+ports and the tie-offs of the unused ports. Channels between macros are at
+least 60 um wide under soft placement blockages, because the placer would
+otherwise fill them and global routing would overflow at their mouths. No pin
+is placed beside a macro, since a pin there faces a macro's side and can't
+reach its register. The event output registers are placed at the east edge.
+
+The power grid has met1 rails, met4 straps and met5 straps. met5 crosses the
+macros, whose obstructions end at met4, and joins each macro's met4 supply
+pins. The grid is fed where the chip's grid meets the block, at the ends of
+the met5 straps on the east and west edges, and these are the sources of the
+static IR-drop analysis. Signals may use met1 to met5.
+
+Timing plan
+-----------
+
+Every register-to-register stage is budgeted at the slow corner (ss, 1.60 V,
+100 C) with 5% on-chip variation. At the ECO period of 12.5 ns the logic of a
+stage gets
+
+.. code-block:: text
+
+   (12.5 - 0.38 uncertainty - 0.49 scan flop setup - 0.05 clock OCV) / 1.05
+       - 0.76 clock-to-output = 10.3 ns
+
+and 10.8 ns at 13.0208 ns. The pipeline is built for 12.5 ns from the first
+trial, because the latency can't change in the ECO revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at 12.5 ns
+   * - Register to register
+     - 10.3 ns of logic
+   * - West inputs (5.0 ns outside)
+     - about 7 ns to the input registers
+   * - East outputs (5.6 ns outside)
+     - about 6.5 ns from the output registers
+   * - North ports (9 ns outside, against ``clk_reg``)
+     - about 10.5 ns
+   * - SRAM read to register
+     - half a cycle less the macro's read delay, with a 10% derate on the macro
+
+The adders of the CORDIC, frequency, fit and multiplier stages are
+parallel-prefix adders, since a ripple adder of 20 bits takes far more than a
+stage at the slow corner. The SDC writes the base period as 13.0208 ns,
+which lies just below the exact 13.020833 ns. Hold is closed at the fast
+corner (ff, 1.95 V, -40 C). The SRAM macros have only a typical view, so
+they carry a 10% derate. Crossings between ``clk_reg`` and ``clk_dfs`` go
+through synchronizers or held words, and are bounded by a maximum delay with
+the hold check removed.
+
+ECO revision
+------------
+
+The 80 MHz revision keeps the netlist function, macros, pins and outline of
+the frozen base revision. Timing is closed by ECO rounds on the routed base
+database, which may add, resize or move at most 4% of the standard-cell
+instances across all rounds together. The base flow already repairs setup
+toward 12.5 ns, so that the rounds have little left to do. Software writes
+``BURST_GAP``, ``BURST_TIMEOUT`` and ``WINDOW`` in 80 MHz cycles for this
+revision.

@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it. A second reading of the plan added five
+cases (S1 to S5). Each row gives the failing case, the fix that the
+specification carries, and the test or run that covers it. Testbench runs are
+named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Very short pulses on both lanes (valid alternating 1 and 0) would close one record a cycle, overflow the writer's FIFOs and starve register reads of the record memory.
+     - Pulses narrower than ``max(MIN_WIDTH, 8)`` are dropped and counted, so each lane records at most one pulse in nine cycles and the writer needs at most two port cycles in nine. The grouper's read pointer has a wrap bit and counts overwritten records.
+     - ``short_pulses``: alternating valid with a strong signal on both lanes and register reads in flight. ``DROPPED0`` and ``DROPPED1`` exact, ``FIFO_OVERFLOWS`` 0, every read acknowledged.
+   * - R2
+     - high
+     - Two CORDIC iterations a stage and a one-stage multiply by 1/L need 8.1 to 11.3 ns against about 10.3 ns of logic at 12.5 ns, and the latency can't change in the ECO.
+     - The frequency stage has two cycles with the reciprocal in a register, the event leaves from one output register at the east edge, and adders are parallel-prefix. The total is 21 cycles (22 at 13 or 14 iterations).
+     - Placed timing at the slow corner against 12.5 ns in the trial netlist, and the testbench's ``pulse_latency_cycles`` figure.
+   * - R3
+     - medium
+     - A stage budget of 11.5 ns left out the 5% data derate, the scan flop's setup and its clock-to-output delay.
+     - The stage budget is derived as 10.3 ns at 12.5 ns (10.8 ns at 13.02 ns) in the specification's timing plan.
+     - Placed timing report of the trial netlist.
+   * - R4
+     - medium
+     - FIT0 and PR0 to PR2 in the north row need 2,709 um with channels, wider than a core sized for 0.45 mm2 of cells.
+     - PR2 moves to the south row, so the north row holds 1,846 um of macros and the south row 2,123 um.
+     - Floorplan script and picture, and the floorplan check in CI.
+   * - R5
+     - medium
+     - Port 1 pins of the record and burst macros face the core edge with no access, so their tie-offs can't be routed.
+     - A 25 um channel under a hard placement blockage runs along every macro's outer face and at the row ends.
+     - Routed database with no open tie nets, and the sign-off routing check.
+   * - R6
+     - medium
+     - West and east pins beside the corner macros face a macro's side and can't reach their registers.
+     - West and east pins lie only within the middle band's span.
+     - Floorplan check in CI, which holds the pin ranges.
+   * - R7
+     - medium
+     - A 32-bit fit window word can't hold a 24-bit power and a 16-bit frequency. If the fit adds a full-width sample and subtracts a shorter stored one, S0 and S1 drift without bound.
+     - The frequency is rounded once to 16 bits, and that value serves the memory write and both sums. The power is stored rounded to 16 bits.
+     - ``fit_drift``: a long run whose slopes are compared with a model that sums the window directly.
+   * - R8
+     - medium
+     - A reset of one domain during a register transfer lets the other domain complete a cut transfer, acknowledge during reset, or repeat it after release.
+     - Either reset clears the handshake registers of both domains through its own synchronizer in each. The interface document gives the outcome of a reset in every phase.
+     - ``dfs_reset``, ``reg_reset`` and ``reset_sweep``: each reset alone and both together at minimum length in every cycle of a transfer, and an access in the first cycle after each reset.
+   * - R9
+     - medium
+     - A one-cycle valid gap inside a long chirp splits it into two records, so the width score fails and the radar is missed.
+     - Cut records are flagged, a pulse that opens within ``CONT_GAP`` cycles of a recorded cut pulse is a continuation, and the grouper joins the two before grouping.
+     - ``gaps``: valid gaps inside chirps give one burst entry a burst and the detect event.
+   * - R10
+     - low
+     - After a lag change, samples taken at the old lag reach the fit after the restart and give a wrong slope.
+     - The lag travels with each sample, and the fit restarts when the first sample at the new lag reaches it.
+     - ``lag_change``: lag changes mid-stream, compared with the model.
+   * - R11
+     - low
+     - At 80 MHz, a reset of ``clk_dfs`` alone restores the 76.8 MHz time settings without software knowing.
+     - ``DFS_RESET_SEEN`` in the ``clk_reg`` domain records the reset, and lane enables reset to off.
+     - ``dfs_reset``: status read after the reset, and no event until the lanes are enabled again.
+   * - R12
+     - low
+     - The exact 76.8 MHz period, 13.020833 ns, lies above the specification's 13.0208 ns.
+     - The SDC and design.json write 13.0208 ns.
+     - ``signoff run --early`` in CI.
+   * - S1
+     - high
+     - The mean slope summed from the pulse's first sample includes windows that still hold noise, which add exactly the frequency step to the slope sum. A chirp falling from +30 to +20 MHz after noise at 0 is reported with a rising slope.
+     - Only slope-valid samples (sample ``L + 255`` of the pulse onward, with a full fit window) are summed, and the mean divides by their count. A pulse without any is flagged short, carries its last slope and is screened out of bursts.
+     - ``mean_slope``: off-center falling and rising chirps, compared with the model.
+   * - S2
+     - high
+     - Every Wi-Fi packet above the power threshold became a pulse and a one-chirp burst, so 256 burst entries filled in seconds on a busy channel and radar bursts fell out of the 12 s window.
+     - Records are screened by width and slope before grouping, and ``SCREENED`` counts the rest. When the memory is full, the oldest burst is overwritten and ``BURSTS_LOST`` counts it.
+     - ``screen``: a busy channel of flat packets with radar bursts, then enough bursts to wrap the memory.
+   * - S3
+     - medium
+     - A ``clk_dfs`` reset during a register access left open whether the front end drops the transfer and hangs the requester or repeats it.
+     - A request still high and not acknowledged when both resets have ended is carried out afresh and acknowledged once. An acknowledged access is not repeated.
+     - ``reset_sweep`` and ``dfs_reset``.
+   * - S4
+     - medium
+     - The asynchronous clear of one domain's handshake registers by the other domain's reset could cut a live register write into a partial load, or upset the logic that drives ``reg_ack``.
+     - Each reset crosses into the other domain through a two-flop synchronizer and clears the handshake there synchronously. The minimum reset length of 4 ``clk_reg`` cycles covers it.
+     - ``reset_sweep``, and the sign-off crossing check, which holds every reset crossing to the synchronizer scheme.
+   * - S5
+     - medium
+     - A continuation whose first piece was dropped as too narrow was joined to an earlier, unrelated chirp of the lane.
+     - A pulse is a continuation only after a recorded cut piece of the same lane, and joins happen only within one lane.
+     - ``continuation``: a chirp whose first five samples are cut off by a gap, against a true continuation.
