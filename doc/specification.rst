@@ -147,10 +147,10 @@ From the sums the fit gives the slope and the intercept of each sample:
 .. code-block:: text
 
    Q = 2*S1 - 255*S0                                   34-bit signed
-   slope = sat16((Q * 1572884 + 2^31) >>> 32)          2^-10 frequency units a sample
+   slope = sat16((Q * 1572888 + 2^31) >>> 32)          2^-10 frequency units a sample
    intercept = (S0 + 128) >>> 8                        window mean, frequency units
 
-The constant 1,572,884 is ``round(2^42 / 2,796,160)``, where 2,796,160 is
+The constant 1,572,888 is ``round(2^42 / 2,796,160)``, where 2,796,160 is
 twice the fit's denominator ``256 * sum(k^2) - (sum k)^2`` divided by 256.
 The intercept is the fitted frequency at the window's center.
 
