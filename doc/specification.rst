@@ -190,15 +190,18 @@ slope taken over a window that still holds noise adds exactly the frequency
 step to the slope sum, since the sum of ``m(256-m)/2`` over such windows
 equals the fit's denominator, so such slopes are never summed.
 
-A pulse narrower than ``max(MIN_WIDTH, 8)`` is dropped: it gives no event
-and no record, and ``DROPPEDn`` counts it. Each lane therefore closes at most
-one recorded pulse in nine cycles.
+A pulse narrower than ``max(MIN_WIDTH, 8)`` is dropped. It gives no event
+and no record, and ``DROPPEDn`` counts it. ``MIN_WIDTH`` reads back as
+written. Each lane therefore closes at most one recorded pulse in nine
+cycles.
 
 A recorded pulse is a continuation (``cont``) when it opens no more than
 ``CONT_GAP`` cycles after the last sample of a recorded pulse of the same
 lane that was cut. The gap counts the cycles between the two samples, so
-back-to-back samples have a gap of 0. A cut piece that was dropped starts no
-continuation, so the pulse after it is a new pulse.
+back-to-back samples have a gap of 0. Only the lane's most recent recorded
+pulse counts, and a dropped pulse leaves that state alone. A cut piece that
+was dropped therefore starts no continuation, and the pulse after it is a new
+pulse unless it lies within ``CONT_GAP`` of an earlier recorded cut pulse.
 
 The pulse event carries ``slope``, ``freq``, ``W``, ``cut``, ``cont`` and
 ``short``, and the same figures go into the pulse record.
@@ -269,7 +272,8 @@ handled in this order:
 #. Join. If the record is a continuation and the lane's open burst ends with
    a cut chirp, the record is joined to that chirp. The widths are added
    (saturating at 65,535). The center frequency is the width-weighted mean
-   of the two, truncated toward zero. The slope is the weighted mean of the
+   of the two, truncated toward zero, with the widths before saturation as
+   weights. The slope is the weighted mean of the
    two if both are short or neither is, else the slope of the one that is
    not short. The joined chirp is short only if both were short, and it is
    cut if the record is. Joining skips the screen.
@@ -311,7 +315,8 @@ and the width fields differ by at most ``WIDTH_TOL``. The count is the number
 of matches plus one, or 0 if the new entry's sign code is 00 or 11. When
 ``DETECT_COUNT`` is not 0 and the count reaches it, the scorer raises a
 detect event with the new entry's lane and the count, sets ``DETECTED`` and
-increments ``DETECTS``.
+increments ``DETECTS``. Every later matching burst that reaches the count
+raises the event again.
 
 Between scans, the scorer reads one entry every 16 cycles in turn and clears
 the valid flag of an expired one. A whole sweep takes 4,096 cycles, far
