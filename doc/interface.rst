@@ -519,10 +519,16 @@ and the release synchronizer of each domain.
    * - ``rst_reg_n`` alone
      - Clears the port front end and ``PORT_STATUS``. The ``clk_dfs`` registers and the lanes are not touched.
    * - both
-     - Both effects.
+     - Both effects. ``DFS_RESET_SEEN`` reads 1 afterwards only if ``rst_dfs_n`` is released at least two ``clk_reg`` cycles after ``rst_reg_n``.
 
 Reset during a register access
 ------------------------------
+
+The phases below are those seen by the synchronizers, so a phase ends up to
+two ``clk_reg`` cycles after the pin shows it. For example, an access that
+the ``clk_dfs`` side completed just before ``rst_dfs_n`` fell can still raise
+``reg_ack`` up to two ``clk_reg`` cycles into that reset. It is not repeated,
+and a write that it made is cleared by the reset.
 
 .. list-table::
    :header-rows: 1
