@@ -6,6 +6,11 @@
     "rtl/dfs_clock_gate.sv",
     "rtl/dfs_sram_256x32.sv",
     "rtl/dfs_sram_512x32.sv",
+    "rtl/dfs_divider.sv",
+    "rtl/dfs_event_counter.sv",
+    "rtl/dfs_mean.sv",
+    "rtl/dfs_setting.sv",
+    "rtl/dfs_weighted_mean.sv",
     "rtl/dfs_lag_product.sv",
     "rtl/dfs_cordic.sv",
     "rtl/dfs_frequency.sv",
@@ -22,16 +27,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_dfs", "period_ns": 13.0208, "target_ns": 13.0208},
-    {"port": "clk_reg", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_dfs",
+      "period_ns": 13.0208,
+      "target_ns": 13.0208
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_dfs_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_dfs_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "petrolia_dfs_tb",
-    "files": ["tb/petrolia_dfs_tb.sv"],
+    "files": [
+      "tb/petrolia_dfs_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -50,9 +77,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/dfs_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": 2.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -288,9 +288,14 @@ handled in this order:
    ``BURST_GAP``. Otherwise the open burst is closed and a new one is opened
    with this chirp.
 
-An open burst is also closed when ``TIME - last_time``, as an unsigned
-32-bit number, exceeds ``BURST_TIMEOUT``. ``last_time`` is the record time
-of the burst's last chirp. A continuation that arrives after its burst was
+An open burst is also closed when it has aged past ``BURST_TIMEOUT``.
+Before a record that passes the screen or joins, every open burst whose
+``time - last_time`` for that record exceeds ``BURST_TIMEOUT`` is closed
+first, the older burst first. When no record is waiting, a burst is closed
+when ``TIME - last_time`` exceeds ``BURST_TIMEOUT``. Both differences are
+unsigned 32-bit numbers, and ``last_time`` is the record time of the burst's
+last chirp. Aging by record time makes the result independent of how far the
+grouper lags the writer. A continuation that arrives after its burst was
 closed starts a new chirp, so ``BURST_TIMEOUT`` should exceed the longest
 chirp.
 
@@ -298,7 +303,9 @@ A closed burst is written to the entry at the burst pointer, which then
 advances. The entry holds the first chirp's record time, the lane, the chirp
 count, the slope sign (01 when every chirp has a slope of 0 or more, 10 when
 every chirp has a negative slope, 11 when both occur, and 00 when a chirp is
-short), the first chirp's width divided by 32 and its center frequency. A
+short), the first chirp's width divided by 32 and its center frequency.
+Since short records fail the screen and a join keeps a chirp that is not
+short, code 00 is reserved and does not occur. A
 valid flag for each entry is kept in flip-flops. If the entry was still
 valid, the oldest burst is lost and ``BURSTS_LOST`` counts it. The grouper
 waits while the scorer is busy.
@@ -307,7 +314,8 @@ Scorer
 ~~~~~~
 
 When a burst entry is written, the scorer reads every other valid entry and
-compares it with the new one. An entry whose age ``TIME - time`` (unsigned)
+compares it with the new one. It scans for every new entry, whatever its
+sign code, so expiry runs on every scan. An entry whose age ``TIME - time`` (unsigned)
 exceeds ``WINDOW`` is expired, and its valid flag is cleared. An entry
 matches when it has the same lane, the same sign code, the new entry's sign
 code is 01 or 10, the center frequencies differ by at most ``FREQ_TOL``,
