@@ -183,7 +183,7 @@ pulse, with all other ``evt_pulseN_*`` ports valid in that cycle. The event
 appears a fixed number of cycles after the pulse's last sample was on the
 west ports (see the latency table in the specification): if the last sample
 is on the ports in cycle ``t``, the event is on the east ports in cycle
-``t + 21`` with ``CORDIC_ITERATIONS`` of 11 or 12. Pulses narrower than
+``t + 20`` with the block's 10 CORDIC iterations. Pulses narrower than
 ``MIN_WIDTH`` give no event. Two events of one lane are at least nine cycles
 apart.
 

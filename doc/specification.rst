@@ -27,8 +27,8 @@ Parameters
      - Value
      - Meaning
    * - ``CORDIC_ITERATIONS``
-     - 12 planned, 10 to 14 accepted
-     - Vectoring iterations, set by trial synthesis to bring the block nearest 37,000 cells
+     - 10 (12 planned, 10 to 14 accepted)
+     - Vectoring iterations, set by the first synthesis to bring the block nearest the 37,000 cells of the estimate
    * - Fit window
      - 256 samples
      - Length of the sliding least-squares fit

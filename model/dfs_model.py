@@ -437,7 +437,7 @@ class Backend:
 
 
 class Block:
-    def __init__(self, iterations=12, access_cycles=40, sweep_phase=0, grouper_delay=0):
+    def __init__(self, iterations=10, access_cycles=40, sweep_phase=0, grouper_delay=0):
         self.table = cordic_table(iterations)
         self.access_cycles = access_cycles
         self.settings = {address: reset for address, (mask, reset) in SETTINGS.items()}
@@ -618,7 +618,9 @@ def self_test(corrupt):
     tone = events[0] if events else {}
     check(len(events) == 1 and tone["width"] == 600 and tone["short"] == 0 and tone["cut"] == 1,
           "tone of 600 samples recorded, 7-sample pulses dropped", failures)
-    check(abs(tone.get("freq", 0) - 4096) <= 4 and abs(tone.get("slope", 99)) <= 2, "tone at fs/16 gives freq 4096, slope 0", failures)
+    # Allow the CORDIC's residual angle after its last iteration
+    tolerance = math.ceil(32768 / math.pi * 2.0 ** (1 - len(block.table))) + 2
+    check(abs(tone.get("freq", 0) - 4096) <= tolerance and abs(tone.get("slope", 99)) <= 2, "tone at fs/16 gives freq 4096, slope 0", failures)
     check(block.lanes[0].dropped == 1 and block.lanes[1].dropped == 1, "dropped counters", failures)
 
     if failures:

@@ -677,7 +677,7 @@ def main():
     parser = argparse.ArgumentParser(usage="python3 model/make_cases.py [--only NAME ...] [--out tests/cases]")
     parser.add_argument("--only", nargs="*", choices=sorted(CASES), help="cases to write, all by default")
     parser.add_argument("--out", default="tests/cases", help="directory of the case folders")
-    parser.add_argument("--cordic-iterations", type=int, default=12, choices=range(10, 15))
+    parser.add_argument("--cordic-iterations", type=int, default=10, choices=range(10, 15))
     arguments = parser.parse_args()
 
     for name in arguments.only or CASES:

@@ -1,6 +1,6 @@
 // Petrolia-DFS detector
 module petrolia_dfs #(
-  parameter int CORDIC_ITERATIONS = 12
+  parameter int CORDIC_ITERATIONS = 10
 ) (
   input  logic        clk_dfs,
   input  logic        clk_reg,
