@@ -137,9 +137,9 @@ the window, both sums are updated in one cycle:
 The recursion is the one loop of the lane and is never split, since
 splitting it changes the slope. A restart clears both sums, so that the
 first sample after a restart gives ``S0 = y_new`` and ``S1 = 255 * y_new``.
-A restart is made by a reset, by the rising edge of the lane's enable bit,
-and by the first sample whose lag differs from the lag of the lane's
-previous sample. After a restart ``y_old`` is taken as 0 until 256 samples
+A restart is made by a reset, by the first sample accepted after a rising
+edge of the lane's enable bit, and by the first sample whose lag differs from
+the lag of the lane's previous sample. After a restart ``y_old`` is taken as 0 until 256 samples
 have been written, because the fit window memory holds stale data.
 
 From the sums the fit gives the slope and the intercept of each sample:
@@ -354,10 +354,12 @@ A fit window word holds ``freq`` in bits [15:0] and ``p16`` in bits [31:16].
 Every macro gives read data after the falling edge of its clock, so each
 ``dout`` goes straight into a register with no logic between, and that path
 has half a cycle. The fit window's read port reads, in every cycle, the word
-that the next write will overwrite: the read address is the write pointer
-after this cycle's write. The two ports of a fit window therefore never
-address one word in the same cycle, and the read register holds ``y_old``
-when the next sample arrives.
+that the sample now leaving the CORDIC will overwrite. Its address runs
+ahead of the write pointer by the samples in the two frequency stages, which
+covers the wrapper's two-cycle read, so the read register holds ``y_old``
+when the sample reaches the fit. The two ports of a fit window never address
+one word in the same cycle. The ``p16`` half of the word is stored for
+read-out by a later revision and is not read by this one.
 
 Clocks, resets and test
 -----------------------

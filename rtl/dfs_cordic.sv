@@ -41,10 +41,10 @@ module dfs_cordic #(
     endcase
   endfunction
 
-  // Sum of four words and a small constant through carry-save adders
+  // Sum of four words and a small offset through carry-save adders
   function automatic logic [21:0] add_four(input logic [21:0] a, input logic [21:0] b,
                                            input logic [21:0] c, input logic [21:0] d,
-                                           input logic [1:0] constant);
+                                           input logic [1:0] offset);
     logic [21:0] sum_one;
     logic [21:0] carry_one;
     logic [21:0] sum_two;
@@ -55,8 +55,8 @@ module dfs_cordic #(
     carry_one = ((a & b) | (a & c) | (b & c)) << 1;
     sum_two = sum_one ^ carry_one ^ d;
     carry_two = ((sum_one & carry_one) | (sum_one & d) | (carry_one & d)) << 1;
-    sum_three = sum_two ^ carry_two ^ {20'd0, constant};
-    carry_three = ((sum_two & carry_two) | (sum_two & {20'd0, constant}) | (carry_two & {20'd0, constant})) << 1;
+    sum_three = sum_two ^ carry_two ^ {20'd0, offset};
+    carry_three = ((sum_two & carry_two) | (sum_two & {20'd0, offset}) | (carry_two & {20'd0, offset})) << 1;
     return sum_three + carry_three;
   endfunction
 
