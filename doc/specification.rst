@@ -358,8 +358,8 @@ that the sample now leaving the CORDIC will overwrite. Its address runs
 ahead of the write pointer by the samples in the two frequency stages, which
 covers the wrapper's two-cycle read, so the read register holds ``y_old``
 when the sample reaches the fit. The two ports of a fit window never address
-one word in the same cycle. The ``p16`` half of the word is stored for
-read-out by a later revision and is not read by this one.
+one word in the same cycle. The ``p16`` half of the word is written with
+every sample, and no unit reads it back.
 
 Clocks, resets and test
 -----------------------
