@@ -160,8 +160,11 @@ Ports
      - north
      - Scan chain outputs, low until scan is inserted
 
-Every output is driven by a register or a constant, and every output has a
-defined value in every cycle after the resets have been applied. Event data
+Every output is driven by a register or a constant, and every output but
+``scan_out`` has a defined value in every cycle after the resets have been
+applied. Once scan is inserted, ``scan_out`` follows the last flip-flop of
+its chain, which is not reset, so it is unknown until a pattern has been
+shifted. Event data
 ports are zero in cycles in which their valid port is low.
 
 Samples

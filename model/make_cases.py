@@ -155,6 +155,11 @@ class Case:
         lane0.samples = []
         lane1.samples = []
 
+    def reset(self):
+        self.settle()
+        self.commands.append(("reset",))
+        self.idle_run = 1 << 30
+
     def intend(self, **values):
         self.intents.update(values)
 
@@ -165,27 +170,51 @@ class Case:
 
 # Simulation under timing variants
 
+def parts(commands):
+    # Split at each clk_dfs reset, giving the first line of every part
+    first = 0
+    for index, command in enumerate(commands):
+        if command[0] == "reset":
+            yield first, commands[first:index]
+            first = index + 1
+    yield first, commands[first:]
+
+
 def simulate(case, iterations):
     results = []
     for access, phase, delay in VARIANTS:
-        block = model.Block(iterations, access_cycles=access, sweep_phase=phase, grouper_delay=delay)
-        events, detects, reads = block.run(case.commands)
+        # Start a fresh block after every reset, since the reset clears the whole clk_dfs domain
+        events, detects, reads, blocks = [], [], [], []
+        for first, commands in parts(case.commands):
+            block = model.Block(iterations, access_cycles=access, sweep_phase=phase, grouper_delay=delay)
+            block.line = first
+            part_events, part_detects, part_reads = block.run(commands)
+            events += part_events
+            detects += part_detects
+            reads += part_reads
+            blocks.append(block)
         key = ([(e["line"], e["lane"], e["slope"], e["freq"], e["width"], e["cut"], e["cont"], e["short"])
                 for e in events], [(d["lane"], d["count"]) for d in detects], reads)
-        results.append((key, block))
+        results.append((key, blocks))
     nominal_key, nominal = results[0]
-    warnings = nominal.backend.warnings
-    if warnings:
-        raise RuntimeError("%s: decisions near a threshold: %s" % (case.name, warnings[:3]))
-    for (key, block), variant in zip(results[1:], VARIANTS[1:]):
+    for block in nominal:
+        warnings = block.backend.warnings
+        if warnings:
+            raise RuntimeError("%s: decisions near a threshold: %s" % (case.name, warnings[:3]))
+    for (key, blocks), variant in zip(results[1:], VARIANTS[1:]):
         if key != nominal_key:
             raise RuntimeError("%s: vectors depend on timing variant %s" % (case.name, variant))
 
     # Check the order of detects of both lanes
-    detects = nominal.backend.detect_events
-    for first, second in zip(detects, detects[1:]):
-        if first["lane"] != second["lane"] and second["time"] - first["time"] < 600:
-            raise RuntimeError("%s: detects of both lanes %d cycles apart" % (case.name, second["time"] - first["time"]))
+    for block in nominal:
+        detects = block.backend.detect_events
+        for first, second in zip(detects, detects[1:]):
+            if first["lane"] != second["lane"] and second["time"] - first["time"] < 600:
+                raise RuntimeError("%s: detects of both lanes %d cycles apart" % (case.name, second["time"] - first["time"]))
+
+    # Detect words carry no line, so the bench can't tell the parts' detects apart
+    if len(nominal) > 1 and nominal_key[1]:
+        raise RuntimeError("%s: detects in a case with a reset" % case.name)
     return nominal, nominal_key
 
 
@@ -201,7 +230,7 @@ def lane_word(sample):
 
 
 def write_case(case, directory, iterations):
-    block, (events, detects, reads) = simulate(case, iterations)
+    blocks, (events, detects, reads) = simulate(case, iterations)
 
     # Stimulus with expected read values
     lines = [HEADER]
@@ -217,6 +246,8 @@ def write_case(case, directory, iterations):
             lines.append("%016x" % word(1, command[1] << 32 | command[2]))
         elif kind == "read":
             lines.append("%016x" % word(2, command[1] << 32 | next(read_values)))
+        elif kind == "reset":
+            lines.append("%016x" % word(5, 0))
         elif kind == "end":
             lines.append("%016x" % word(3, 0))
     lines.append("f" * 16)
@@ -246,10 +277,10 @@ def write_case(case, directory, iterations):
     reads_text = ", ".join("%02x=%d" % (command[1], value) for command, value in
                            zip([c for c in case.commands if c[0] == "read"], reads))
     print("%-14s %6d lines %7d cycles %4d events %3d detects  reads %s"
-          % (case.name, len(lines) - 2, block.cycle, len(events), len(detects), reads_text))
+          % (case.name, len(lines) - 2, sum(block.cycle for block in blocks), len(events), len(detects), reads_text))
     for note in case.notes:
         print("%-14s %s" % ("", note))
-    return block
+    return blocks
 
 
 # Cases
@@ -350,6 +381,16 @@ def short_pulses():
     lane0.off(40)
     lane1.off(40)
 
+    # Change the count behind every mean of lane 0, so that each needs a new reciprocal
+    for n in range(40):
+        lane0.tone(8 + n % 5, 2 * MHZ, 1400)
+        lane0.off(1)
+    for n in range(6):
+        lane0.chirp(258 + 3 * n, 1 * MHZ, 4 * MHZ, 1400)
+        lane0.off(1)
+    lane0.off(40)
+    lane1.until(len(lane0), "off")
+
     # Normal pulses closed by low power
     for n in range(12):
         for lane in (lane0, lane1):
@@ -373,7 +414,7 @@ def short_pulses():
         case.play(lane0, lane1)
 
     case.counters(2000)
-    case.intend(DROPPED0=2304, DROPPED1=2304, PULSES0=86, PULSES1=86)
+    case.intend(DROPPED0=2304, DROPPED1=2304, PULSES0=132, PULSES1=86)
     case.read(MIN_WIDTH)
     case.finish()
     return case
@@ -479,6 +520,17 @@ def lag_change():
     pulses(2, 3)
     case.write(CTRL, 3)
     pulses(2, 3, False)
+
+    # Step lane 1 through every lag, lane 0 the other way, with samples clipped at full range
+    for lag in range(1, 17):
+        case.write(LAG, (lag - 1) << 8 | (16 - lag))
+        for lane, lane_lag in ((lane0, 17 - lag), (lane1, lag)):
+            limit = 30000 / lane_lag
+            lane.noise(lane.random.randint(20, 40))
+            lane.chirp(lane.random.randint(200, 400), lane.random.uniform(-0.7, 0.7) * limit,
+                       lane.random.uniform(-0.7, 0.7) * limit, 2300)
+            lane.noise(10)
+        case.play(lane0, lane1)
 
     case.counters(2000)
     case.read(LAG)
@@ -639,12 +691,54 @@ def window():
     return case
 
 
-def reset_stimulus(name, seed):
+def reset_stimulus(name, seed, after_reset=False):
     case = Case(name)
     case.configure([(CHIRP_WIDTH_MIN, 300), (CTRL, 3)])
     lane0 = Track(seed)
     lane1 = Track(seed + 1)
     for index in range(4):
+        for lane, sign in ((lane0, 1), (lane1, -1)):
+            lane.noise(lane.random.randint(100, 300))
+            lane.chirp(lane.random.randint(400, 900), sign * -4 * MHZ, sign * 6 * MHZ, 1000)
+            lane.noise(lane.random.randint(100, 300))
+    lane0.until(len(lane1))
+    lane1.until(len(lane0))
+    case.play(lane0, lane1)
+    case.counters(2000)
+    if not after_reset:
+        case.finish()
+        return case
+
+    # Part replayed after the reset, with pulses from the first sample after the enable
+    # The lag stays at its reset value at first, so that only the reset and the enable restart the fit.
+    case.reset()
+    case.configure([(CHIRP_WIDTH_MIN, 300), (CTRL, 3)])
+    for lane, sign in ((lane0, 1), (lane1, -1)):
+        lane.chirp(lane.random.randint(600, 900), sign * -4 * MHZ, sign * 6 * MHZ, 1500)
+        lane.off(3)
+        lane.chirp(lane.random.randint(300, 500), sign * 2 * MHZ, sign * 5 * MHZ, 1500)
+        lane.noise(lane.random.randint(20, 60))
+    lane0.until(len(lane1))
+    lane1.until(len(lane0))
+    case.play(lane0, lane1)
+
+    # Repeat at new lags
+    case.write(LAG, 0xB04)
+    for lane, sign, lag in ((lane0, 1, 5), (lane1, -1, 12)):
+        lane.chirp(lane.random.randint(600, 900), sign * -4 * MHZ / lag, sign * 6 * MHZ / lag, 1500)
+        lane.noise(lane.random.randint(20, 60))
+    lane0.until(len(lane1))
+    lane1.until(len(lane0))
+    case.play(lane0, lane1)
+
+    # Enable lane 1 again straight into a pulse, then pulses at one lag on both lanes
+    case.write(CTRL, 1)
+    case.write(CTRL, 3)
+    lane0.off(2)
+    lane1.chirp(700, 3 * MHZ / 12, -5 * MHZ / 12, 1200)
+    lane1.noise(30)
+    case.write(LAG, 0x202)
+    for index in range(3):
         for lane, sign in ((lane0, 1), (lane1, -1)):
             lane.noise(lane.random.randint(100, 300))
             lane.chirp(lane.random.randint(400, 900), sign * -4 * MHZ, sign * 6 * MHZ, 1000)
@@ -667,7 +761,7 @@ CASES = {
     "screen": screen,
     "continuation": continuation,
     "window": window,
-    "dfs_reset": lambda: reset_stimulus("dfs_reset", 1001),
+    "dfs_reset": lambda: reset_stimulus("dfs_reset", 1001, after_reset=True),
     "reg_reset": lambda: reset_stimulus("reg_reset", 1101),
     "reset_sweep": lambda: reset_stimulus("reset_sweep", 1201),
 }

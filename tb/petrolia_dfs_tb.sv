@@ -23,6 +23,9 @@ module petrolia_dfs_tb;
   // An acknowledge already crossing may still rise until the clk_reg side's
   // synchronizer has seen a clk_dfs reset, which takes up to three edges.
   localparam int RESET_SEEN_EDGES = 3;
+  // The clk_dfs reset is released by the second rising edge after rst_dfs_n rises,
+  // and TIME reads 0 in the cycle that edge starts.
+  localparam int RELEASE_EDGES = 2;
   localparam int ERROR_LIMIT = 30;
   localparam real REG_PERIOD_NS = 20.0;
   localparam real REG_PHASE_NS = 7.3;
@@ -172,12 +175,15 @@ module petrolia_dfs_tb;
   logic [95:0] event_words [0:EVENT_DEPTH-1];
   logic [15:0] detect_words [0:DETECT_DEPTH-1];
   int stim_length = 0;
+  int reset_marker = -1;
+  int time_zero_cycle = -1;
   int line_cycle [];
   logic [95:0] expected_pulses0 [$];
   logic [95:0] expected_pulses1 [$];
   logic [15:0] expected_detects [$];
   logic [95:0] seen_pulses [$];
   int pulse_total = 0;
+  int pulses_armed = 0;
   int detect_total = 0;
 
   // Figures
@@ -512,9 +518,28 @@ module petrolia_dfs_tb;
     rst_reg_n = 1'b0;
     repeat (RESET_REG_CYCLES + 2) next_reg();
     checking = 1'b1;
-    rst_dfs_n = 1'b1;
     rst_reg_n = 1'b1;
+    release_dfs_reset();
     wait_dfs(SETTLE_CYCLES);
+  endtask
+
+  // Release rst_dfs_n at a drive point, so the bench knows the cycle in which TIME is 0
+  task automatic release_dfs_reset();
+    next_dfs();
+    rst_dfs_n = 1'b1;
+    time_zero_cycle = dfs_cycle + RELEASE_EDGES;
+  endtask
+
+  // Hold rst_dfs_n alone for the minimum length, timed to end at a drive point
+  task automatic pulse_dfs_reset();
+    int cycles;
+    cycles = $ceil(RESET_NS / period_ns);
+    next_dfs();
+    #(cycles * period_ns - RESET_NS);
+    rst_dfs_n = 1'b0;
+    #(RESET_NS);
+    rst_dfs_n = 1'b1;
+    time_zero_cycle = dfs_cycle + RELEASE_EDGES;
   endtask
 
   // Assert resets for the minimum length
@@ -552,8 +577,12 @@ module petrolia_dfs_tb;
     $readmemh({folder, "/detects.hex"}, detect_words);
 
     stim_length = 0;
-    while (stim_length < STIM_DEPTH && stim[stim_length][63:60] != 4'h3 && stim[stim_length] !== '1)
+    reset_marker = -1;
+    while (stim_length < STIM_DEPTH && stim[stim_length][63:60] != 4'h3 && stim[stim_length] !== '1) begin
+      if (stim[stim_length][63:60] == 4'h5 && reset_marker < 0)
+        reset_marker = stim_length;
       stim_length++;
+    end
     if (stim_length == 0 || stim_length == STIM_DEPTH)
       give_up($sformatf("no stimulus in %s", folder));
     stim_length++;
@@ -572,13 +601,19 @@ module petrolia_dfs_tb;
     lane1 = pulse_total - lane0;
     $display("Case %s: %0d lines, %0d pulse events (%0d on lane 0, %0d on lane 1), %0d detects",
              name, stim_length, pulse_total, lane0, lane1, detect_total);
+    if (reset_marker >= 0)
+      $display("Case %s: clk_dfs reset at line %0d", name, reset_marker);
   endtask
 
-  task automatic arm_expectations();
+  task automatic arm_expectations(input int first = 0, input int last = STIM_DEPTH);
+    int line;
     expected_pulses0.delete();
     expected_pulses1.delete();
     expected_detects.delete();
     for (int i = 0; i < pulse_total; i++) begin
+      line = int'(event_words[i][95:64]);
+      if (line < first || line > last)
+        continue;
       if (event_words[i][56])
         expected_pulses1.push_back(event_words[i]);
       else
@@ -586,19 +621,20 @@ module petrolia_dfs_tb;
     end
     for (int i = 0; i < detect_total; i++)
       expected_detects.push_back(detect_words[i]);
+    pulses_armed = expected_pulses0.size() + expected_pulses1.size();
     foreach (line_cycle[i]) line_cycle[i] = -1;
     seen_pulses.delete();
     compare_events = 1'b1;
   endtask
 
-  // Replay a case's stimulus, up to and including line last
-  task automatic replay(input int last);
+  // Replay a case's stimulus from line first up to and including line last
+  task automatic replay(input int first, input int last);
     logic [63:0] word;
     logic [31:0] data;
     int start;
     int cycles;
 
-    for (int line = 0; line <= last && line < stim_length; line++) begin
+    for (int line = first; line <= last && line < stim_length; line++) begin
       word = stim[line];
       case (word[63:60])
         4'h0: begin
@@ -638,6 +674,7 @@ module petrolia_dfs_tb;
           next_dfs();
           drive_lanes('0);
         end
+        4'h5: give_up($sformatf("line %0d: clk_dfs reset marker outside the reset test", line));
         default: give_up($sformatf("line %0d has unknown kind %h", line, word[63:60]));
       endcase
     end
@@ -662,7 +699,7 @@ module petrolia_dfs_tb;
     if (expected_detects.size() != 0)
       error($sformatf("%0d expected detect events missing", expected_detects.size()));
     $display("Events matched: %0d of %0d pulse events, %0d of %0d detects",
-             pulses_matched, pulse_total, detects_matched, detect_total);
+             pulses_matched, pulses_armed, detects_matched, detect_total);
   endtask
 
   // Read back every pulse record and burst entry written since the reset
@@ -721,10 +758,10 @@ module petrolia_dfs_tb;
       if (word1 !== {pulse[55:40], pulse[39:24]} || word2 !== {pulse[56], pulse[2:0], 12'd0, pulse[23:8]})
         error($sformatf("record %0d reads %h %h, its event gives %h %h", index, word1, word2,
                         {pulse[55:40], pulse[39:24]}, {pulse[56], pulse[2:0], 12'd0, pulse[23:8]}));
-      if (index == 0)
-        offset = word0 - pulse[95:64];
-      else if (word0 - pulse[95:64] !== offset)
-        error($sformatf("record %0d time %0d is %0d cycles off its event", index, word0, word0 - pulse[95:64] - offset));
+      offset = pulse[95:64] - 32'(time_zero_cycle);
+      if (word0 !== offset)
+        error($sformatf("record %0d time %0d, expected %0d from its event cycle and the reset release",
+                        index, word0, offset));
       if (word2[31])
         record_times1.push_back(word0);
       else
@@ -805,12 +842,16 @@ module petrolia_dfs_tb;
     return -1;
   endfunction
 
-  // Pick a line inside the pulse of the middle event
+  // Pick a line inside the pulse of the middle event before any reset marker
   function automatic int middle_event_line();
     logic [95:0] word;
-    if (pulse_total == 0)
+    int events;
+    events = 0;
+    while (events < pulse_total && (reset_marker < 0 || int'(event_words[events][95:64]) < reset_marker))
+      events++;
+    if (events == 0)
       return stim_length / 2;
-    word = event_words[pulse_total / 2];
+    word = event_words[events / 2];
     return int'(word[95:64]) - int'(word[23:8]) / 2;
   endfunction
 
@@ -829,7 +870,7 @@ module petrolia_dfs_tb;
         background_reads();
       join_none
     end
-    replay(stim_length - 1);
+    replay(0, stim_length - 1);
     reads_on = 1'b0;
 
     $display("Phase: drain");
@@ -907,10 +948,10 @@ module petrolia_dfs_tb;
     reset_line = middle_event_line();
     $display("Phase: reset");
     initial_reset();
-    arm_expectations();
+    arm_expectations(0, reset_marker < 0 ? stim_length - 1 : reset_marker);
 
     $display("Phase: replay to line %0d", reset_line);
-    replay(reset_line);
+    replay(0, reset_line);
     compare_events = 1'b0;
     if (pulses_seen == 0)
       error("no pulse event before the clk_dfs reset");
@@ -923,7 +964,8 @@ module petrolia_dfs_tb;
     port_lock();
     next_reg();
     events_forbidden = 1'b1;
-    pulse_reset(1'b1, 1'b0);
+    pulse_dfs_reset();
+    next_reg();
     access_now(1'b0, ADDR_PORT_STATUS, 32'd0, data, cycles);
     port_unlock();
     if (data !== 32'd1)
@@ -938,12 +980,13 @@ module petrolia_dfs_tb;
     traffic_on = 1'b0;
     wait_dfs(2);
 
-    $display("Phase: replay the whole case after the reset");
+    // Replay the part after the reset marker, or the whole case if it has none
     events_forbidden = 1'b0;
     pulses_matched = 0;
     detects_matched = 0;
-    arm_expectations();
-    replay(stim_length - 1);
+    $display("Phase: replay lines %0d to %0d after the reset", reset_marker + 1, stim_length - 1);
+    arm_expectations(reset_marker + 1);
+    replay(reset_marker + 1, stim_length - 1);
     $display("Phase: drain");
     drain();
     $display("Phase: memory windows");
@@ -968,7 +1011,7 @@ module petrolia_dfs_tb;
     $display("Phase: reset, then rst_dfs_n alone to set PORT_STATUS");
     initial_reset();
     next_reg();
-    pulse_reset(1'b1, 1'b0);
+    pulse_dfs_reset();
     wait_dfs(SETTLE_CYCLES);
     expect_register(ADDR_PORT_STATUS, 32'd1, "PORT_STATUS after a clk_dfs reset");
     wait_dfs(SETTLE_CYCLES);
@@ -976,7 +1019,7 @@ module petrolia_dfs_tb;
 
     $display("Phase: replay with rst_reg_n alone at line %0d", reset_line);
     fork
-      replay(stim_length - 1);
+      replay(0, stim_length - 1);
       begin
         while (line_cycle[reset_line] < 0)
           @(posedge clk_dfs);
