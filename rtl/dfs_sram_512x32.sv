@@ -11,7 +11,7 @@ module dfs_sram_512x32 (
   logic [31:0] dout;
   logic [31:0] unused_dout;
 
-  // Tie off the read-only port
+  // Tie off the read-only port, keeping its clock pin on the clock so that no macro pin is unclocked
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0   (clk),
     .csb0   (~select),
@@ -20,7 +20,7 @@ module dfs_sram_512x32 (
     .addr0  (addr),
     .din0   (wdata),
     .dout0  (dout),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  (unused_dout)

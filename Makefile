@@ -1,0 +1,110 @@
+# Petrolia-DFS implementation flow
+
+include flow/settings.mk
+
+BUILD_DIR   = build
+RESULTS_DIR = $(BUILD_DIR)/$(DESIGN)
+SCRATCH_DIR = $(BUILD_DIR)/flow
+STAMP_DIR   = $(SCRATCH_DIR)/stamps
+LOG_DIR     = $(SCRATCH_DIR)/logs
+VIEWS_DIR   = $(RESULTS_DIR)/views
+
+space := $(subst ,, )
+comma := ,
+
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
+YOSYS    = yosys -q
+PYTHON   = python3
+
+export DESIGN NUM_THREADS PDK_ROOT FLOW_HOME PLATFORM_DIR CELL_LIB_DIR SRAM_DIR SRAM_MACROS
+export SLOW_CORNER FAST_CORNER TYPICAL_CORNER RTL_FILES CORDIC_ITERATIONS
+export FUNC_SDC SHIFT_SDC CLK_DFS_TARGET CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN
+export MACRO_CHANNEL MACRO_SPACING MACRO_TOP_GRID MACRO_TOP_OFFSET PIN_MARGIN
+export RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP5_WIDTH STRAP5_PITCH
+export PLACE_DENSITY SCAN_CHAINS SETUP_MARGIN REPAIR_TNS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export BUILD_DIR RESULTS_DIR VIEWS_DIR
+
+COMMON   = flow/common.tcl flow/settings.mk
+SDC      = $(FUNC_SDC) $(SHIFT_SDC) constraints/ports.sdc
+
+.PHONY: all synth scan floorplan pdn place report ci-place check-floorplan clean FORCE
+all: place
+
+# Content stamps of each stage's inputs
+$(STAMP_DIR)/views.stamp: FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/views.py flow/settings.mk $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(m).lef)
+$(STAMP_DIR)/synth.stamp: $(VIEWS_DIR)/views.done FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/synth.tcl flow/settings.mk $(RTL_FILES) CORDIC_ITERATIONS=$(CORDIC_ITERATIONS)
+$(STAMP_DIR)/scan.stamp: $(RESULTS_DIR)/1_synth.v FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/scan.tcl $(COMMON) $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/synchronizers.txt $(SDC)
+$(STAMP_DIR)/floorplan.stamp: $(RESULTS_DIR)/2_scan.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/floorplan.tcl $(COMMON) $(RESULTS_DIR)/2_scan.odb $(SDC)
+$(STAMP_DIR)/pdn.stamp: $(RESULTS_DIR)/3_floorplan.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/pdn.tcl $(COMMON) $(RESULTS_DIR)/3_floorplan.odb
+$(STAMP_DIR)/place.stamp: $(RESULTS_DIR)/4_pdn.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/place.tcl flow/scan_chains.tcl $(COMMON) $(RESULTS_DIR)/4_pdn.odb $(SDC) CLK_DFS_TARGET=$(CLK_DFS_TARGET) PLACE_DENSITY=$(PLACE_DENSITY) REPAIR_TNS=$(REPAIR_TNS) NUM_THREADS=$(NUM_THREADS)
+$(STAMP_DIR)/report.stamp: $(RESULTS_DIR)/5_place.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/report.tcl $(COMMON) $(RESULTS_DIR)/5_place.odb $(SDC)
+
+# Run-time copies of the SRAM views
+$(VIEWS_DIR)/views.done: $(STAMP_DIR)/views.stamp
+	$(PYTHON) flow/views.py --sram-dir $(SRAM_DIR) --out $(VIEWS_DIR) $(SRAM_MACROS)
+	@touch $@
+
+# Stages
+$(RESULTS_DIR)/1_synth.v: $(STAMP_DIR)/synth.stamp
+	@mkdir -p $(LOG_DIR)
+	$(YOSYS) -l $(LOG_DIR)/1_synth.log -c flow/synth.tcl
+	$(PYTHON) flow/area_by_unit.py $(RESULTS_DIR)/synth_area.txt > $(RESULTS_DIR)/synth_units.txt
+$(RESULTS_DIR)/synchronizers.txt: $(RESULTS_DIR)/1_synth.v
+
+$(RESULTS_DIR)/2_scan.odb: $(STAMP_DIR)/scan.stamp
+	$(OPENROAD) -log $(LOG_DIR)/2_scan.log flow/scan.tcl
+
+$(RESULTS_DIR)/3_floorplan.odb: $(STAMP_DIR)/floorplan.stamp
+	$(OPENROAD) -log $(LOG_DIR)/3_floorplan.log flow/floorplan.tcl
+
+$(RESULTS_DIR)/4_pdn.odb: $(STAMP_DIR)/pdn.stamp
+	$(OPENROAD) -log $(LOG_DIR)/4_pdn.log flow/pdn.tcl
+
+$(RESULTS_DIR)/5_place.odb: $(STAMP_DIR)/place.stamp
+	$(OPENROAD) -log $(LOG_DIR)/5_place.log flow/place.tcl
+	klayout -zz -r flow/image.py -rd def_file=$(SCRATCH_DIR)/5_place.def \
+	  -rd lef_files=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(subst $(space),$(comma),$(foreach m,$(SRAM_MACROS),$(abspath $(VIEWS_DIR)/$(m).lef))) \
+	  -rd png=$(RESULTS_DIR)/place.png
+
+$(RESULTS_DIR)/timing.done: $(STAMP_DIR)/report.stamp
+	$(OPENROAD) -log $(LOG_DIR)/5_report_target.log flow/report.tcl
+	CLK_DFS_PERIOD=13.0208 $(OPENROAD) -log $(LOG_DIR)/5_report_base.log flow/report.tcl
+	@touch $@
+
+synth:     $(RESULTS_DIR)/1_synth.v
+scan:      $(RESULTS_DIR)/2_scan.odb
+floorplan: $(RESULTS_DIR)/3_floorplan.odb
+pdn:       $(RESULTS_DIR)/4_pdn.odb
+place:     $(RESULTS_DIR)/5_place.odb
+report:    $(RESULTS_DIR)/timing.done
+
+# Floorplan and scan targets on the placed database
+check-floorplan: $(RESULTS_DIR)/5_place.odb
+	$(PYTHON) scripts/check_floorplan.py --odb $(RESULTS_DIR)/5_place.odb \
+	  --chains $(RESULTS_DIR)/scan_chains.json --settings flow/settings.mk
+
+ci-place: place check-floorplan
+
+clean:
+	rm -rf $(RESULTS_DIR) $(SCRATCH_DIR)
+
+# Reset and scan simulations
+.PHONY: xcheck xcheck-synth scan-flush
+xcheck:
+	$(PYTHON) scripts/reset_xcheck.py
+xcheck-synth: $(RESULTS_DIR)/1_synth.v
+	$(PYTHON) scripts/reset_xcheck.py --netlist $(RESULTS_DIR)/1_synth.v
+scan-flush: $(RESULTS_DIR)/5_place.odb
+	$(PYTHON) scripts/scan_flush.py --odb $(RESULTS_DIR)/5_place.odb --chains $(RESULTS_DIR)/scan_chains.json
+
+# Continuous integration
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

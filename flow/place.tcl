@@ -1,0 +1,78 @@
+# Global placement, scan stitching, repair and detailed placement
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
+
+read_db $results/4_pdn.odb
+read_timing
+set ::env(CLK_DFS_PERIOD) $::env(CLK_DFS_TARGET)
+read_constraints $::env(FUNC_SDC)
+
+# Release scan_en so that hold is repaired on the shift paths too. Its own paths stay untimed, as
+# in both sign-off modes, where it is held at one value.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_parasitics
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Cells that repair must not use
+set_dont_use {*probe* *lpflow* *_0 *sdf* *sedf* *edf* *dlx* *dlr* *dlclkp* *clkdlybuf*}
+
+# Keep tie cells apart from their neighbours, since some abutments break npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Global placement
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Stitch scan chains by location
+stitch_scan_chains $::env(SCAN_CHAINS) $results/scan_chains.json
+write_db $::env(BUILD_DIR)/flow/5_1_global.odb
+
+# Repair
+estimate_parasitics -placement
+report_worst_slack -max
+repair_design
+estimate_parasitics -placement
+report_worst_slack -max
+write_db $::env(BUILD_DIR)/flow/5_2_repaired.odb
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -verbose
+
+# Detailed placement
+detailed_placement
+
+# Repair again what legalization moved, then legalize the repairs
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Every endpoint constrained, with scan_en held as in sign-off
+unset_path_exceptions -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+sta::with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -loops}
+puts $report
+if {[regexp -nocase {unconstrained endpoint|combinational loop} $report]} { fail "unconstrained endpoints or loops" }
+
+# Allow only unclocked macro clock pins that are tied off
+sta::with_output_to_variable report {check_setup -verbose -no_clock}
+puts $report
+foreach line [split $report "\n"] {
+  if {![regexp {^\s+(\S+/\S+)$} $line -> name]} continue
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  set tied [expr {[sta::pin_sim_logic_value $pin] in {0 1}}]
+  set macro [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
+  if {!($tied && $macro)} { fail "$name is unclocked" }
+  puts "Warning: $name is tied off and has no clock"
+}
+
+# Report
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+save_stage 5_place
+write_def $::env(BUILD_DIR)/flow/5_place.def

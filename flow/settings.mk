@@ -1,0 +1,52 @@
+# Flow settings
+
+DESIGN            = petrolia_dfs
+NUM_THREADS      ?= 8
+
+# Kit
+PDK_ROOT         ?= /opt/pdk
+FLOW_HOME        ?= /opt/orfs/flow
+PLATFORM_DIR      = $(FLOW_HOME)/platforms/sky130hd
+CELL_LIB_DIR      = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR          = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS       = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SLOW_CORNER       = ss_100C_1v60
+FAST_CORNER       = ff_n40C_1v95
+TYPICAL_CORNER    = tt_025C_1v80
+
+# Synthesis
+RTL_FILES        ?= $(sort $(wildcard rtl/*.sv))
+CORDIC_ITERATIONS ?= 10
+
+# Constraints
+FUNC_SDC          = constraints/func.sdc
+SHIFT_SDC         = constraints/shift.sdc
+# The flow repairs toward the ECO period, so that the 80 MHz revision needs few changes.
+CLK_DFS_TARGET   ?= 12.5
+
+# Floorplan
+CORE_UTILIZATION  = 0.45
+ASPECT_RATIO      = 1.6
+CORE_MARGIN       = 10
+MACRO_CHANNEL     = 25
+MACRO_SPACING     = 60
+MACRO_TOP_GRID    = 6.9
+MACRO_TOP_OFFSET  = 0.8
+PIN_MARGIN        = 20
+
+# Power grid
+RAIL_WIDTH        = 0.48
+STRAP4_WIDTH      = 1.6
+STRAP4_PITCH      = 27.14
+STRAP5_WIDTH      = 3.2
+STRAP5_PITCH      = 27.2
+
+# Placement
+PLACE_DENSITY    ?= 0.60
+SCAN_CHAINS       = 8
+SETUP_MARGIN     ?= 0.0
+REPAIR_TNS       ?= 20
+
+# Routing layers
+MIN_ROUTING_LAYER = met1
+MAX_ROUTING_LAYER = met5
