@@ -24,7 +24,7 @@ named by their ``+test`` plusarg.
    * - R2
      - high
      - Two CORDIC iterations a stage and a one-stage multiply by 1/L need 8.1 to 11.3 ns against about 10.3 ns of logic at 12.5 ns, and the latency can't change in the ECO.
-     - The frequency stage has two cycles with the reciprocal in a register, the event leaves from one output register at the east edge, and adders are parallel-prefix. The total is 21 cycles (22 at 13 or 14 iterations).
+     - The frequency stage has two cycles with the reciprocal in a register, the event leaves from one output register at the east edge, and adders are parallel-prefix. The total is 20 cycles at the 10 iterations built (21 at 11 or 12, 22 at 13 or 14).
      - Placed timing at the slow corner against 12.5 ns in the trial netlist, and the testbench's ``pulse_latency_cycles`` figure.
    * - R3
      - medium

@@ -1,0 +1,42 @@
+Own checks on bad inputs
+========================
+
+Each check that the project writes was run once on a deliberately bad input
+and failed, as below. The bad inputs were copies made in the build folder.
+The project's files were not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``scripts/check_floorplan.py``
+     - a copy of the placed database of trial-3 with ``seg0_i[3]`` moved to the north edge at (2761.08, 1788.18)
+     - ``FAIL 25 seg0 pins on the west edge within 435.5 to 1349.0 um (outside: seg0_i[3])``, exit 1
+   * - ``scripts/reset_xcheck.py``
+     - a copy of the RTL with the reset of the scorer's ``detect`` register removed
+     - ``xcheck: evt_detect unknown from 147.3 ns to 167.3 ns``, ``xcheck: FAIL, 4 unknown output values``, exit 1
+   * - ``scripts/scan_flush.py``
+     - a copy of the chain file with the last flop of chain 0 dropped
+     - ``scan: chain 0: traced order differs from the chain file at position 76 (77 flops traced, 76 listed)``, exit 1
+   * - ``scripts/scan_flush.py``
+     - a netlist copy with the scan inputs of flop 10 of chains 1 and 2 swapped
+     - ``scan: chain 1: traced to scan_out[2], the chain file gives scan_out[1]``, exit 1
+   * - ``model/dfs_model.py --self-test``
+     - ``--corrupt``, which feeds the fit recursion a wrong leaving sample
+     - ``first mismatch at sample 1234: recursive (466549, 1828198), direct (466550, 1828197)``, ``SELF-TEST FAIL: 1 check(s)``, exit 1
+   * - Flow, constraint that matches nothing
+     - a copy of ``func.sdc`` with a wrong port name
+     - the flow stopped on STA-0366, which it raises to an error
+   * - Flow, unconstrained endpoint
+     - an earlier state of the constraints that left the clock gates' test enable free
+     - the flow stopped on the unconstrained SCE pins
+
+Not yet shown failing: the flow's checks for an illegal macro placement and
+for an unconnected supply pin.
+
+The scan flush ran on a netlist written from the globally placed database
+of trial-3 (8 chains, 7,424 flops, longest 1,050) and passed in about 5.5
+minutes of Icarus simulation. The reset simulation passed on the RTL and on
+the synthesized netlist of trial-2.
