@@ -19,7 +19,7 @@ halves of the band between them.
 ## Targets and results
 
 Figures come from commit `2bd7fa6`. The testbench figures come from
-`signoff run signoff/petrolia_dfs.toml --only lock,design,bench`, and the
+`signoff run signoff/petrolia_dfs.toml --only lock,design,bench,mutants,coverage`, and the
 layout figures from run trial-4 (see [runs](runs/runs.rst)). Timing at
 placement uses ideal clocks and placement parasitics, so it is an estimate.
 
@@ -48,11 +48,12 @@ Closed:
 - The specification, interface and review table (`doc/`), the bit-accurate
   reference model (`model/`) and the twelve testbench runs, which all pass on
   the RTL with a throughput of 2.0 and a fixed latency of 20 cycles.
-- Mutants: 30 of 30 caught over all modules and 17 of 20 in control logic.
+- Mutants, in CI: 30 of 30 caught over all modules and 17 of 20 in control
+  logic (bars 85% and 70%).
   The three survivors are equivalent in reachable operation (a fill count
   and a valid bit that a restart or a reset always masks, and a synchronizer
   stage whose first flop is reset).
-- Coverage of lines and branches passes its 90% bar.
+- Coverage: 97.8% of lines and 97.2% of branches (bar 90%), not yet in CI.
 - The flow from RTL through detailed placement on the planned floorplan, with
   `signoff run --early` passing on the placed database (lock, constrained,
   exceptions, sdc, placement).
