@@ -2,9 +2,13 @@ include = "signoff/petrolia_dfs.limits.toml"
 design = "design.json"
 patience = 4.0
 
+# Database to judge; a trial run may name an earlier stage with -D database=...
+[vars]
+database = "build/petrolia_dfs/final.odb"
+
 [files]
 synth = "build/petrolia_dfs/1_synth.v"
-odb = "build/petrolia_dfs/final.odb"
+odb = "$database"
 gds = "build/petrolia_dfs/final.gds"
 
 # Timing modes
@@ -31,3 +35,53 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_dfs_n"]
+to = ["u_reset_dfs.*"]
+modes = ["func"]
+reason = "the clk_dfs reset port, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_reg_n"]
+to = ["u_regs.u_reg_reset_sync.*"]
+reason = "the clk_reg reset crosses into clk_dfs as a level, used there only as a synchronous clear of the handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port.port_request_reg"]
+reason = "request level of the four-phase port"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.port_done_reg"]
+to = ["u_port.u_done_sync.*"]
+reason = "done level of the four-phase port"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.port_ready_reg"]
+reason = "ready level: clk_dfs is out of reset and has seen clk_reg out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port.port_address*", "u_port.port_write_data*", "u_port.port_write_reg"]
+gated_by = ["u_regs.u_request_sync"]
+reason = "address, data and write flag are held while the request level is high, and used only after its synchronizer has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.port_read_data*"]
+to = ["u_port.reg_rdata*"]
+gated_by = ["u_port.u_done_sync"]
+reason = "read data is held while the done level is high, and loaded into reg_rdata only after its synchronizer has seen it"
+
+[[crossing]]
+scheme = "other"
+from = ["u_*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out carries the tail flop of a chain, which only scan shift reads; in functional mode it carries no data"
