@@ -56,8 +56,8 @@ Closed:
 - Coverage: 97.8% of lines and 97.2% of branches (bar 90%), not yet in CI.
 - The flow from RTL through detailed placement on the planned floorplan, with
   `signoff run --early` passing on the placed database (lock, constrained,
-  exceptions, sdc, placement), and size, structure and crossings passing on
-  the placed netlist.
+  exceptions, sdc, placement), and size, structure, crossings and
+  equivalence with the synthesized netlist passing on the placed netlist.
 
 Open:
 
@@ -85,7 +85,7 @@ The test command is
 
 which runs the model's self-test, `signoff run --only lock,design,bench,mutants`,
 the flow through placement, `signoff run --early` on the placed database, the
-floorplan and scan check, and `signoff run --only size,structure,crossings`
+floorplan and scan check, and `signoff run --only size,structure,crossings,equiv`
 on the placed database. `.ci/run` calls it, and it takes about 12 minutes on
 8 threads.
 
