@@ -108,3 +108,31 @@ scan-flush: $(RESULTS_DIR)/5_place.odb
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Clock tree and routing
+CHAIN_DEPTH     ?= 6
+HOLD_MARGIN     ?= 0.05
+GRT_ADJUSTMENTS ?= met1:0.45 met2:0.35 met3:0.1
+export CHAIN_DEPTH HOLD_MARGIN GRT_ADJUSTMENTS
+
+.PHONY: cts groute route
+$(STAMP_DIR)/cts.stamp: $(RESULTS_DIR)/5_place.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/cts.tcl flow/buffer_trees.tcl flow/clock_report.tcl $(COMMON) $(RESULTS_DIR)/5_place.odb $(SDC) CLK_DFS_TARGET=$(CLK_DFS_TARGET) CHAIN_DEPTH=$(CHAIN_DEPTH) HOLD_MARGIN=$(HOLD_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_TNS=$(REPAIR_TNS) NUM_THREADS=$(NUM_THREADS)
+$(STAMP_DIR)/groute.stamp: $(RESULTS_DIR)/6_cts.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/groute.tcl flow/clock_report.tcl $(COMMON) $(RESULTS_DIR)/6_cts.odb $(SDC) CLK_DFS_TARGET=$(CLK_DFS_TARGET) HOLD_MARGIN=$(HOLD_MARGIN) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" NUM_THREADS=$(NUM_THREADS)
+$(STAMP_DIR)/route.stamp: $(RESULTS_DIR)/7_groute.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/droute.tcl $(COMMON) $(RESULTS_DIR)/7_groute.odb NUM_THREADS=$(NUM_THREADS)
+
+$(RESULTS_DIR)/6_cts.odb: $(STAMP_DIR)/cts.stamp
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) -log $(LOG_DIR)/6_cts.log flow/cts.tcl
+
+$(RESULTS_DIR)/7_groute.odb: $(STAMP_DIR)/groute.stamp
+	$(OPENROAD) -log $(LOG_DIR)/7_groute.log flow/groute.tcl
+
+$(RESULTS_DIR)/8_route.odb: $(STAMP_DIR)/route.stamp
+	$(OPENROAD) -log $(LOG_DIR)/8_route.log flow/droute.tcl
+
+cts:    $(RESULTS_DIR)/6_cts.odb
+groute: $(RESULTS_DIR)/7_groute.odb
+route:  $(RESULTS_DIR)/8_route.odb

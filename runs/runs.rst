@@ -1,10 +1,12 @@
 Runs
 ====
 
-Every run that decided something is listed here, failed ones too. Timing
-is at the slow corner (ss, 1.60 V, 100 C) with placement parasitics, ideal
-clocks, 5% derates and 0.38 ns of setup uncertainty. Hold is not repaired
-before the clock tree, so the hold figures at placement are not judged.
+Every run that decided something is listed here, failed ones too. Setup is
+at the slow corner (ss, 1.60 V, 100 C) and hold at the fast corner (ff,
+1.95 V, -40 C), with 5% derates and the specification's uncertainty. Up to
+trial-4 the clocks are ideal and the parasitics are estimated from
+placement, and hold is not repaired, so hold is not judged there. trial-5
+has propagated clocks, and trial-6 global-route parasitics.
 Area is the synthesized standard-cell area.
 
 .. list-table::
@@ -61,10 +63,32 @@ Area is the synthesized standard-cell area.
      - 71,270
      - 0.601
 
+   * - trial-5
+     - clock tree
+     - -0.46 ns
+     - -2.51 ns
+     - -0.43 ns
+     - -1.29 ns
+     - not routed
+     - not routed
+     - 71,270
+     - 0.601
+   * - trial-6
+     - global route
+     - -0.34 ns
+     - -4.64 ns
+     - -0.24 ns
+     - -1.27 ns
+     - 0
+     - not routed
+     - 71,270
+     - 0.601
+
 The records below give the cause and the fix of each.
 
 .. toctree::
 
    trial_synthesis
    trial_placement
+   trial_clock_tree
    own_checks
