@@ -38,9 +38,10 @@ proc split_by_x {flops count} {
   return $slabs
 }
 
-# Bus bits are stored with escaped brackets
+# Find a bus bit by its plain name, or with escaped brackets where the netlist split the bus
 proc port_of {block name} {
-  set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]] }
   if {$bterm eq "NULL"} { fail "no port $name" }
   return $bterm
 }

@@ -66,7 +66,7 @@ setattr -set synchronizer 1 {*dfs_sync*/t:*df*} {*dfs_reset_sync*/t:*df*}
 
 # Flatten the mapped netlist
 flatten
-splitnets -ports
+splitnets
 opt_clean -purge
 insbuf -buf sky130_fd_sc_hd__buf_2 A X
 check -assert -mapped

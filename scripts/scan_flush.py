@@ -60,11 +60,13 @@ class Netlist:
 
         # Ports, bit by bit
         self.ports = {}
+        self.buses = {}
         for match in PORT_DECLARATION.finditer(body):
             direction, vector, msb, lsb, names = match.groups()
             for name in names.split(","):
                 name = plain(name)
                 if vector:
+                    self.buses[name] = direction
                     for index in range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1):
                         self.ports[f"{name}[{index}]"] = direction
                 else:
@@ -170,8 +172,21 @@ def write_bench(netlist, top, out, cycles, width):
     ties = {"clk_dfs": "clock", "clk_reg": "clock", "rst_dfs_n": "1'b1", "rst_reg_n": "1'b1",
             "scan_en": "1'b1", "scan_mode": "1'b1"}
     connections = []
+
+    # Connect whole buses where the netlist keeps them
+    for port, direction in netlist.buses.items():
+        if port in ("scan_in", "scan_out"):
+            actual = port
+        elif direction == "input":
+            actual = "'0"
+        else:
+            actual = ""
+        connections.append(f"    .{port}({actual})")
+
     for port, direction in netlist.ports.items():
         bit = re.match(r"(\w+)\[(\d+)\]$", port)
+        if bit and bit.group(1) in netlist.buses:
+            continue
         formal = f"\\{port} " if bit else port
         if port in ties:
             actual = ties[port]

@@ -2,12 +2,13 @@ include = "signoff/petrolia_dfs.limits.toml"
 design = "design.json"
 patience = 4.0
 
-# Database to judge; a trial run may name an earlier stage with -D database=...
+# Build to judge; a trial run may name another with -D results=... and an earlier stage with -D database=...
 [vars]
+results = "build/petrolia_dfs"
 database = "build/petrolia_dfs/final.odb"
 
 [files]
-synth = "build/petrolia_dfs/1_synth.v"
+synth = "$results/1_synth.v"
 odb = "$database"
 gds = "build/petrolia_dfs/final.gds"
 
