@@ -37,6 +37,6 @@ Not yet shown failing: the flow's checks for an illegal macro placement and
 for an unconnected supply pin.
 
 The scan flush ran on a netlist written from the globally placed database
-of trial-3 (8 chains, 7,424 flops, longest 1,050) and passed in about 5.5
-minutes of Icarus simulation. The reset simulation passed on the RTL and on
+of trial-3 and on the placed database of trial-7 (8 chains, 7,424 flops,
+longest 1,050), and passed both in about 5.5 minutes of Icarus simulation. The reset simulation passed on the RTL and on
 the synthesized netlist of trial-2.

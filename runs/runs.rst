@@ -84,6 +84,17 @@ Area is the synthesized standard-cell area.
      - 71,270
      - 0.601
 
+   * - trial-7
+     - detailed placement
+     - -0.134 ns
+     - -0.87 ns
+     - +0.074 ns
+     - -0.212 ns
+     - not routed
+     - not routed
+     - 71,270
+     - 0.601
+
 The records below give the cause and the fix of each.
 
 .. toctree::

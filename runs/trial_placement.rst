@@ -71,10 +71,25 @@ run should build these nets as buffer trees, and the lag can be registered
 as the reciprocal value beside each sample to remove the fanout from the
 frequency stage. Neither has been tried yet.
 
+trial-7 reran the flow after synthesis stopped splitting the port buses.
+The synthesized netlist and the netlist written from the database had lost
+the RTL's bus ports, so ``signoff run --only gatesim`` could not build:
+
+.. code-block:: text
+
+   ERROR gatesim      0 of 2 items passed, 14 s
+           error synth/build: the synth netlist lacks the RTL's ports seg0_i, seg0_q, seg1_i, seg1_q, evt_pulse0_slope and 11 more
+
+With the buses kept, gatesim passes all twelve runs on the synthesized and
+the placed netlist from every start (24 of 24 items, 141 s on 8 cores), and
+size, structure, crossings and equivalence pass on the placed netlist. The
+placement itself moved a little: WNS at 12.5 ns is -0.134 ns (TNS -0.87 ns)
+and +0.074 ns at 13.0208 ns. The die is 2,861.52 x 1,788.45 um at 45.1%.
+
 .. image:: images/trial_place.png
    :width: 600
 
-The picture shows trial-4 placed: lane 0 in the upper half and lane 1 in
+The picture shows trial-7 placed: lane 0 in the upper half and lane 1 in
 the lower half of the band, west to east, and the shared units toward the
 record and burst memories. Hatched areas are the hard channels and the
 soft channels between macros.
