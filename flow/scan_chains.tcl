@@ -38,10 +38,8 @@ proc split_by_x {flops count} {
   return $slabs
 }
 
-# Find a bus bit by its plain name, or with escaped brackets where the netlist split the bus
 proc port_of {block name} {
   set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} { set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]] }
   if {$bterm eq "NULL"} { fail "no port $name" }
   return $bterm
 }

@@ -46,10 +46,6 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def escaped(name):
-    return name.replace("[", "\\[").replace("]", "\\]")
-
-
 def box_um(box, dbu):
     return (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
 
@@ -269,8 +265,8 @@ def check_scan(check, block, chains_path, synchronizers_path, chain_count):
     for chain in chains:
         index, flops = chain["chain"], chain["flops"]
         problems = []
-        port_in = block.findBTerm(chain["scan_in"]) or block.findBTerm(escaped(chain["scan_in"]))
-        port_out = block.findBTerm(chain["scan_out"]) or block.findBTerm(escaped(chain["scan_out"]))
+        port_in = block.findBTerm(chain["scan_in"])
+        port_out = block.findBTerm(chain["scan_out"])
         previous = port_in.getNet() if port_in else None
         clocks = set()
         for name in flops:

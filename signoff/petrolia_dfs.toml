@@ -10,7 +10,7 @@ database = "build/petrolia_dfs/final.odb"
 [files]
 synth = "$results/1_synth.v"
 odb = "$database"
-gds = "build/petrolia_dfs/final.gds"
+gds = "$results/final.gds"
 
 # Timing modes
 [[mode]]
