@@ -13,3 +13,11 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] ports.sdc]
+
+# Scan ports
+# With scan_en held low no flop selects its scan input, and scan_out carries no data. Bound both to one
+# clk_reg period so that the first and last flop of each chain stay constrained, and drop their hold checks.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 20.0 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]

@@ -463,6 +463,17 @@ they carry a 10% derate. Crossings between ``clk_reg`` and ``clk_dfs`` go
 through synchronizers or held words, and are bounded by a maximum delay with
 the hold check removed.
 
+Both resets are timed against ``clk_reg`` at the pins. Into ``clk_dfs`` they
+reach only a reset synchronizer or a two-flop synchronizer, so those paths
+are bounded like the other crossings. In functional mode ``scan_en`` is held
+low, so ``scan_in`` reaches no register and ``scan_out`` carries no data.
+Both are bounded there to one ``clk_reg`` period, only so that the ends of
+the chains stay constrained, and have no hold check. In shift mode both clocks run at 50 ns in phase,
+and the scan ports are timed against ``clk_reg`` with their hold checks. The
+flow repairs hold in shift mode in a session of its own after the clock tree,
+because only that mode times ``scan_in`` into the first flop of each
+``clk_dfs`` chain.
+
 ECO revision
 ------------
 
