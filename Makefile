@@ -28,7 +28,7 @@ COMMON   = flow/common.tcl flow/settings.mk
 SDC      = $(FUNC_SDC) $(SHIFT_SDC) constraints/ports.sdc
 
 .PHONY: all synth scan floorplan pdn place report ci-place check-floorplan clean FORCE
-all: place
+all: gds
 
 # Content stamps of each stage's inputs
 $(STAMP_DIR)/views.stamp: FORCE
@@ -110,14 +110,14 @@ ci:
 	bash scripts/ci.sh
 
 # Clock tree and routing
-CHAIN_DEPTH     ?= 6
+CHAIN_DEPTH     ?= 4
 HOLD_MARGIN     ?= 0.05
 GRT_ADJUSTMENTS ?= met1:0.45 met2:0.35 met3:0.1
 export CHAIN_DEPTH HOLD_MARGIN GRT_ADJUSTMENTS
 
 .PHONY: cts groute route
 $(STAMP_DIR)/cts.stamp: $(RESULTS_DIR)/5_place.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ flow/cts.tcl flow/buffer_trees.tcl flow/clock_report.tcl $(COMMON) $(RESULTS_DIR)/5_place.odb $(SDC) CLK_DFS_TARGET=$(CLK_DFS_TARGET) CHAIN_DEPTH=$(CHAIN_DEPTH) HOLD_MARGIN=$(HOLD_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_TNS=$(REPAIR_TNS) NUM_THREADS=$(NUM_THREADS)
+	@$(PYTHON) flow/stamp.py $@ flow/cts.tcl flow/shift_hold.tcl flow/port_skew.tcl flow/buffer_trees.tcl flow/clock_report.tcl $(COMMON) $(RESULTS_DIR)/5_place.odb $(SDC) CLK_DFS_TARGET=$(CLK_DFS_TARGET) CHAIN_DEPTH=$(CHAIN_DEPTH) HOLD_MARGIN=$(HOLD_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_TNS=$(REPAIR_TNS) NUM_THREADS=$(NUM_THREADS)
 $(STAMP_DIR)/groute.stamp: $(RESULTS_DIR)/6_cts.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ flow/groute.tcl flow/clock_report.tcl $(COMMON) $(RESULTS_DIR)/6_cts.odb $(SDC) CLK_DFS_TARGET=$(CLK_DFS_TARGET) HOLD_MARGIN=$(HOLD_MARGIN) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" NUM_THREADS=$(NUM_THREADS)
 $(STAMP_DIR)/route.stamp: $(RESULTS_DIR)/7_groute.odb FORCE
@@ -126,6 +126,7 @@ $(STAMP_DIR)/route.stamp: $(RESULTS_DIR)/7_groute.odb FORCE
 $(RESULTS_DIR)/6_cts.odb: $(STAMP_DIR)/cts.stamp
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) -log $(LOG_DIR)/6_cts.log flow/cts.tcl
+	$(OPENROAD) -log $(LOG_DIR)/6_shift_hold.log flow/shift_hold.tcl
 
 $(RESULTS_DIR)/7_groute.odb: $(STAMP_DIR)/groute.stamp
 	$(OPENROAD) -log $(LOG_DIR)/7_groute.log flow/groute.tcl
@@ -133,6 +134,49 @@ $(RESULTS_DIR)/7_groute.odb: $(STAMP_DIR)/groute.stamp
 $(RESULTS_DIR)/8_route.odb: $(STAMP_DIR)/route.stamp
 	$(OPENROAD) -log $(LOG_DIR)/8_route.log flow/droute.tcl
 
+$(STAMP_DIR)/final.stamp: $(RESULTS_DIR)/8_route.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/final.tcl $(COMMON) $(RESULTS_DIR)/8_route.odb
+$(STAMP_DIR)/gds.stamp: $(RESULTS_DIR)/final.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/stream_gds.py $(RESULTS_DIR)/final.def $(GDS_FILES)
+
+$(RESULTS_DIR)/final.odb: $(STAMP_DIR)/final.stamp
+	$(OPENROAD) -log $(LOG_DIR)/9_final.log flow/final.tcl
+
+# Stream with the kit's layer map, and the LEFs named by absolute path, since KLayout
+# otherwise looks for them beside the DEF and drops the signal vias with only a warning.
+GDS_FILES = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+LEF_FILES = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach m,$(SRAM_MACROS),$(abspath $(VIEWS_DIR)/$(m).lef))
+$(RESULTS_DIR)/final.gds: $(STAMP_DIR)/gds.stamp
+	klayout -zz -r flow/stream_gds.py -rd design=$(DESIGN) -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
+	  -rd def_file=$(RESULTS_DIR)/final.def -rd lef_files=$(subst $(space),$(comma),$(LEF_FILES)) \
+	  -rd gds_files=$(subst $(space),$(comma),$(GDS_FILES)) -rd gds_file=$(RESULTS_DIR)/final.gds \
+	  > $(LOG_DIR)/9_gds.log 2>&1 || (tail -20 $(LOG_DIR)/9_gds.log; exit 1)
+	@tail -1 $(LOG_DIR)/9_gds.log
+	klayout -zz -r flow/image.py -rd def_file=$(RESULTS_DIR)/final.def \
+	  -rd lef_files=$(subst $(space),$(comma),$(LEF_FILES)) -rd png=$(RESULTS_DIR)/final.png
+
+# Hand-off views: a timing model and parasitics for each corner, in a session each, then the abstract
+HANDOFF_DIR = $(RESULTS_DIR)/handoff
+$(HANDOFF_DIR)/handoff.done: $(RESULTS_DIR)/final.gds flow/handoff.tcl
+	HANDOFF_CORNER=slow $(OPENROAD) -log $(LOG_DIR)/10_handoff_slow.log flow/handoff.tcl
+	HANDOFF_CORNER=fast $(OPENROAD) -log $(LOG_DIR)/10_handoff_fast.log flow/handoff.tcl
+	HANDOFF_CORNER=typical $(OPENROAD) -log $(LOG_DIR)/10_handoff_typical.log flow/handoff.tcl
+	cp $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.v $(HANDOFF_DIR)/
+	$(PYTHON) scripts/pin_order.py $(RESULTS_DIR)/final.def --table $(HANDOFF_DIR)/pin_order.csv
+	@touch $@
+
+# Feed points for the sign-off's IR-drop analysis, from the power grid stage
+power-sources: $(RESULTS_DIR)/4_pdn.odb
+	$(PYTHON) scripts/power_sources.py $(RESULTS_DIR)/power_sources.json signoff/power_sources.toml
+
+# Everything to GDS and the hand-off views, then the sign-off and the project's own checks
+signoff: $(HANDOFF_DIR)/handoff.done
+	bash scripts/signoff.sh
+
 cts:    $(RESULTS_DIR)/6_cts.odb
 groute: $(RESULTS_DIR)/7_groute.odb
 route:  $(RESULTS_DIR)/8_route.odb
+final:  $(RESULTS_DIR)/final.odb
+gds:    $(RESULTS_DIR)/final.gds
+handoff: $(HANDOFF_DIR)/handoff.done
+.PHONY: final gds handoff power-sources signoff

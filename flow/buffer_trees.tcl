@@ -146,3 +146,37 @@ proc rebuild_buffer_chains {min_depth fanout leaf_cell branch_cell} {
   global_connect
   puts "Buffer trees: $nets nets, $removed chain buffers removed, $inserted tree buffers inserted"
 }
+
+# Remove serial chains of rebuffer cells, at least min_length long, that setup repair leaves on single-load nets
+# Such a chain of unit buffers only adds delay: one of 19 added 3.2 ns to a lag-product path.
+proc remove_rebuffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set names {}
+  set chains 0
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    # Start only at the head of a chain
+    set input [[$inst findITerm A] getNet]
+    set head 1
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} { set head 0 }
+    }
+    if {!$head} continue
+    set chain [list [$inst getName]]
+    set current $inst
+    while {1} {
+      set loads [lmap iterm [[[$current findITerm X] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      if {[llength $loads] != 1} break
+      set next [[lindex $loads 0] getInst]
+      if {![string match rebuffer* [$next getName]]} break
+      lappend chain [$next getName]
+      set current $next
+    }
+    if {[llength $chain] < $min_length} continue
+    lappend names {*}$chain
+    incr chains
+  }
+  # Name the buffers exactly: an empty list would strip every buffer in the design
+  if {[llength $names]} { remove_buffers {*}$names }
+  puts "Rebuffer chains: $chains chains, [llength $names] buffers removed"
+}

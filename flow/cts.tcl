@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] buffer_trees.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
 
 read_db $results/5_place.odb
 read_timing
@@ -26,8 +27,13 @@ report_worst_slack -max
 # repair_design buffers a long net for load slew along its Steiner trunk, so the far loads of a
 # lag or reset net sit behind up to ten buffers in series. A tree puts every load two or three deep.
 rebuild_buffer_chains $::env(CHAIN_DEPTH) 10 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8
+remove_rebuffer_chains 3
 estimate_parasitics -placement
-repair_design
+
+# Repair slew and capacitance with a margin, since the antenna diodes that global route adds load the
+# long nets again. It runs here on placement parasitics, because on global-route parasitics it had not
+# finished after 17 minutes.
+repair_design -slew_margin 50 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
@@ -51,7 +57,7 @@ puts "Clock tree: [llength $macro_clocks] SRAM clock pins held off the tree"
 # Dummy loads are left out, since the tree builder finds no physical view for its inverter (CTS-0118).
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -dont_use_dummy_load
+  -sink_clustering_enable -balance_levels -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
 # Join each SRAM clock pin to the nearest leaf net of the clk_dfs tree
@@ -94,6 +100,13 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_arrivals
 
+# Bring the port registers within the skew rule for port paths
+# The tree builder balances gated and free branches coarsely, and left the input valid and lag
+# registers 0.63 ns after the mean, against a rule of 0.5 ns.
+balance_port_registers clk_dfs 0.4e-9 0.15e-9
+estimate_parasitics -placement
+report_clock_arrivals
+
 # Count port budgets from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -104,6 +117,7 @@ report_worst_slack -min
 
 # Repair setup, then hold with a margin
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -verbose
+remove_rebuffer_chains 3
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 detailed_placement
 optimize_mirroring
@@ -125,4 +139,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_design_area
 
-save_stage 6_cts
+save_stage 6_1_cts

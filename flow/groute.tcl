@@ -57,15 +57,15 @@ report_worst_slack -min
 report_tns
 
 # Repair timing on global-route parasitics
-global_route -start_incremental
+# Incremental routing during repair stopped on GRT-0228 (an edge usage of 65534), so the repairs are
+# estimated from placement where they change a net, and the whole design is routed again after them.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -allow_congestion
 
-# Route again from scratch, since the incremental pass left overflow that a full pass removes
+# Route again
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $::env(BUILD_DIR)/flow/7_congestion.rpt
 estimate_parasitics -global_routing
