@@ -1,4 +1,4 @@
-include = "signoff/petrolia_dfs.limits.toml"
+include = ["signoff/petrolia_dfs.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4.0
 
@@ -21,14 +21,22 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# SRAM macros, with behavioural models that print nothing
+# SRAM macros, with behavioural models that print nothing, and the flow's copies of their LEFs,
+# which add a gate area to each input pin so that antenna repair protects the nets into them
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "$results/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "$results/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# The SRAM views limit every input pin's slew to 0.04 ns, which no cell of the kit meets.
+[[timing.macro_pin]]
+name = ["*.u_macro/*"]
+reason = "the SRAMs' Liberty gives each input pin a 0.04 ns slew limit that no driver in the kit meets; the pins are held to the constraints' 1.0 ns limit"
 
 # Scan
 [[inserted]]
