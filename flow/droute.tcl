@@ -8,9 +8,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 proc route {report} {
   set start [clock seconds]
-  detailed_route -output_drc $report \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
   puts "Detailed route: [expr {[clock seconds] - $start}] s"
 }
 

@@ -12,7 +12,9 @@ config.cell_outline_layer = "OUTLINE (235/0)"
 config.produce_placement_blockages = True
 config.placement_blockage_layer = "PLACEMENT_BLK (236/0)"
 config.produce_regions = False
-config.produce_routing = False
+# Draw the signal routing too when asked, for the routed picture
+routed = globals().get("routing", "0") == "1"
+config.produce_routing = routed
 config.produce_special_routing = False
 config.produce_via_geometry = False
 config.produce_obstructions = False
@@ -52,6 +54,9 @@ for line in open(def_file):
         master = words[2]
         if "PLACED" not in words and "FIXED" not in words or "tapvpwrvgnd" in master or master not in sizes:
             continue
+        # Leave fill out of the routed picture, where it would hide the wires
+        if routed and "__fill_" in master:
+            continue
         at = words.index("PLACED") if "PLACED" in words else words.index("FIXED")
         x, y, orientation = float(words[at + 1]), float(words[at + 2]), words[at + 3]
         width, height = sizes[master]
@@ -69,9 +74,15 @@ def show(source, fill, frame, dither):
     properties.dither_pattern = dither
     view.insert_layer(view.end_layers(), properties)
 
+if routed:
+    colors = {"met5": 0x9050c0, "met4": 0xc0a020, "met3": 0x40a040, "met2": 0xd04040, "met1": 0x3070c0}
+    routing_layers = {info.name: info for info in layout.layer_infos() if info.name in colors}
+    for name, color in colors.items():
+        if name in routing_layers:
+            show(f"{routing_layers[name].layer}/{routing_layers[name].datatype}@1", color, color, 0)
 show("235/0@1", 0xffffff, 0x000000, 1)
-show("238/0@1", 0x5b8fd8, 0x5b8fd8, 0)
 show("237/0@1", 0x606060, 0x202020, 0)
+show("238/0@1", 0x5b8fd8, 0x5b8fd8, 0)
 show("236/0@1", 0xe0a030, 0xa06010, 5)
 
 view.set_config("background-color", "#ffffff")

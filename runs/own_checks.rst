@@ -32,9 +32,18 @@ The project's files were not changed.
    * - Flow, unconstrained endpoint
      - an earlier state of the constraints that left the clock gates' test enable free
      - the flow stopped on the unconstrained SCE pins
-
-Not yet shown failing: the flow's checks for an illegal macro placement and
-for an unconnected supply pin.
+   * - ``scripts/pin_order.py``
+     - a copy of the placed DEF of trial-7 with ``reg_addr[3]`` and ``reg_addr[4]`` swapped
+     - ``FAIL north edge, 96 pins found and 96 expected, first difference at position 45``, exit 1
+   * - ``scripts/power_sources.py --check``
+     - a copy of ``signoff/power_sources.toml`` with one line added
+     - ``signoff/power_sources.toml differs from build/busports/power_sources.json``, exit 1
+   * - Flow, macro placement
+     - ``make floorplan`` of trial-7's scan database with ``MACRO_SPACING=-500``
+     - ``Error: u_scorer.g_memory[0].u_memory.u_macro overlaps u_scorer.g_memory[1].u_memory.u_macro``, exit 2
+   * - Flow, supply connection
+     - a copy of trial-7's floorplan database with one SRAM's ``vccd1`` pin disconnected and its connection rule removed
+     - ``PDN: u_lane0.u_fit.u_window.u_macro/vccd1 unconnected``, ``Error: 1 supply pins unconnected``, exit 2
 
 The scan flush ran on a netlist written from the globally placed database
 of trial-3 and on the placed database of trial-7 (8 chains, 7,424 flops,

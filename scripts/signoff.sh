@@ -37,13 +37,13 @@ signoff_run() {
   [ "$status" -eq 0 ] && [[ "$verdict" == "SIGNOFF PASS"* || "$verdict" == "SIGNOFF OPEN"* ]]
 }
 
+check signoff signoff_run
+check macro-power python3 scripts/macro_power.py "$out" signoff/petrolia_dfs.limits.toml
 check power-sources python3 scripts/power_sources.py "$results/power_sources.json" signoff/power_sources.toml --check
 check floorplan python3 scripts/check_floorplan.py --odb "$results/5_place.odb" --chains "$results/scan_chains.json" --settings flow/settings.mk
 check pin-order python3 scripts/pin_order.py "$results/final.def"
 check four-state python3 scripts/reset_xcheck.py --netlist "$results/final.v"
 check scan-flush python3 scripts/scan_flush.py --odb "$results/final.odb" --chains "$results/scan_chains.json"
-check signoff signoff_run
-check macro-power python3 scripts/macro_power.py "$out" signoff/petrolia_dfs.limits.toml
 
 echo "signoff.sh: failed: ${failures[*]:-none}"
 echo "signoff.sh: $passed passed, $failed failed"
