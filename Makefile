@@ -152,7 +152,7 @@ $(RESULTS_DIR)/final.gds: $(STAMP_DIR)/gds.stamp
 	  -rd gds_files=$(subst $(space),$(comma),$(GDS_FILES)) -rd gds_file=$(RESULTS_DIR)/final.gds \
 	  > $(LOG_DIR)/9_gds.log 2>&1 || (tail -20 $(LOG_DIR)/9_gds.log; exit 1)
 	@tail -1 $(LOG_DIR)/9_gds.log
-	klayout -zz -r flow/image.py -rd def_file=$(RESULTS_DIR)/final.def \
+	klayout -zz -r flow/image.py -rd routing=1 -rd def_file=$(RESULTS_DIR)/final.def \
 	  -rd lef_files=$(subst $(space),$(comma),$(LEF_FILES)) -rd png=$(RESULTS_DIR)/final.png
 
 # Hand-off views: a timing model and parasitics for each corner, in a session each, then the abstract
