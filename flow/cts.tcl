@@ -23,6 +23,20 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement
 report_worst_slack -max
 
+# Give every tied input its own tie cell beside it
+# One tie cell served all the constant pins of an SRAM, and its net to the far pins broke the antenna rule.
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+
+# Drive each gated clock from the strongest clock gate
+# The wrapper instantiates sdlclkp_1, which gave clock pins behind small gates over 150 ps of slew
+# at the typical corner.
+set strong_gate [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set gates [instances_of sky130_fd_sc_hd__sdlclkp_1]
+foreach inst $gates { $inst swapMaster $strong_gate }
+puts "Clock gates: [llength $gates] resized to sdlclkp_4"
+estimate_parasitics -placement
+
 # Replace the repair chains on high-fanout nets by trees
 # repair_design buffers a long net for load slew along its Steiner trunk, so the far loads of a
 # lag or reset net sit behind up to ten buffers in series. A tree puts every load two or three deep.
@@ -60,12 +74,27 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -sink_clustering_enable -balance_levels -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
-# Join each SRAM clock pin to the nearest leaf net of the clk_dfs tree
+# Net at the top of the buffers above a clock net: the clock port, or a clock gate's output
+proc buffered_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match *clkbuf* [[$driver getMaster] getName]]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Join each SRAM clock pin to the nearest leaf net of the free clk_dfs tree
+# A leaf below a clock gate would clock the macro only when that gate's enable is high.
 set leaves {}
+set macro_clock_buffers 0
 foreach inst [$block getInsts] {
   if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
   set output [$inst findITerm X]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  if {[[buffered_root [$output getNet]] getName] ne "clk_dfs"} continue
   set sinks 0
   foreach iterm [[$output getNet] getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK"} { incr sinks }
@@ -81,9 +110,23 @@ foreach iterm $macro_clocks {
     set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$length < $distance} { set distance $length; set best $net }
   }
-  $iterm connect $best
+  # Drive a far pin through a buffer beside it, so that the long wire ends at a buffer input
+  if {$distance > 100000} {
+    set name macro_clock_buffer_[incr macro_clock_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] $name]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    [$buffer findITerm A] connect $best
+    $iterm connect $output
+  } else {
+    $iterm connect $best
+  }
   puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [expr {$distance / 1000.0}] um"
 }
+global_connect
 repair_clock_nets
 
 # Drive each clock from a buffer at its pin
@@ -103,7 +146,8 @@ report_clock_arrivals
 # Bring the port registers within the skew rule for port paths
 # The tree builder balances gated and free branches coarsely, and left the input valid and lag
 # registers 0.63 ns after the mean, against a rule of 0.5 ns.
-balance_port_registers clk_dfs 0.4e-9 0.15e-9
+balance_port_registers clk_dfs 0.4e-9 0.15e-9 0.3e-9
+detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals
 

@@ -62,6 +62,8 @@ report_tns
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+# Repair slew again where the timing repair resized or moved drivers
+repair_design
 detailed_placement
 check_placement -verbose
 

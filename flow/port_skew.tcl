@@ -11,12 +11,14 @@ proc clock_domain_root {net} {
   }
 }
 
-# Move each port register that is clocked further than limit from the mean at the slow corner onto the
-# nearest net of its own gated or free tree whose buffer switches within target of the mean
-proc balance_port_registers {clock limit target} {
+# Drive each port register that is clocked further than limit from the mean at the slow corner through a
+# buffer of its own, from the nearest net of its own gated or free tree whose buffer switches about one
+# buffer delay ahead of the mean. A plain move onto such a net left a long clock wire with 386 ps of slew.
+proc balance_port_registers {clock limit target buffer_delay} {
   set registers [port_registers]
   lassign [::clock_arrival::measure $clock] name pins means
   set mean [dict get $means slow]
+  set wanted [expr {$mean - $buffer_delay}]
 
   # Arrival, root and place of every net that a clock buffer drives, leaves and branches alike
   set candidates [dict create]
@@ -25,36 +27,59 @@ proc balance_port_registers {clock limit target} {
     set arrivals [::clock_arrival::at_vertex [lindex [$output vertices] 0] rise 1]
     if {![dict exists $arrivals $clock slow]} continue
     set arrival [dict get $arrivals $clock slow]
-    if {abs($arrival - $mean) > $target} continue
+    if {abs($arrival - $wanted) > $target} continue
     set net [get_nets -of_objects $output]
     lassign [[sta::sta_to_db_pin $output] getAvgXY] found x y
     dict lappend candidates [clock_domain_root $net] [list [sta::sta_to_db_net $net] $x $y]
   }
 
-  # Move the registers outside the limit
-  set moved 0
+  # Group the registers outside the limit by the leaf that clocks them
+  set groups [dict create]
   dict for {pin corners} $pins {
     if {![dict exists $registers [get_full_name [$pin instance]]]} continue
     set offset [expr {[dict get $corners slow] - $mean}]
     if {abs($offset) <= $limit} continue
-    set root [clock_domain_root [get_nets -of_objects $pin]]
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] [list $pin $offset]
+  }
+
+  # Give each group a buffer at its centre, fed from the nearest candidate of its tree
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+  set moved 0
+  dict for {leaf members} $groups {
+    set root [clock_domain_root [get_nets $leaf]]
     if {![dict exists $candidates $root]} {
-      puts [format "Port skew: %s %+.3f ns, no net of %s near the mean" [get_full_name $pin] [expr {$offset * 1e9}] $root]
+      puts "Port skew: [llength $members] registers on $leaf, no net of $root near the mean"
       continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [$iterm getAvgXY] found x y
+    set iterms [lmap member $members { sta::sta_to_db_pin [lindex $member 0] }]
+    set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
+    set ys [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
     set best ""
     set distance 1e12
-    foreach leaf [dict get $candidates $root] {
-      lassign $leaf net leaf_x leaf_y
-      set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    foreach candidate [dict get $candidates $root] {
+      lassign $candidate net net_x net_y
+      set length [expr {abs($net_x - $x) + abs($net_y - $y)}]
       if {$length < $distance} { set distance $length; set best $net }
     }
-    $iterm disconnect
-    $iterm connect $best
-    incr moved
-    puts [format "Port skew: %s %+.3f ns, moved to %s, %.0f um" [get_full_name $pin] [expr {$offset * 1e9}] [$best getName] [expr {$distance / 1000.0}]]
+    set name port_skew_buffer_[incr ::port_skew_count]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    [$buffer findITerm A] connect $best
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr moved [llength $iterms]
+    puts [format "Port skew: %d registers on %s, worst %+.3f ns, now behind %s from %s, %.0f um" [llength $iterms] $leaf \
+      [expr {[tcl::mathfunc::max {*}[lmap member $members { expr {abs([lindex $member 1])} }]] * 1e9}] $name [$best getName] [expr {$distance / 1000.0}]]
   }
+  global_connect
   puts "Port skew: $moved port registers moved"
 }

@@ -35,7 +35,7 @@ lef = "$results/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # The SRAM views limit every input pin's slew to 0.04 ns, which no cell of the kit meets.
 [[timing.macro_pin]]
-name = ["*.u_macro/*"]
+name = ["*.u_macro/clk*", "*.u_macro/csb*", "*.u_macro/web*", "*.u_macro/wmask*", "*.u_macro/addr*", "*.u_macro/din*"]
 reason = "the SRAMs' Liberty gives each input pin a 0.04 ns slew limit that no driver in the kit meets; the pins are held to the constraints' 1.0 ns limit"
 
 # Scan
