@@ -16,11 +16,13 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 if {$corner eq "slow"} { write_sdc -no_timestamp $handoff/$design.sdc }
 
-# Extract with the kit's rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $handoff/${design}_$corner.spef
-read_spef $handoff/${design}_$corner.spef
+# Extract once with the kit's rules, which have one nominal corner, and share the result
+if {$corner eq "slow"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $handoff/$design.spef
+}
+read_spef $handoff/$design.spef
 
 # Timing model without the outside drivers and loads, which the integrating level supplies
 # write_timing_model would count the input driver into every arc.
@@ -28,10 +30,10 @@ set_drive 0 [all_inputs]
 set_load 0 [all_outputs]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $handoff/${design}_$corner.lib
-puts "Hand-off: wrote $handoff/${design}_$corner.lib and .spef"
+puts "Hand-off: wrote $handoff/${design}_$corner.lib"
 
 # Abstract once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
-  puts "Hand-off: wrote $handoff/$design.lef and $handoff/$design.sdc"
+  puts "Hand-off: wrote $handoff/$design.lef, .sdc and .spef"
 }

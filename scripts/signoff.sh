@@ -29,7 +29,9 @@ check() {
 signoff_run() {
   local log="$out.log"
   mkdir -p "$(dirname "$out")"
-  signoff run signoff/petrolia_dfs.toml -j "$threads" --out "$out" 2>&1 | tee "$log"
+  # shellcheck disable=SC2086
+  signoff run signoff/petrolia_dfs.toml -D results="$results" -D database="$results/final.odb" \
+    -j "$threads" --out "$out" ${SIGNOFF_ARGS:-} 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
   local verdict
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -n 1)
