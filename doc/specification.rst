@@ -374,7 +374,9 @@ behind ``dfs_reset_sync``. The resets and their minimum length are given in
 the interface document.
 
 Every register bank with an enable is clocked through ``dfs_clock_gate``
-(``sky130_fd_sc_hd__sdlclkp``), whose test enable is ``scan_en``. Scan is
+(``sky130_fd_sc_hd__sdlclkp``), whose test enable is ``scan_en``. The
+wrapper instantiates the smallest size, and the flow gives every gate the
+largest (``sdlclkp_4``) before the clock tree is built. Scan is
 inserted by the flow into eight chains. Time-based settings (``BURST_GAP``,
 ``BURST_TIMEOUT``, ``WINDOW``) are registers in ``clk_dfs`` cycles, because
 the ECO revision cannot change the function. Software writes the 80 MHz
@@ -473,6 +475,17 @@ and the scan ports are timed against ``clk_reg`` with their hold checks. The
 flow repairs hold in shift mode in a session of its own after the clock tree,
 because only that mode times ``scan_in`` into the first flop of each
 ``clk_dfs`` chain.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``2bd7fa6``, the last commit that changed
+``rtl/``, once the first full pass had been routed and signed off with its
+misses listed. A later change to the RTL needs a reason from a report, a
+review or a failing test, and is made as an ECO where the base revision is
+concerned. At freeze the die is 2,861.52 x 1,788.45 um and the core
+2,840.96 x 1,765.28 um, with its lower left corner at (10.12, 10.88) um, and
+the outline is fixed from then on.
 
 ECO revision
 ------------

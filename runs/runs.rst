@@ -6,7 +6,9 @@ at the slow corner (ss, 1.60 V, 100 C) and hold at the fast corner (ff,
 1.95 V, -40 C), with 5% derates and the specification's uncertainty. Up to
 trial-4 the clocks are ideal and the parasitics are estimated from
 placement, and hold is not repaired, so hold is not judged there. trial-5
-has propagated clocks, and trial-6 global-route parasitics.
+has propagated clocks, and trial-6 global-route parasitics. From trial-8 on
+the figures at 12.5 ns are from global route, and those at 13.0208 ns and
+hold come from the sign-off run on extracted parasitics where one was made.
 Area is the synthesized standard-cell area.
 
 .. list-table::
@@ -94,6 +96,46 @@ Area is the synthesized standard-cell area.
      - not routed
      - 71,270
      - 0.601
+   * - trial-8
+     - GDS, from trial-7's placement
+     - -0.562 ns (global route)
+     - -7.58 ns (global route)
+     - -0.054 ns (global route)
+     - +0.044 ns (global route)
+     - 0
+     - 0 router violations
+     - 71,270
+     - 0.601
+   * - trial-9
+     - GDS and sign-off
+     - -0.562 ns (global route)
+     - -7.41 ns (global route)
+     - +0.136 ns (sign-off)
+     - -0.014 ns (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 71,270
+     - 0.601
+   * - trial-10
+     - clock tree, failed (script edited while it ran)
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - 71,270
+     - 0.601
+   * - trial-11
+     - GDS and sign-off, from trial-9's placement
+     - -0.352 ns (global route)
+     - -6.21 ns (global route)
+     - +0.197 ns (sign-off)
+     - -0.025 ns (sign-off, func); -0.033 ns (shift)
+     - 0
+     - 0 router, 0 DRC
+     - 71,270
+     - 0.601
 
 The records below give the cause and the fix of each.
 
@@ -102,4 +144,5 @@ The records below give the cause and the fix of each.
    trial_synthesis
    trial_placement
    trial_clock_tree
+   trial_route
    own_checks

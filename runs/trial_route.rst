@@ -181,3 +181,95 @@ hold the other value until it is first loaded. This has not been proved.
 Gate-level simulation of the synthesized netlist passes every bench run
 from three random starts and from all ones, and equiv proves the final
 netlist equal to the synthesized one apart from the SRAM clocks above.
+
+trial-11 and its sign-off
+-------------------------
+
+trial-11 starts from trial-9's placed database and runs the fixed clock
+tree, global route, detailed route, fill and GDS stages. It added 158 tie
+cells, resized 115 clock gates, and gave the two groups of late port
+registers a buffer each. Eleven of the 14 SRAM clock pins lie more than
+100 um from the nearest leaf of the free tree (up to 1,107 um), and each got
+a buffer beside it. The static IR drop is 0.214% (3.86 mV) with the feed
+points at the 258 strap ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - trial-9
+     - trial-11
+   * - Setup WNS / TNS at 12.5 ns, global route
+     - -0.562 / -7.41 ns
+     - -0.352 / -6.21 ns
+   * - Setup slack at 13.0208 ns, sign-off, ss, both modes
+     - +0.136 ns
+     - +0.197 ns
+   * - Hold slack, sign-off, ff, func / shift
+     - -0.014 / -0.014 ns
+     - -0.025 / -0.033 ns
+   * - Hold slack, sign-off, tt, shift
+     - not failing
+     - -0.072 ns (``scan_in[5]``)
+   * - ``clk_dfs`` latency, sign-off, ss
+     - 4.16 ns
+     - 4.01 ns
+   * - Port-register skew, sign-off
+     - 0.397 ns
+     - 0.299 ns
+   * - Clock-pin slew, sign-off, tt
+     - 386.5 ps, 140 pins over 150 ps
+     - 279.9 ps, 126 pins over
+   * - Antenna violations, sign-off
+     - 1 net
+     - none
+   * - Slew over 1.0 ns, sign-off, ss
+     - 33 pins
+     - 44 pins
+   * - Detailed routing time, 8 threads
+     - 31 + 12 + 7 + 7 minutes
+     - 25 + 16 + 9 + 6 minutes
+   * - Antenna nets before each repair round
+     - 140, 14, 5
+     - 150, 5, 1
+
+``make signoff`` on trial-11 ended with ``SIGNOFF FAIL petrolia_dfs (not
+signed off): 25 passed; failed: rtl, slack, clocks, electrical``. lock,
+design, bench, coverage, mutants, gatesim, size, equiv, structure,
+crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs,
+corners, parasitics, sdc, constrained, exceptions and goals passed, in both
+modes at the slow, typical and fast corners. The failures are listed in
+``signoff/pending`` with their figures, so the next run's verdict is OPEN
+until they are fixed. Some lines of the run:
+
+.. code-block:: text
+
+   fail hold/func/ff_n40C_1v95: -0.02486 ns (at least 0), u_scorer.g_memory[1].u_memory.p0_rdata[19]_reg/Q
+        to u_grouper.u_mean.u_divider.remainder[10]_reg/SCD; 2 of 14974 endpoints miss
+   fail hold/shift/tt_025C_1v80: -0.071515 ns (at least 0), scan_in[5] to u_lane0.u_framer.last_freq[3]_reg/SCD
+   fail slew/func/tt_025C_1v80: 279.92 ps (at most 150), u_lane0.u_cordic.stage_valid[1]_reg/CLK; 126 of 7438 pins over
+   fail slew/func/ss_100C_1v60: 44 pins over; worst u_regs.u_dropped1_count.u_gate.u_cell/GATE 1.565 ns (at most 1)
+   fail port_buffers: 2 ports meet logic with no buffer or pad between: rst_dfs_n, rst_reg_n
+   PASS  drc          3 of 3 items passed, 1900 s
+   PASS  lvs          11 of 11 items passed, 1111 s
+   PASS  ir           2 of 2 items passed, 704 s
+
+Power on the bench's workload is 117.6 mW at the typical corner, of which
+59.6 mW are the SRAMs: 2.96 to 4.26 mW each from Liberty and the 5 mW each
+that the limits add (``scripts/macro_power.py``). The power and IR figures
+are estimates, because the SRAM figures are. DRC density was not checked.
+
+The project's own checks ran in the same ``make signoff``: the feed points
+match the grid, the pin order holds, the four-state simulation of the final
+netlist finds no unknown output after reset, and the scan flush passes on
+the final netlist (8 chains, 7,424 flops). The floorplan check failed to run
+in the trial folder, which lacked the floorplan database
+(``std::__ios_failure`` on reading it); run again with ``--floorplan``
+pointing to trial-9's, from which trial-11 was placed, it passed with no
+failure.
+
+Not fixed in this pass: the hold misses of a few tens of picoseconds (an
+ECO stage on the routed database is the plan), the clock-pin slew, the slew
+and port-buffer misses, and the rtl check, whose fix is to keep the
+constant registers through synthesis. Setup at the ECO period of 12.5 ns is
+0.352 ns short at global route.

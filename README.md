@@ -9,73 +9,90 @@ a scorer raises a detect event when enough consistent bursts fall within a
 12 s window. The block is one flat sky130hd design with seven SRAM macros,
 closed at 76.8 MHz and then raised to 80 MHz by timing ECO rounds.
 
-![Placed layout, run trial-7](runs/images/trial_place.png)
+![Routed layout, run trial-11](runs/images/trial11_routed.png)
 
-The picture is the placed database of run trial-7 (commit `82dfd22`): the
+The picture is the routed design of run trial-11 (commit `17ca52b`): the
 fit windows at the west ends of both macro rows, the pulse record and burst
-entry memories to the east, and lane 0 and lane 1 in the upper and lower
-halves of the band between them.
+entry memories to the east, lane 0 and lane 1 in the upper and lower halves
+of the band between them, and the signal wiring on met1 to met5 (fill cells
+left out).
 
 ## Targets and results
 
-Figures come from commit `82dfd22`. The testbench figures come from
-`signoff run signoff/petrolia_dfs.toml --only lock,design,bench,mutants,coverage`, and the
-layout figures from run trial-7 (see [runs](runs/runs.rst)). The clock tree and global route of trial-5 and trial-6 are recorded there but not closed. Timing at
-placement uses ideal clocks and placement parasitics, so it is an estimate.
+Figures come from run trial-11, built by `make` at commit `17ca52b` and
+judged by `make signoff` (see [runs](runs/runs.rst) and
+[the record of the first full pass](runs/trial_route.rst)). That run ended
+SIGNOFF FAIL on four checks, whose misses are now listed in
+`signoff/pending`. A run of the same layout with that list is expected to
+end SIGNOFF OPEN, but has not been made. Nothing here is signed off until
+the verdict is SIGNOFF PASS. Timing on paths that touch
+an SRAM is an estimate, because the macros have only a typical view.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured (trial-11) | Status |
 |---|---|---|---|
-| `clk_dfs`, base revision | 13.0208 ns at ss, 1.60 V, 100 C, 5% OCV | WNS +0.074 ns at placement | trial-7 |
-| `clk_dfs`, ECO revision | 12.5 ns | WNS -0.134 ns, TNS -0.87 ns at placement | trial-7 |
-| `clk_reg` | 20 ns | no failing path at placement | trial-7 |
-| Hold | 50 ps uncertainty, at ss and ff | -1.27 ns at ff after a first global route | trial-6, open |
-| Throughput | 2 samples a cycle over both lanes | 2.000 | bench, workload run |
-| Pulse latency | fixed, at most 24 cycles | 20 cycles in every run, spread 0 | bench |
-| Standard cells | about 37,000 (estimate) | 71,270 synthesized, 0.601 mm2 | trial-2 |
-| `CORDIC_ITERATIONS` | 10 to 14, nearest the estimate | 10 | trial-2 |
-| Outline | 1.6:1, long side east-west | 2,861.52 x 1,788.45 um | trial-7 |
-| Utilization at floorplan | 45% | 45.1% | trial-7 |
-| Routing layers | met1 to met5, grid on met4 and met5 | met1 to met5, grid met1/met4/met5 | floorplan check |
-| Scan | eight chains, no mixed domains | 8 chains, 77 clk_reg and 1,049 to 1,050 clk_dfs flops | floorplan check |
-| Static IR drop | 3% a rail, 5 mW a macro | not run (not routed) | open |
+| `clk_dfs`, base revision | 13.0208 ns at ss, 1.60 V, 100 C, 5% OCV | setup slack +0.197 ns in both modes, extracted | met |
+| `clk_dfs`, ECO revision | 12.5 ns | WNS -0.352 ns, TNS -6.21 ns at global route | open (ECO rounds) |
+| `clk_reg` | 20 ns | no failing setup path | met |
+| Hold | 50 ps uncertainty, at ss, tt and ff | -0.025 ns (func, ff), -0.072 ns (shift, tt), 6 endpoints | open |
+| Port-register skew | within 500 ps of the mean arrival | 0.299 ns | met |
+| Clock-pin slew | at most 150 ps at tt | 279.9 ps, 126 of 7,438 pins over | open |
+| Slew and capacitance | 1.0 ns (SDC), Liberty limits | 44 pins over 1.0 ns (worst 1.565 ns), one output over its capacitance | open |
+| Throughput | 2 samples a cycle over both lanes | 2.000 | met |
+| Pulse latency | fixed, at most 24 cycles | 20 cycles in every run, spread 0 | met |
+| Standard cells | about 37,000 (estimate), at most 74,000 | 71,063 logic cells (90,807 placed with taps and fill), 0.863 mm2 | within the ceiling, twice the estimate |
+| `CORDIC_ITERATIONS` | 10 to 14, nearest the estimate | 10 | met |
+| Outline | 1.6:1, long side east-west | die 2,861.52 x 1,788.45 um | met |
+| Utilization | 45% at floorplan | 45.1% at floorplan, 50.5% routed | met |
+| Routing | met1 to met5, no violation | 0 router violations, 0 DRC markers, LVS clean, no antenna violation | met |
+| Static IR drop | 3% a rail, 5 mW a macro | 0.214% (3.86 mV), estimate | met |
+| Power | recorded | 117.6 mW on the workload at tt, 59.6 mW of it in the SRAMs (estimate) | recorded |
+| Scan | eight chains, no mixed domains | 8 chains, 7,424 flops, flushed on the final netlist | met |
+| Coverage | 90% of lines and branches | 97.8% and 97.2% | met |
+| Mutants | 85% overall, 70% in control logic | 100% and 85% | met |
 | ECO change count | at most 4% of cells | not started | open |
-| Sign-off | SIGNOFF PASS at every target | not run in full | open |
+| Sign-off | SIGNOFF PASS at every target | SIGNOFF FAIL before the misses were listed: rtl, slack, clocks, electrical | open |
 
 ## Status
+
+The RTL is frozen at commit `2bd7fa6`, the last commit that changed `rtl/`.
+At freeze the die is 2,861.52 x 1,788.45 um and the core 2,840.96 x
+1,765.28 um, with its lower left corner at (10.12, 10.88) um. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 Closed:
 
 - The specification, interface and review table (`doc/`), the bit-accurate
   reference model (`model/`) and the twelve testbench runs, which all pass on
-  the RTL with a throughput of 2.0 and a fixed latency of 20 cycles.
-- Mutants, in CI: 30 of 30 caught over all modules and 17 of 20 in control
-  logic (bars 85% and 70%).
-  The three survivors are equivalent in reachable operation (a fill count
-  and a valid bit that a restart or a reset always masks, and a synchronizer
-  stage whose first flop is reset).
-- Coverage: 97.8% of lines and 97.2% of branches (bar 90%), not yet in CI.
-- The flow from RTL through detailed placement on the planned floorplan, with
-  `signoff run --early` passing on the placed database (lock, constrained,
-  exceptions, sdc, placement), and size, structure, crossings, equivalence
-  with the synthesized netlist and gate-level simulation (every bench run on
-  both netlists from every start) passing on the placed netlist.
+  the RTL and on the synthesized and final netlists, with a throughput of 2.0
+  and a fixed latency of 20 cycles.
+- Mutants and coverage, both in CI.
+- The flow from RTL to GDS with `make`, and the hand-off views with
+  `make handoff`. trial-11 routes with no router violation, and passes DRC,
+  LVS, antenna, equivalence with the synthesized netlist, crossings,
+  constraints, power and IR drop in the sign-off run.
+- The own checks on the final layout: feed points, pin order, four-state
+  reset simulation, scan flush and SRAM power.
 
 Open:
 
-- Clock trees, routing, GDS and the full sign-off run have not been built.
-  No figure here is signed off.
-- Setup at 12.5 ns misses by 0.134 ns at placement. A first clock tree and
-  global route (trial-6) have no overflow but miss setup by 0.34 ns and hold
-  by 1.27 ns. The hold misses are ports timed against `clk_reg` (the resets
-  and `scan_in`) into `clk_dfs` registers, which the 4.1 ns `clk_dfs`
-  insertion delay leaves no window for, and port-register skew is 0.69 ns
-  against the 500 ps rule. Detailed routing has not been run.
-- The block holds 71,270 cells, almost twice the estimate of 37,000, while
-  its area is near the planned 0.55 mm2. The two framers hold 28,000 cells.
+- Each miss of the sign-off run stands in `signoff/pending` with its figure:
+  hold by up to 72 ps at six endpoints (scan inputs and SRAM read registers
+  into scan inputs), clock-pin slew at the typical corner, 44 pins over the
+  slew limit and one over its capacitance limit, the reset ports without a
+  port buffer, and the rtl check. No figure here is signed off.
+- The rtl check finds 103 registers that differ from the RTL only through 32
+  registers without reset that synthesis replaced by constants. Gate-level
+  simulation passes from random starts, but this is not proved. Keeping those
+  registers through synthesis is the planned fix.
+- Setup at the ECO period of 12.5 ns is 0.352 ns short at global route, and
+  the ECO stage on the routed database has not been written.
+- The block holds 71,063 cells, almost twice the estimate of 37,000, while
+  its area is near the planned 0.55 mm2 of cells at synthesis. The two
+  framers hold 28,000 cells.
 - The `p16` half of each fit window word is written but never read.
-- Scan shift passes on the placed netlist of trial-7 (8 chains, 7,424
-  flops) but has not run on a routed one. `scan_out` is unknown in
-  functional mode until a pattern has been shifted.
+- `scan_out` is unknown in functional mode until a pattern has been shifted.
+- Figures that touch an SRAM rest on its typical-only view, so they are
+  estimates. DRC density was not checked.
 
 ## Using the repository
 
@@ -88,25 +105,40 @@ The test command is
 
     make ci
 
-which runs the model's self-test, `signoff run --only lock,design,bench,mutants`,
+which runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`,
 the flow through placement, `signoff run --early` on the placed database, the
 floorplan and scan check, and `signoff run --only size,structure,crossings,equiv,gatesim`
-on the placed database. `.ci/run` calls it, and it takes about 15 minutes on
+on the placed database. `.ci/run` calls it, and it takes about 20 minutes on
 8 threads.
 
 Other targets:
 
 | Target | Result |
 |---|---|
-| `make synth`, `scan`, `floorplan`, `pdn`, `place` | stage databases in `build/petrolia_dfs/` |
+| `make` | every stage to the GDS, in `build/petrolia_dfs/` (about 2 hours on 8 threads) |
+| `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final`, `gds` | one stage and those before it |
+| `make handoff` | GDS, abstract LEF, Liberty at the slow, fast and typical corners, netlist, SPEF, SDC and pin table in `build/petrolia_dfs/handoff/` |
+| `make signoff` | the hand-off views, then `signoff run` and the own checks (`scripts/signoff.sh`, about 50 minutes) |
 | `make report` | placed timing at 12.5 ns and 13.0208 ns |
 | `make check-floorplan` | utilization, outline, macros, channels, pin sides, chains and layers |
+| `make power-sources` | `signoff/power_sources.toml` from the power grid stage |
 | `make xcheck`, `make xcheck-synth` | four-state reset simulation of the RTL or the synthesized netlist |
 | `make scan-flush` | shift through every chain of the placed netlist |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 
 `NUM_THREADS` (default 8) sets the thread count of every OpenROAD stage, and
-runs repeat exactly only at a fixed count.
+runs repeat exactly only at a fixed count. A stage runs again when the
+content of its inputs changes, not their dates.
+
+The project's own checks, run by `make signoff` on the final layout, cover
+what `signoff` does not measure: the feed points of the IR-drop analysis
+against the grid, the floorplan and scan targets, the pin order for
+hand-off, a four-state simulation of the final netlist in which no output is
+unknown after reset, a shift through every scan chain of the final netlist,
+and the SRAM power figures from the sign-off's power report. The SDC sets no
+clock-path slew limit, so no own clock-slew check is needed, and the
+sign-off's own 150 ps limit on clock pins applies. Each own check has been
+run once on a bad input and failed ([own checks](runs/own_checks.rst)).
 
 | Folder | Contents |
 |---|---|
@@ -115,8 +147,8 @@ runs repeat exactly only at a fixed count.
 | `model/` | reference model and case generator |
 | `tests/` | generated cases and the reset simulation bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/`, `Makefile` | Yosys and OpenROAD scripts, one a stage |
-| `scripts/` | CI, floorplan check, reset and scan simulations |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `flow/`, `Makefile` | Yosys, OpenROAD and KLayout scripts, one a stage |
+| `scripts/` | the steps of `make ci` and `make signoff`, and the floorplan, pin order, feed point, SRAM power, reset and scan checks |
+| `signoff/` | sign-off configuration, the specification's limits, feed points and open items |
 | `doc/` | specification, interface and design review |
-| `runs/` | run table and records |
+| `runs/` | run table, records and layout pictures |
