@@ -268,6 +268,13 @@ in the trial folder, which lacked the floorplan database
 pointing to trial-9's, from which trial-11 was placed, it passed with no
 failure.
 
+A session at the typical corner on the sign-off's parasitics lists 130
+clock pins over 150 ps, 126 of them on ``clkbuf_16`` leaves with 6 to 25
+loads and 4 behind the new ``clkbuf_8`` SRAM clock buffers. Several of those
+leaves also feed the buffers added for far SRAM clock pins and for the moved
+port registers, whose long wires now hang on them. The rest are branch
+nets that carry registers and leaves of gated trees whose sinks are spread.
+
 Not fixed in this pass: the hold misses of a few tens of picoseconds (an
 ECO stage on the routed database is the plan), the clock-pin slew, the slew
 and port-buffer misses, and the rtl check, whose fix is to keep the
