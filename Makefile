@@ -155,7 +155,7 @@ $(RESULTS_DIR)/final.gds: $(STAMP_DIR)/gds.stamp
 	klayout -zz -r flow/image.py -rd routing=1 -rd def_file=$(RESULTS_DIR)/final.def \
 	  -rd lef_files=$(subst $(space),$(comma),$(LEF_FILES)) -rd png=$(RESULTS_DIR)/final.png
 
-# Hand-off views: a timing model and parasitics for each corner, in a session each, then the abstract
+# Hand-off views: a timing model for each corner, each in a session of its own, one SPEF and the abstract
 HANDOFF_DIR = $(RESULTS_DIR)/handoff
 $(HANDOFF_DIR)/handoff.done: $(RESULTS_DIR)/final.gds flow/handoff.tcl
 	HANDOFF_CORNER=slow $(OPENROAD) -log $(LOG_DIR)/10_handoff_slow.log flow/handoff.tcl
