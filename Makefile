@@ -138,7 +138,7 @@ $(RESULTS_DIR)/8_route.odb: $(STAMP_DIR)/route.stamp
 	$(OPENROAD) -log $(LOG_DIR)/8_route.log flow/droute.tcl
 
 $(STAMP_DIR)/repair.stamp: $(RESULTS_DIR)/8_route.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ flow/repair_routed.tcl flow/extract.tcl flow/routing.tcl flow/clock_check.tcl $(COMMON) $(RESULTS_DIR)/8_route.odb $(SDC) CLK_DFS_TARGET=$(CLK_DFS_TARGET) HOLD_MARGIN=$(HOLD_MARGIN) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) ROUTED_REPAIR=$(ROUTED_REPAIR) CLOCK_CHECK_STOP=$(CLOCK_CHECK_STOP) NUM_THREADS=$(NUM_THREADS)
+	@$(PYTHON) flow/stamp.py $@ flow/repair_routed.tcl flow/extract.tcl flow/routing.tcl flow/clock_check.tcl $(COMMON) $(RESULTS_DIR)/8_route.odb $(SDC) CLK_DFS_TARGET=$(CLK_DFS_TARGET) HOLD_MARGIN=$(HOLD_MARGIN) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) ROUTED_REPAIR=$(ROUTED_REPAIR) CLOCK_CHECK_STOP=$(CLOCK_CHECK_STOP) CLOCK_SLEW_MARGIN=$(CLOCK_SLEW_MARGIN) CLOCK_LEAF_SPAN=$(CLOCK_LEAF_SPAN) NUM_THREADS=$(NUM_THREADS)
 $(STAMP_DIR)/final.stamp: $(RESULTS_DIR)/8_repair.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ flow/final.tcl $(COMMON) $(RESULTS_DIR)/8_repair.odb
 $(STAMP_DIR)/gds.stamp: $(RESULTS_DIR)/final.odb FORCE
@@ -152,17 +152,21 @@ define extract
 	for pid in $$pids; do wait $$pid || { echo "Extraction of $(1) failed"; exit 1; }; done
 endef
 
-# Repair hold and electrical misses on the routed database, in each mode, and check the clock pins
-# The repair is off by default: its detailed route stopped on DRT-1231 at a pin that no repair touched.
-# The clock check reports without stopping the flow until the tree meets its limit.
-ROUTED_REPAIR    ?= 0
-CLOCK_CHECK_STOP ?= 0
+# Repair the routed database: split clock leaves that miss the slew limit and resize drivers of slew
+# misses, then repair hold in each mode, each pass on parasitics extracted after the one before
+ROUTED_REPAIR     ?= 1
+CLOCK_CHECK_STOP  ?= 0
+CLOCK_SLEW_MARGIN ?= 0.02
+CLOCK_LEAF_SPAN   ?= 300
+export CLOCK_SLEW_MARGIN CLOCK_LEAF_SPAN
 $(RESULTS_DIR)/8_repair.odb: $(STAMP_DIR)/repair.stamp
 ifeq ($(ROUTED_REPAIR),1)
 	$(call extract,8_route)
-	REPAIR_MODE=func REPAIR_FROM=8_route REPAIR_TO=8_1_repair ROUTE_LOG=$(LOG_DIR)/8_1_repair.log $(OPENROAD) -log $(LOG_DIR)/8_1_repair.log flow/repair_routed.tcl
+	REPAIR_MODE=clock REPAIR_FROM=8_route REPAIR_TO=8_1_repair $(OPENROAD) -log $(LOG_DIR)/8_1_repair.log flow/repair_routed.tcl
 	$(call extract,8_1_repair)
-	REPAIR_MODE=shift REPAIR_FROM=8_1_repair REPAIR_TO=8_repair ROUTE_LOG=$(LOG_DIR)/8_2_repair.log $(OPENROAD) -log $(LOG_DIR)/8_2_repair.log flow/repair_routed.tcl
+	REPAIR_MODE=func REPAIR_FROM=8_1_repair REPAIR_TO=8_2_repair $(OPENROAD) -log $(LOG_DIR)/8_2_repair.log flow/repair_routed.tcl
+	$(call extract,8_2_repair)
+	REPAIR_MODE=shift REPAIR_FROM=8_2_repair REPAIR_TO=8_repair $(OPENROAD) -log $(LOG_DIR)/8_3_repair.log flow/repair_routed.tcl
 else
 	cp $(RESULTS_DIR)/8_route.odb $@
 endif

@@ -3,56 +3,15 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] routing.tcl]
 
-# Route, and where the router finds a pin without an access point (DRT-1231), take the wires off every
-# net of that pin's cell and route again
-# This replaces the plain route of the routing procedures. On the routed database the router stopped so
-# on u_scorer.entry_valid[60]_reg/RESET_B, a register that no repair had touched, however many wires
-# around the new cells were cleared.
-proc route {report} {
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    set start [clock seconds]
-    if {![catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} error]} {
-      puts "Detailed route: [expr {[clock seconds] - $start}] s"
-      return
-    }
-    if {![string match *DRT-1231* $error] || ![info exists ::env(ROUTE_LOG)]} { error $error }
-    set file [open $::env(ROUTE_LOG)]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-    close $file
-    if {![llength $pins]} { error $error }
-    set pin [lindex $pins end]
-    set name [join [lrange [split $pin /] 0 end-1] /]
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {\\ ""} $name]] }
-    if {$inst eq "NULL"} { error "$error on $pin, whose cell is not found" }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "Detailed route: no access point on $pin, wires of [$inst getName] cleared, attempt [expr {$attempt + 1}]"
-  }
-  error "detailed route found pins without access points five times"
-}
-
 set mode $::env(REPAIR_MODE)
 set stage $::env(REPAIR_FROM)
 read_db $results/$stage.odb
 read_timing
 set_parasitics
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
 set_dont_use {*probe* *lpflow* *_0 *sdf* *sedf* *edf* *dlx* *dlr* *dlclkp* *clkdlybuf*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-foreach item $::env(GRT_ADJUSTMENTS) {
-  lassign [split $item :] layer value
-  set_global_routing_layer_adjustment $layer $value
-}
 
-# Route globally afresh and keep the routes up to date through the repair
-global_route -congestion_iterations 100
-global_route -start_incremental
-estimate_parasitics -global_routing
-
-# Read the extracted parasitics of every corner over the estimates, before and after the constraints
+# Read the extracted parasitics of every corner, before and after the constraints
 # The port budgets count from the mean clock arrival as the constraints find it, and the loads that they
 # set are timed right only once the parasitics are read again. Read once, scan_in[5] read 56 ps worse.
 proc read_parasitics {} {
@@ -63,7 +22,7 @@ proc read_parasitics {} {
 read_parasitics
 set ::env(CLK_DFS_PERIOD) $::env(CLK_DFS_TARGET)
 set ::clock_tree_built 1
-read_constraints [dict get [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $mode]
+read_constraints [dict get [list clock $::env(FUNC_SDC) func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $mode]
 set_propagated_clock [all_clocks]
 read_parasitics
 
@@ -72,78 +31,256 @@ proc worst_slack_at {side corner} {
   if {![llength $ends]} { return none }
   format %.3f [get_property [lindex $ends 0] slack]
 }
+
 proc report_state {label} {
   foreach corner {slow typical fast} {
     puts "Routed repair, $label: $::mode $corner setup WNS [worst_slack_at max $corner] ns, hold WNS [worst_slack_at min $corner] ns"
   }
   report_tns
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators
 }
 report_state before
 
-# Repair hold at every corner
-# Slew and capacitance are repaired at global route only: here repair_design stopped on RSZ-0074 (a
-# global route that reaches 17 of 18 pins) on the database's guides, on placement estimates and on a
-# fresh incremental global route alike.
+# Record every cell, and open incremental global routing on the database's own guides
+# A fresh global route of every net here made the router stop on DRT-1231 at pins of nets that no
+# repair had touched.
+proc snapshot {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend pins [[$iterm getMTerm] getName] [$net getName] }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $state
+}
+set before [snapshot]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
+foreach item $::env(GRT_ADJUSTMENTS) {
+  lassign [split $item :] layer value
+  set_global_routing_layer_adjustment $layer $value
+}
+global_route -start_incremental
 set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 
-# Legalize only new and resized cells
+# Largest of the rise and fall slews at a pin in one corner
+proc pin_slew {pin corner} {
+  set ::slew_pin $pin
+  set ::slew_corner $corner
+  sta::with_output_to_variable ::slew_text { report_slews -scenes $::slew_corner -digits 3 $::slew_pin }
+  set worst 0.0
+  foreach {match value} [regexp -all -inline {[0-9.]+:([0-9.]+)} $::slew_text] {
+    if {$value > $worst} { set worst $value }
+  }
+  return $worst
+}
+
+# Split sinks into groups of at most a span across, halving along the longer side
+proc split_sinks {iterms span} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] < 2 || $width + $height <= $span} { return [list $iterms] }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis [lmap iterm $iterms x $xs y $ys { list $iterm $x $y }]]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_sinks [lmap item [lrange $sorted 0 [expr {$half - 1}]] { lindex $item 0 }] $span] \
+    [split_sinks [lmap item [lrange $sorted $half end] { lindex $item 0 }] $span]
+}
+
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found px py
+    incr x $px
+    incr y $py
+  }
+  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+if {$mode eq "clock"} {
+  # Find the clock leaves whose register pins miss the slew limit with margin at the typical corner
+  set limit [expr {$::env(CLOCK_SLEW_LIMIT) - $::env(CLOCK_SLEW_MARGIN)}]
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    if {[pin_slew $pin typical] > $limit} { dict set leaves [[$iterm getNet] getName] [$iterm getNet] }
+  }
+  puts "Routed repair: [dict size $leaves] clock leaves with register pins over [format %.3f $limit] ns at the typical corner"
+
+  # Split each such leaf by a copy of its buffer, fed from the same net, for each further group of sinks
+  # The copies keep the number of buffers from the root, so the split sinks keep their insertion delay.
+  set span [expr {round($::env(CLOCK_LEAF_SPAN) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set copies 0
+  dict for {name net} $leaves {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend sinks $iterm }
+    }
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    set groups [split_sinks $sinks $span]
+    puts "Routed repair: $name from [$buffer getName] ([[$buffer getMaster] getName]), [llength $sinks] sinks in [llength $groups] groups"
+    if {[llength $groups] < 2} continue
+    lassign [centre_of [lindex $groups 0]] x y
+    $buffer setLocation $x $y
+    foreach group [lrange $groups 1 end] {
+      incr copies
+      set copy [odb::dbInst_create $block [$buffer getMaster] clock_split_$copies]
+      set leaf [odb::dbNet_create $block clock_split_${copies}_net]
+      $leaf setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $leaf
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      lassign [centre_of $group] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+    }
+  }
+  global_connect
+  puts "Routed repair: $copies clock buffers added"
+
+  # Resize the drivers of pins over the slew or capacitance limit at the slow corner
+  # repair_design stops here on RSZ-0074, so each driver takes the next drive strength that is at least
+  # four times its own, or the largest there is.
+  sta::with_output_to_variable violators { report_check_types -scenes slow -max_slew -max_capacitance -violators }
+  set drivers [dict create]
+  foreach {match name} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { error "Routed repair: pin $name of the slew report not found" }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    foreach pin [[$iterm getNet] getITerms] {
+      if {[$pin isOutputSignal]} { dict set drivers [[$pin getInst] getName] [$pin getInst] }
+    }
+  }
+  set ::slew_buffers 0
+  foreach {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_([0-9]+)$} $master match family size]} continue
+    set sizes [lsort -unique -integer [lmap cell [get_lib_cells -quiet */${family}_*] {
+      if {![regexp {_([0-9]+)$} [get_name $cell] match other] || $other <= $size} continue
+      set other
+    }]]
+    if {![llength $sizes]} {
+      # Buffer the net at its driver where no larger cell exists
+      set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+      lassign [$output getAvgXY] found x y
+      set units [[ord::get_db_tech] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [[$output getNet] getName] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name slew_buffer_[incr ::slew_buffers]
+      puts "Routed repair: net [[$output getNet] getName] of $name ($master) buffered"
+      continue
+    }
+    set choice [lindex $sizes end]
+    foreach other $sizes {
+      if {$other >= 4 * $size} {
+        set choice $other
+        break
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster ${family}_$choice]
+    puts "Routed repair: $name resized from $master to ${family}_$choice"
+  }
+  global_connect
+} else {
+  # Repair hold at every corner
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+}
+
+# Legalize with every unchanged cell locked, and a site kept free on each side of the changed ones
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend locked $inst
-    $inst setPlacementStatus LOCKED
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location orient
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location && [$inst getOrient] eq $orient} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+      continue
+    }
   }
+  lappend changed $inst
 }
-# Keep a site free on each side of the new and resized cells
 if {[llength $changed]} {
   set_placement_padding -instances [lmap inst $changed { sta::find_instance [$inst getName] }] -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
-puts "Routed repair: [llength $changed] cells added or resized"
+puts "Routed repair: [llength $changed] cells added, resized or moved"
 
-# Take the wires off every net of a changed cell and of the cells beside it
-set margin [expr {round(3.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-set boxes {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-}
-set nearby $changed
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      lappend nearby $inst
-      break
-    }
+# Take the wires off every net whose pins changed or moved
+set after [snapshot]
+set nets [dict create]
+dict for {name state} $after {
+  lassign $state master location orient pins
+  set old_pins {}
+  set moved 1
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] old_master old_location old_orient old_pins
+    set moved [expr {$master ne $old_master || $location ne $old_location || $orient ne $old_orient}]
+  }
+  if {$moved || $pins ne $old_pins} {
+    foreach {pin net} [concat $pins $old_pins] { dict set nets $net 1 }
   }
 }
-set cleared [dict create]
-foreach inst $nearby {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $cleared [$net getName]]} continue
-    dict set cleared [$net getName] 1
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
+set cleared 0
+foreach name [dict keys $nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
 }
 global_route -end_incremental
-puts "Routed repair: wires of [dict size $cleared] nets cleared"
+puts "Routed repair: wires of $cleared nets cleared"
 
-# Route the changed nets, with antenna rounds
+# Route the changed nets, and where the router finds a pin without an access point (DRT-1231), take the
+# wires off that pin's net too and route again
+# The -log file is written too late to be read here, so the router's messages are captured as well.
+proc route {report} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set start [clock seconds]
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} error]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      puts "Detailed route: [expr {[clock seconds] - $start}] s"
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![string match *DRT-1231* $error] || ![llength $pins]} { error $error }
+    foreach {match name} $pins {
+      set pin [string map {\\ ""} $name]
+      set found [sta::find_pin $pin]
+      if {$found eq "NULL" || $found eq ""} { error "$error on $pin, which is not found" }
+      set iterm [sta::sta_to_db_pin $found]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "$error on $pin, which has no net" }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      puts "Detailed route: no access point on $pin, wires of [$net getName] cleared, attempt [expr {$attempt + 1}]"
+    }
+  }
+  error "detailed route found pins without access points four times"
+}
+
 if {[llength $changed]} { route_with_antennas $::env(REPAIR_TO) }
 report_state after
 
