@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 set output $::env(ECO_OUTPUT)
-set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # Read the input database with one timing view per corner, its parasitics and the functional constraints
 # The parasitics are read before the constraints too, because the port budgets take their reference
@@ -41,7 +40,6 @@ proc report_by_corner {label} {
     }
     puts $line
   }
-  report_tns
 }
 
 # Master, place and signal connections of each cell
@@ -80,6 +78,102 @@ proc open_round {} {
 proc size_for_setup {margin args} {
   repair_timing -setup -setup_margin $margin -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap {*}$args
+}
+
+# Hold delay cells on setup-critical paths, ordered from fastest to slowest
+set delay_ladder {
+  sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlymetal6s4s_1
+  sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlymetal6s6s_1 sky130_fd_sc_hd__dlygate4sd3_1
+}
+
+# Worst hold slack through a pin over the three corners, and its endpoint
+# Path ends live only until the next search, so their figures are taken at once.
+proc hold_through {pin} {
+  set worst [list 1e9 {}]
+  foreach corner {slow typical fast} {
+    set ends [find_timing_paths -path_delay min -through $pin -corner $corner -group_path_count 1]
+    if {![llength $ends]} continue
+    set slack [get_property [lindex $ends 0] slack]
+    if {$slack < [lindex $worst 0]} { set worst [list $slack [get_property [lindex $ends 0] endpoint]] }
+  }
+  return $worst
+}
+
+proc delay_cells_on_paths {setup_limit} {
+  global delay_ladder
+  set found {}
+  set ends [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $setup_limit -sort_by_slack]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [$pin instance]
+      if {[get_property $inst ref_name] ni $delay_ladder} continue
+      set name [get_full_name $inst]
+      if {$name ni $found} { lappend found $name }
+    }
+  }
+  puts "ECO: [llength $ends] endpoints below $setup_limit ns, [llength $found] delay cells on their paths"
+  return $found
+}
+
+# Swap a delay cell to the fastest one that keeps its hold slack, or leave it
+proc fastest_keeping_hold {inst pin hold_limit} {
+  global delay_ladder
+  set master [get_property $inst ref_name]
+  foreach candidate [lrange $delay_ladder 0 [expr {[lsearch -exact $delay_ladder $master] - 1}]] {
+    replace_cell $inst $candidate
+    if {[lindex [hold_through [get_pins $pin]] 0] >= $hold_limit} { return $candidate }
+  }
+  replace_cell $inst $master
+  return {}
+}
+
+# Give the load that needs the hold delay a delay cell of its own, placed at the load
+# Only a load with a second of setup slack to spare is split off this way, such as a scan input.
+proc isolate_hold_load {pin master} {
+  lassign [hold_through [get_pins $pin]] slack load
+  if {$load eq {} || [get_property $load slack_max] < 1.0} { return 0 }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_inst [$load instance]] getLocation] x y
+  incr ::isolated
+  insert_buffer -buffer_cell $master -load_pins $load -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_hold_$::isolated -net_name eco_hold_$::isolated
+  puts [format "ECO: %s given delay cell eco_hold_%d, hold %.3f ns" [get_full_name $load] $::isolated $slack]
+  return 1
+}
+
+# Make the delay cells on paths below the setup limit faster while hold stays above its limit
+proc relieve_delay_cells {setup_limit hold_limit} {
+  global delay_ladder
+  set ::isolated 0
+  set total 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set count 0
+    foreach name [delay_cells_on_paths $setup_limit] {
+      set inst [get_cells $name]
+      set master [get_property $inst ref_name]
+      if {$master eq [lindex $delay_ladder 0]} continue
+      set pin $name/X
+      set setup [get_property [get_pins $pin] slack_max]
+      set faster [fastest_keeping_hold $inst $pin $hold_limit]
+      for {set tries 0} {$faster eq {} && $tries < 3} {incr tries} {
+        if {![isolate_hold_load $pin $master]} break
+        set faster [fastest_keeping_hold $inst $pin $hold_limit]
+      }
+      if {$faster eq {}} {
+        puts "ECO: $name kept as $master, its hold slack is needed"
+        continue
+      }
+      puts [format "ECO: %s %s to %s, setup slack %.3f to %.3f ns, hold slack %.3f ns" $name $master $faster \
+        $setup [get_property [get_pins $pin] slack_max] [lindex [hold_through [get_pins $pin]] 0]]
+      incr count
+    }
+    puts "ECO: pass $pass, $count delay cells made faster, $::isolated loads given a delay cell"
+    incr total $count
+    if {!$count} break
+  }
+  return $total
 }
 
 # Repair hold at every corner in both modes, then return to functional mode
@@ -157,33 +251,12 @@ proc drop_changed_wiring {} {
   puts "ECO: wiring dropped from $dropped nets"
 }
 
-proc route {report} {
-  set start [clock seconds]
-  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-  puts "ECO: detailed route took [expr {[clock seconds] - $start}] s"
-}
-
-# Route the changed nets, repair antennas on the new wiring, fill and write the round's views
+# Route the changed nets globally and save the round for its detailed route
+# The detailed route runs in a session of its own (eco/route.tcl), so that a router stopped by DRT-1231 can
+# start again from this database.
 proc close_round {} {
-  global output fill_cells
+  global output
   global_route -end_incremental -congestion_report_file $output/congestion.rpt
-  route $output/route_drc.rpt
-
-  for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas -report_file $output/antenna_$round.rpt]
-    puts "ECO: antenna round $round, $violations nets in violation"
-    if {!$violations} break
-    if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30]} break
-    global_connect
-    route $output/route_drc_$round.rpt
-  }
-
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-
-  write_db $output/final.odb
-  write_def $output/final.def
-  write_verilog -remove_cells [concat $fill_cells sky130_fd_sc_hd__tapvpwrvgnd_1] $output/final.v
-  puts "ECO: wrote $output/final.odb, .def and .v"
+  write_db $output/unrouted.odb
+  puts "ECO: wrote $output/unrouted.odb"
 }
