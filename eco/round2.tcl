@@ -1,4 +1,4 @@
-# ECO round 2: setup left after round 1
+# ECO round 2: sizing on the paths left
 
 source [file join [file dirname [info script]] steps.tcl]
 
@@ -6,11 +6,15 @@ load_round
 report_by_corner "func before"
 open_round
 
-# Size with three times the first round's margin, because the routed slack of round 1 came out
-# 55 ps below the estimate that its repair ended on.
+# Size with three times the setup margin, because routed slack came out 55 ps below the sizing estimate
+# in the trial on trial-11
 size_for_setup [expr {3 * $::env(ECO_SETUP_MARGIN)}] -verbose
 report_by_corner "func after setup repair"
 repair_hold
+report_by_corner "func after hold repair"
+
+# Recover setup lost to hold buffers
+size_for_setup [expr {3 * $::env(ECO_SETUP_MARGIN)}]
 report_by_corner "func after repair"
 
 legalize_changed
