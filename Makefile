@@ -203,10 +203,6 @@ $(HANDOFF_DIR)/handoff.done: $(RESULTS_DIR)/final.gds flow/handoff.tcl
 power-sources: $(RESULTS_DIR)/4_pdn.odb
 	$(PYTHON) scripts/power_sources.py $(RESULTS_DIR)/power_sources.json signoff/power_sources.toml
 
-# Everything to GDS and the hand-off views, then the sign-off and the project's own checks
-signoff: $(HANDOFF_DIR)/handoff.done
-	bash scripts/signoff.sh
-
 cts:    $(RESULTS_DIR)/6_cts.odb
 groute: $(RESULTS_DIR)/7_groute.odb
 route:  $(RESULTS_DIR)/8_route.odb
@@ -218,3 +214,7 @@ handoff: $(HANDOFF_DIR)/handoff.done
 
 # Timing ECO rounds of the 80 MHz revision, and its hand-off
 include flow/eco.mk
+
+# Both revisions to GDS with their hand-off views, then the sign-off and the project's own checks of each
+signoff: $(HANDOFF_DIR)/handoff.done $(ECO_DIR)/handoff/handoff.done
+	ECO_DIR=$(ECO_DIR) bash scripts/signoff.sh

@@ -4,8 +4,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 results="${RESULTS_DIR:-build/petrolia_dfs}"
+eco_results="${ECO_DIR:-build/petrolia_dfs_eco}"
+revisions="${REVISIONS:-base eco}"
 threads="${NUM_THREADS:-8}"
-out="${SIGNOFF_OUT:-build/signoff/petrolia_dfs}"
 passed=0
 failed=0
 failures=()
@@ -27,11 +28,12 @@ check() {
 
 # Accept PASS, or OPEN with every miss on the pending list
 signoff_run() {
+  local config="$1" folder="$2" out="$3"
+  shift 3
   local log="$out.log"
   mkdir -p "$(dirname "$out")"
   # shellcheck disable=SC2086
-  signoff run signoff/petrolia_dfs.toml -D results="$results" -D database="$results/final.odb" \
-    -j "$threads" --out "$out" ${SIGNOFF_ARGS:-} 2>&1 | tee "$log"
+  signoff run "$config" -D results="$folder" "$@" -j "$threads" --out "$out" ${SIGNOFF_ARGS:-} 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
   local verdict
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -n 1)
@@ -39,13 +41,31 @@ signoff_run() {
   [ "$status" -eq 0 ] && [[ "$verdict" == "SIGNOFF PASS"* || "$verdict" == "SIGNOFF OPEN"* ]]
 }
 
-check signoff signoff_run
-check macro-power python3 scripts/macro_power.py "$out" signoff/petrolia_dfs.limits.toml
-check power-sources python3 scripts/power_sources.py "$results/power_sources.json" signoff/power_sources.toml --check
-check floorplan python3 scripts/check_floorplan.py --odb "$results/5_place.odb" --chains "$results/scan_chains.json" --settings flow/settings.mk
-check pin-order python3 scripts/pin_order.py "$results/final.def"
-check four-state python3 scripts/reset_xcheck.py --netlist "$results/final.v"
-check scan-flush python3 scripts/scan_flush.py --odb "$results/final.odb" --chains "$results/scan_chains.json"
+# Checks of one revision's final layout
+revision() {
+  local name="$1" config="$2" folder="$3" out="$4"
+  shift 4
+  check "$name signoff" signoff_run "$config" "$folder" "$out" "$@"
+  check "$name macro-power" python3 scripts/macro_power.py "$out" signoff/petrolia_dfs.limits.toml
+  check "$name pin-order" python3 scripts/pin_order.py "$folder/final.def"
+  check "$name four-state" python3 scripts/reset_xcheck.py --netlist "$folder/final.v"
+  check "$name scan-flush" python3 scripts/scan_flush.py --odb "$folder/final.odb" --chains "$folder/scan_chains.json" \
+    --out "build/scan_flush/$name"
+}
+
+# Base revision at 76.8 MHz, with the floorplan and feed-point checks that both revisions share
+if [[ " $revisions " == *" base "* ]]; then
+  revision base signoff/petrolia_dfs.toml "$results" build/signoff/petrolia_dfs -D database="$results/final.odb"
+  check "base power-sources" python3 scripts/power_sources.py "$results/power_sources.json" signoff/power_sources.toml --check
+  check "base floorplan" python3 scripts/check_floorplan.py --odb "$results/5_place.odb" --chains "$results/scan_chains.json" \
+    --settings flow/settings.mk
+fi
+
+# ECO revision at 80 MHz
+if [[ " $revisions " == *" eco "* ]]; then
+  revision eco signoff/petrolia_dfs_eco.toml "$eco_results" build/signoff/petrolia_dfs_eco
+  check "eco changes" python3 scripts/eco_changes.py --frozen "$eco_results/frozen/final.def" --after "$eco_results/final.def"
+fi
 
 echo "signoff.sh: failed: ${failures[*]:-none}"
 echo "signoff.sh: $passed passed, $failed failed"
