@@ -146,6 +146,16 @@ Area is the synthesized standard-cell area.
      - 0 router, 0 DRC
      - 70,206
      - 0.588
+   * - eco-12
+     - ECO rounds 1 and 2 on trial-12's routed database
+     - +0.024 ns (extracted)
+     - 0
+     - not run
+     - +0.053 ns (extracted, ff)
+     - 0
+     - 0 router
+     - 70,206, 91 changed
+     - 0.588
 
 The clock-tree runs cts-1 to cts-8 stopped after the clock-tree stage and
 are listed in their record, as are the routed-repair runs rt-1 to rt-5 on a
@@ -163,4 +173,5 @@ below give the cause and the fix of each.
    trial_clock_plan
    trial_routed_repair
    eco_round1_dev
+   eco_rounds
    own_checks
