@@ -232,6 +232,43 @@ nets), and the run was stopped. You must therefore never retry a detailed route 
 that it stopped in. The route script fails when violations remain, and
 writes the database to ``violations.odb`` for inspection.
 
+Rounds on the routed repair (eco-12r)
+-------------------------------------
+
+The frozen database will carry the routed repair stage of the flow, so the
+same scripts were run again, unchanged, on a trial-12 database that had
+been through that stage at commit ``b538ce3`` (clock leaf copies, slew
+drivers and hold in both modes), with ``ECO_DIR=build/eco12r``. Hold was
+already met there, and setup started 50 ps worse. Neither route met DRT-1231,
+and both ended with no violation and no antenna violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed repair
+     - Round 1
+     - Round 2
+   * - Setup, func, slow
+     - -0.322 (-2.350, 23)
+     - -0.026 (-0.053, 5)
+     - +0.029
+   * - Setup, shift, slow
+     - +0.037
+     - +0.037
+     - +0.113
+   * - Hold, worst of all corners and modes
+     - +0.044 (fast)
+     - +0.052 (fast)
+     - +0.053 (fast)
+   * - Cells changed, all rounds
+     - 0
+     - 19 (16 delay cells made faster, 2 single-load delay cells, 1 hold buffer)
+     - 53 of 90,088 (0.06%)
+
+Round 1 gave the same two loads their own delay cell as on trial-12, and
+round 2 resized 34 cells again.
+
 Sign-off subset
 ---------------
 
