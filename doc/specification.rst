@@ -530,6 +530,17 @@ levels of full adders instead of three. The stage count, the latency of 20
 cycles and every result are unchanged. You can find the figures before and
 after in the run record "RTL rebalance after freeze".
 
+Netlist freeze
+--------------
+
+The netlist was frozen once the base revision passed sign-off. The frozen
+design is the base revision as ``make`` builds it from the flow and RTL of
+commit ``b538ce3`` (run trial-13), and its routed database,
+``build/petrolia_dfs/final.odb``, is where the ECO rounds start. From then
+on the RTL, the constraints and the base flow stay as they are, so that
+``make`` rebuilds the database from the same inputs, and every change to the netlist is
+made as an ECO round on a copy of it.
+
 ECO revision
 ------------
 

@@ -3,18 +3,18 @@ petrolia_dfs,bench_pulse_latency_cycles,20
 petrolia_dfs,bench_samples_end_ns,487620
 petrolia_dfs,bench_samples_per_cycle,2
 petrolia_dfs,bench_samples_start_ns,8171.1
-petrolia_dfs,cell_area_um2,847230
+petrolia_dfs,cell_area_um2,848473
 petrolia_dfs,core_area_um2,5.01509e+06
 petrolia_dfs,die_area_um2,5.11769e+06
 petrolia_dfs,die_aspect_ratio,1.6
-petrolia_dfs,excepted_endpoints,1508
+petrolia_dfs,excepted_endpoints,1510
 petrolia_dfs,exceptions,14
-petrolia_dfs,hold_slack_ns,-0.170328
+petrolia_dfs,hold_slack_ns,0.038336
 petrolia_dfs,max_delays_ns,32.5
 petrolia_dfs,period_ns,13.0208
-petrolia_dfs,power_mw,114.658
+petrolia_dfs,power_mw,114.664
 petrolia_dfs,pulse_latency_spread_cycles,0
-petrolia_dfs,setup_slack_ns,0.019999
+petrolia_dfs,setup_slack_ns,0.030195
 petrolia_dfs,synth_cells,70199
-petrolia_dfs,timed_endpoints,32712
-petrolia_dfs,wire_length_um,3.47206e+06
+petrolia_dfs,timed_endpoints,32713
+petrolia_dfs,wire_length_um,3.47194e+06
