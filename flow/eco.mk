@@ -12,10 +12,12 @@ ECO_LOGS     = $(ECO_DIR)/logs
 
 # Keep the thread count fixed, even against the command line, so that a round leaves other runs their cores.
 ECO_THREADS  = 4
-$(ECO_DIR)/%: override NUM_THREADS = $(ECO_THREADS)
-$(ECO_DIR)/%: override CLK_DFS_TARGET = $(ECO_PERIOD)
-$(ECO_DIR)/%: VIEWS_DIR = $(ECO_DIR)/views
-$(ECO_DIR)/%: RESULTS_DIR = $(ECO_DIR)
+# Keep these settings private to the ECO's own targets. Inherited by the frozen database as a
+# prerequisite, they changed the base stages' stamps and started the base build again.
+$(ECO_DIR)/%: private override NUM_THREADS = $(ECO_THREADS)
+$(ECO_DIR)/%: private override CLK_DFS_TARGET = $(ECO_PERIOD)
+$(ECO_DIR)/%: private VIEWS_DIR = $(ECO_DIR)/views
+$(ECO_DIR)/%: private RESULTS_DIR = $(ECO_DIR)
 export ECO_SETUP_MARGIN
 
 .PHONY: eco eco-report eco-changes handoff-eco
