@@ -146,6 +146,16 @@ Area is the synthesized standard-cell area.
      - 0 router, 0 DRC
      - 70,206
      - 0.588
+   * - trial-13
+     - GDS and sign-off from a clean checkout, routed repair on; SIGNOFF PASS, netlist frozen
+     - -0.254 ns (extracted)
+     - not read
+     - +0.030 ns (sign-off)
+     - +0.038 ns (sign-off, ff)
+     - 0
+     - 0 router, 0 DRC
+     - 70,206
+     - 0.588
    * - eco-12
      - ECO rounds 1 and 2 on trial-12's routed database
      - +0.024 ns (extracted)
@@ -159,7 +169,7 @@ Area is the synthesized standard-cell area.
 
 The clock-tree runs cts-1 to cts-8 stopped after the clock-tree stage and
 are listed in their record, as are the routed-repair runs rt-1 to rt-5 on a
-copy of trial-11 and the two ECO rounds on a copy of trial-11. The records
+copy of trial-11, rt-6 to rt-8 on trial-12, and the two ECO rounds on a copy of trial-11. The records
 below give the cause and the fix of each.
 
 .. toctree::

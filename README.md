@@ -9,57 +9,62 @@ a scorer raises a detect event when enough consistent bursts fall within a
 12 s window. The block is one flat sky130hd design with seven SRAM macros,
 to be closed at 76.8 MHz and then raised to 80 MHz by timing ECO rounds.
 
-![Routed layout, run trial-12](runs/images/trial12_routed.png)
+![Routed layout, run trial-13](runs/images/trial13_routed.png)
 
-The picture is the routed design of run trial-12 (built at commit `2646077`): the
-fit windows at the west ends of both macro rows, the pulse record and burst
-entry memories to the east, lane 0 and lane 1 in the upper and lower halves
-of the band between them, and the signal wiring on met1 to met5 (fill cells
-left out).
+The picture is the routed base revision of run trial-13 (built at commit
+`b538ce3`): the fit windows at the west ends of both macro rows, the pulse
+record and burst entry memories to the east, lane 0 and lane 1 in the upper
+and lower halves of the band between them, and the signal wiring on met1 to
+met5 (fill cells left out).
 
 ## Targets and results
 
-Figures come from run trial-12, built by `make` at commit `2646077` and
-judged by `make signoff` at the same commit (see [runs](runs/runs.rst), the
-records of [trial-12](runs/trial_closure.rst), [the clock tree](runs/trial_clock_plan.rst), [the routed
-repair](runs/trial_routed_repair.rst) and [the RTL rebalance](runs/trial_rtl_rebalance.rst)).
-That run ended SIGNOFF FAIL with 25 checks passing and slack (hold), clocks and electrical failing, and the project's six own checks passing. Its misses now stand in `signoff/pending`. Nothing here is
-signed off until the verdict is SIGNOFF PASS. Timing on paths that touch
-an SRAM is an estimate, because the macros have only a typical view.
+The base revision is signed off. Run trial-13 was built by `make signoff`
+from a clean checkout of commit `b538ce3` and ended SIGNOFF PASS for
+`petrolia_dfs`, with 28 checks passing and the project's seven own checks
+passing (see [runs](runs/runs.rst) and the records of
+[trial-13](runs/trial_closure.rst), [the routed repair](runs/trial_routed_repair.rst),
+[the clock tree](runs/trial_clock_plan.rst) and [the RTL rebalance](runs/trial_rtl_rebalance.rst)).
+Before its sign-off step the checkout was moved to `8234e04`, which changed
+only the pending list and a run record. `runs/signoff.csv` holds its figures.
+Timing on paths that touch an SRAM is an estimate, because the macros have
+only a typical view.
 
-| Target | Specification | Measured (trial-12) | Status |
+| Target | Specification | Measured (trial-13) | Status |
 |---|---|---|---|
-| `clk_dfs`, base revision | 13.0208 ns at ss, 1.60 V, 100 C, 5% OCV | setup slack +0.020 ns in both modes, extracted | met |
-| `clk_dfs`, ECO revision | 12.5 ns | WNS -0.356 ns, TNS -4.26 ns at global route (-0.272 ns extracted before the routed repair) | open (ECO rounds) |
+| `clk_dfs`, base revision | 13.0208 ns at ss, 1.60 V, 100 C, 5% OCV | setup slack +0.030 ns in both modes (`scan_out[7]` budget), +0.267 ns register to register | met |
+| `clk_dfs`, ECO revision | 12.5 ns | -0.254 ns on the frozen database before the ECO rounds | open (ECO rounds) |
 | `clk_reg` | 20 ns | no failing setup path | met |
-| Hold | 50 ps uncertainty, at ss, tt and ff | -0.170 ns (ff), -0.151 ns (tt), -0.071 ns (ss), up to 10 endpoints | open |
-| Port-register skew | within 500 ps of the mean arrival | 0.50016 ns, one register | open |
-| Clock-pin slew | at most 150 ps at tt | 189.5 ps, 32 of 7,516 pins over | open |
-| Slew and capacitance | 1.0 ns (SDC), Liberty limits | 12 pins over 1.0 ns (worst 1.2 ns, an SRAM pin), no capacitance miss | open |
+| Hold | 50 ps uncertainty, at ss, tt and ff | +0.317 ns (ss), +0.051 ns (tt), +0.038 ns (ff), both modes | met |
+| Port-register skew | within 500 ps of the mean arrival | 0.490 ns (`clk_dfs`), 0.197 ns (`clk_reg`) | met |
+| Clock-pin slew | at most 150 ps at tt | 136.5 ps, none over | met |
+| Slew and capacitance | 1.0 ns (SDC), Liberty limits | worst 0.735 ns (an SRAM address pin), no capacitance miss | met |
 | Port buffers | a buffer at every switching port | met | met |
 | Throughput | 2 samples a cycle over both lanes | 2.000 | met |
 | Pulse latency | fixed, at most 24 cycles | 20 cycles in every run, spread 0 | met |
-| Standard cells | about 71,000 planned (37,000 estimated), at most 74,000 | 70,035 logic cells (89,988 placed with taps and fill), 0.588 mm2 at synthesis | met |
+| Standard cells | about 71,000 planned (37,000 estimated), at most 74,000 | 70,035 logic cells (90,085 placed with taps and fill), 0.588 mm2 at synthesis | met |
 | `CORDIC_ITERATIONS` | 10 to 14, nearest the estimate | 10 | met |
 | Outline | die 2,861.52 x 1,788.45 um (at most 5,117,700 um2, 1.59 to 1.61) | as specified, 1.6:1 | met |
-| Routing | met1 to met5, no violation | 0 router violations, no overflow, 0 DRC markers, LVS clean, no antenna violation | met |
-| Static IR drop | 3% a rail, 5 mW a macro | 0.215% (3.86 mV), estimate | met |
+| Routing | met1 to met5, no violation | 0 router violations, 0 DRC markers, LVS clean, no antenna violation | met |
+| Static IR drop | 3% a rail, 5 mW a macro | 0.215% (3.87 mV), estimate | met |
 | Power | recorded | 114.7 mW on the workload at tt, 59.6 mW of it in the SRAMs (estimate) | recorded |
-| Scan | eight chains, no mixed domains | 8 chains, flushed on the final netlist | met |
+| Scan | eight chains, no mixed domains | 8 chains of 7,502 flops, flushed on the final netlist | met |
 | Coverage | 90% of lines and branches | 97.8% and 97.2% | met |
 | Mutants | 85% overall, 70% in control logic | 100% and 90% | met |
-| RTL against netlist | the rtl check | passes (91 of 23,452 compare points by random simulation) | met |
-| ECO change count | at most 4% of cells | 0.13% in the rounds' trial on trial-11; not run on a frozen netlist | open |
-| Sign-off | SIGNOFF PASS at every target | SIGNOFF FAIL at trial-12: slack (hold), clocks, electrical | open |
+| RTL against netlist | the rtl check | passes | met |
+| ECO change count | at most 4% of cells | not yet run on the frozen database | open |
+| Sign-off | SIGNOFF PASS at every target | SIGNOFF PASS for the base revision (trial-13) | met |
 
 ## Status
 
 The RTL was frozen at commit `2bd7fa6`. Two changes were made after freeze
 with the sign-off report as their reason (the constant registers that failed
 the rtl check, and the lag product's stages at 12.5 ns), as the
-specification's RTL freeze section records. The outline is fixed at the
-freeze outline by the flow's settings. The netlist is not frozen yet, since
-the base revision is not signed off.
+specification's RTL freeze section records. The netlist is frozen: the
+frozen design is the base revision that `make` builds from the flow and RTL
+of commit `b538ce3` (trial-13), and the ECO rounds start from its routed
+database, `build/petrolia_dfs/final.odb`. The RTL, constraints and base flow
+stay as they are from then on.
 
 Closed:
 
@@ -68,33 +73,31 @@ Closed:
   the RTL and on the synthesized and final netlists, with a throughput of 2.0
   and a fixed latency of 20 cycles.
 - Mutants and coverage, both in CI. The rtl check passes.
-- The flow from RTL to GDS with `make`, every stage in its own results
-  folder. The clock tree is built from a plan: the SRAMs have a tree of their
-  own tapped for a planned arrival, registers are moved off branch nets, and
-  early and late port-register leaves are moved toward the mean. Ports are
-  buffered at placement and their nets kept.
-- trial-12 routes with no router violation, and passes LVS, antenna,
-  equivalence, gate-level simulation, crossings, constraints, power and IR
-  drop in the sign-off run, with setup met at 13.0208 ns in both modes.
-- The own checks on the final layout: feed points, pin order, four-state
-  reset simulation, scan flush and SRAM power.
+- The base revision at 76.8 MHz, signed off from a clean checkout with every
+  check passing. The flow builds the clock tree from a plan and finishes on
+  the routed database with a repair stage (`flow/repair_routed.tcl`) that
+  splits clock leaves over the slew limit, resizes the drivers of slew misses
+  and repairs hold at every corner in both modes.
+- The own checks on the final layout: feed points, floorplan, pin order,
+  four-state reset simulation, scan flush and SRAM power.
 
 Open:
 
-- Hold misses of up to 170 ps at the typical and fast corners. The routed
-  repair stage (`flow/repair_routed.tcl`) fixed such misses on a copy of
-  trial-11, but on trial-12 its detailed route stopped on DRT-1231 at a pin
-  that no repair had touched, so it is off by default (`ROUTED_REPAIR=0`).
-- Clock-pin slew (32 pins, worst 189.5 ps) and one port register 0.16 ps
-  over the skew rule. The flow's own clock check (`flow/clock_check.tcl`)
-  reports the same class of miss, but does not stop the flow until the tree
-  meets the limit (`CLOCK_CHECK_STOP=0`).
-- 12 pins over the 1.0 ns slew limit. Slew is repaired last at global route,
-  because repair_design on the routed database stopped on RSZ-0074.
-- Setup at the ECO period of 12.5 ns is 0.272 ns short on extracted
-  parasitics. The ECO rounds in `eco/` have run only on a copy of trial-11.
-- The SRAM clock pins are spread from -0.54 to +0.57 ns about the register
-  mean at the slow corner, against a planned -0.3 ns.
+- The 80 MHz ECO revision. The rounds in `eco/` met 12.5 ns on a copy of
+  trial-12 (the record [ECO rounds](runs/eco_rounds.rst)); they have not yet
+  been judged on the frozen database.
+- The routed repair retries a detailed route that stopped on DRT-1231 in the
+  same session, and that second route ends with about 180 violations that
+  only the next pass clears. Sign-off would catch a retry in the last pass,
+  but the stage should restart from its unrouted database, as the ECO rounds
+  do. It is left as it is, since the base flow is frozen.
+- The flow's own clock check counts antenna diode pins as clock pins, so its
+  stop stays off (`CLOCK_CHECK_STOP=0`); sign-off judges clock-pin slew.
+- Two builds from the same inputs gave routed databases that differ in
+  detail (trial-12 and trial-13): the global route stage's database already
+  differs in content.
+- The SRAM clock pins are spread from -0.551 to +0.553 ns about the
+  register mean at the slow corner, against a planned -0.3 ns.
 - The `p16` half of each fit window word is written but never read.
 - `scan_out` is unknown in functional mode until a pattern has been shifted.
 - Figures that touch an SRAM rest on its typical-only view, so they are
@@ -121,11 +124,11 @@ Other targets:
 
 | Target | Result |
 |---|---|
-| `make` | every stage to the GDS, in `build/petrolia_dfs/` (about 2 hours on 8 threads); `ROUTED_REPAIR=1` runs the repair on the routed database, `CLOCK_CHECK_STOP=1` stops the flow on a clock-pin slew miss |
+| `make` | every stage of the base revision to the GDS, in `build/petrolia_dfs/` (about 2 hours on 8 threads); `ROUTED_REPAIR=0` leaves out the repair on the routed database, `CLOCK_CHECK_STOP=1` stops the flow on a clock-pin slew miss |
 | `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `repair`, `final`, `gds` | one stage and those before it |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC by mode and pin table in `build/petrolia_dfs/handoff/` |
 | `make eco`, `eco-report`, `eco-changes`, `handoff-eco` | the timing ECO rounds of the 80 MHz revision on a copy of the frozen routed database, in `build/petrolia_dfs_eco/`, their timing, change count and hand-off |
-| `make signoff` | the hand-off views, then `signoff run` and the own checks (`scripts/signoff.sh`, about 50 minutes) |
+| `make signoff` | both revisions and their hand-off views, then `signoff run` and the own checks on each (`scripts/signoff.sh`, about 40 minutes a revision); `REVISIONS=base` or `eco` judges one |
 | `make report` | placed timing at 12.5 ns and 13.0208 ns |
 | `make check-floorplan` | utilization, outline, macros, channels, pin sides, chains and layers |
 | `make power-sources` | `signoff/power_sources.toml` from the power grid stage |
