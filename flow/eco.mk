@@ -12,12 +12,15 @@ ECO_LOGS     = $(ECO_DIR)/logs
 
 # Keep the thread count fixed, even against the command line, so that a round leaves other runs their cores.
 ECO_THREADS  = 4
-# Keep these settings private to the ECO's own targets. Inherited by the frozen database as a
-# prerequisite, they changed the base stages' stamps and started the base build again.
+# Keep these settings private to the ECO's own targets, and pass them to the tools by hand.
+# Inherited by the frozen database as a prerequisite, they changed the base stages' stamps and
+# started the base build again, and a private setting is not exported.
 $(ECO_DIR)/%: private override NUM_THREADS = $(ECO_THREADS)
 $(ECO_DIR)/%: private override CLK_DFS_TARGET = $(ECO_PERIOD)
 $(ECO_DIR)/%: private VIEWS_DIR = $(ECO_DIR)/views
 $(ECO_DIR)/%: private RESULTS_DIR = $(ECO_DIR)
+$(ECO_DIR)/%: private OPENROAD = NUM_THREADS=$(ECO_THREADS) CLK_DFS_TARGET=$(ECO_PERIOD) VIEWS_DIR=$(ECO_DIR)/views \
+  RESULTS_DIR=$(ECO_DIR) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 export ECO_SETUP_MARGIN
 
 .PHONY: eco eco-report eco-changes handoff-eco
