@@ -10,11 +10,9 @@ routed database, with the same outline, pins and pin order.
 
 This page gives what you need to place, power, time and test the block at
 the chip level. The ports and registers themselves are described in
-Petrolia-DFS interface. Every figure below comes from run trial-11 of the
-base revision (routed database and its sign-off run), which is not signed
-off. The figures will be replaced by those of the release run of each
-revision. Figures that rest on the SRAMs' typical-only views are marked as
-estimates.
+Petrolia-DFS interface. The figures of the base revision come from run
+trial-13, its signed-off build, and its routed database and sign-off run.
+Figures that rest on the SRAMs' typical-only views are marked as estimates.
 
 Hand-off views
 --------------
@@ -115,7 +113,7 @@ Clocks
 
 Both clock ports enter buffered trees that were built inside the block. The
 insertion delay is the mean clock arrival at the block's registers, measured
-from the pin with extracted parasitics (trial-11).
+from the pin with extracted parasitics (trial-13).
 
 .. list-table::
    :header-rows: 1
@@ -127,20 +125,21 @@ from the pin with extracted parasitics (trial-11).
      - ff
    * - ``clk_dfs``
      - 13.0208 ns base, 12.5 ns ECO
-     - 4.009 ns
-     - 2.246 ns
-     - 1.480 ns
+     - 4.280 ns
+     - 2.406 ns
+     - 1.588 ns
    * - ``clk_reg``
      - 20 ns
-     - 2.036 ns
-     - 1.124 ns
-     - 0.753 ns
+     - 2.069 ns
+     - 1.137 ns
+     - 0.759 ns
 
 The two clocks are asynchronous. Every path between them is bounded to
 12.5 ns, and the block handles the crossing itself. In scan shift mode both
-clock ports run at 50 ns. The worst skew between registers of one clock is
-1.082 ns (trial-11), and the registers on port paths lie within 0.299 ns of
-the mean arrival.
+clock ports run at 50 ns. At the slow corner the ``clk_dfs`` registers are
+clocked from 3.523 to 6.315 ns after the pin, the clock-gated domains the
+latest, and the registers on port paths lie within 0.490 ns of the mean
+arrival (``clk_reg``: 0.197 ns).
 
 Resets
 ------
@@ -204,14 +203,14 @@ are the feed points of the block's IR-drop analysis.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (trial-11, typical corner)
+   * - Figure (trial-13, typical corner)
      - Value
    * - Power on the sustained workload
-     - 117.6 mW (estimate)
+     - 114.7 mW (estimate)
    * - Power of the seven SRAMs, included above
      - 59.6 mW (estimate)
    * - Static IR drop, worst rail
-     - 3.86 mV, 0.214% of the supply (estimate)
+     - 3.87 mV, 0.215% of the supply (estimate)
 
 The IR-drop analysis adds 5 mW to each SRAM macro on top of its Liberty
 power. The macro figures used are these:
@@ -225,12 +224,12 @@ power. The macro figures used are these:
      - Analysis (mW)
    * - ``u_lane0.u_fit.u_window.u_macro``
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
-     - 2.962
-     - 7.962
+     - 2.961
+     - 7.961
    * - ``u_lane1.u_fit.u_window.u_macro``
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
-     - 2.967
-     - 7.966
+     - 2.963
+     - 7.963
    * - ``u_scorer.g_memory[0].u_memory.u_macro``
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - 2.956
@@ -274,24 +273,24 @@ chain mixes clock domains, and synchronizer flops are not scanned.
      - ``scan_out[0]``
      - ``clk_reg``
      - 77
-   * - 1, 3, 5
-     - ``scan_in[1]``, ``[3]``, ``[5]``
-     - ``scan_out[1]``, ``[3]``, ``[5]``
+   * - 1, 4
+     - ``scan_in[1]``, ``[4]``
+     - ``scan_out[1]``, ``[4]``
      - ``clk_dfs``
-     - 1,049 each
-   * - 2, 4, 6, 7
-     - ``scan_in[2]``, ``[4]``, ``[6]``, ``[7]``
-     - ``scan_out[2]``, ``[4]``, ``[6]``, ``[7]``
+     - 1,060 each
+   * - 2, 3, 5, 6, 7
+     - ``scan_in[2]``, ``[3]``, ``[5]``, ``[6]``, ``[7]``
+     - ``scan_out[2]``, ``[3]``, ``[5]``, ``[6]``, ``[7]``
      - ``clk_dfs``
-     - 1,050 each
+     - 1,061 each
 
 To shift, hold ``scan_mode`` and ``scan_en`` high and pulse both clocks at a
 period of 50 ns or longer. ``scan_mode`` holds the synchronized resets
 inactive, and ``scan_en`` selects the scan input of every flop and enables
-every clock gate. A chain is flushed after 1,050 cycles. For capture, lower
+every clock gate. A chain is flushed after 1,061 cycles. For capture, lower
 ``scan_en`` and keep ``scan_mode`` high. In functional operation both must be
 held low. Every chain was flushed in simulation of the final netlist of
-trial-11.
+trial-13.
 
 Figures that rest on the SRAMs' typical view
 --------------------------------------------
@@ -308,16 +307,8 @@ therefore estimates:
 Open items
 ----------
 
-- The base revision is not signed off. Hold misses by up to 72 ps at six
-  endpoints (scan inputs and SRAM read registers into scan inputs), 126
-  clock pins exceed 150 ps of slew at the typical corner, and 44 pins exceed
-  the 1.0 ns slew limit. The reset ports drive their synchronizers without a
-  port buffer.
-- The ECO revision has not had its release run. Two rounds on a copy of
-  trial-11 met setup and hold at 12.5 ns in both modes and at every corner,
-  with 118 of 90,807 standard cells changed, as the run record ECO rounds on
-  trial-11 gives.
 - The timing models cover functional mode only. Scan shift is timed with
   ``petrolia_dfs_shift.sdc`` on the netlist and parasitics.
-- Every figure on this page is from trial-11 and will be replaced by those
-  of each revision's release run.
+- The SRAM clock pins are clocked from 0.551 ns before to 0.553 ns after the
+  register mean at the slow corner, not at one planned offset. Every path into
+  and out of them meets timing in the block's analysis.
