@@ -327,3 +327,43 @@ What failed or went unchecked
   by the sign-off subset. The skew of ``u_lane1.u_framer.pulse_valid_reg``
   grew by 0.42 ps, because the register mean moved, and stays over its
   limit as in trial-12.
+
+ECO rounds on the frozen database (eco-13)
+==========================================
+
+Run eco-13 applies the rounds to the frozen database, the base revision of
+trial-13, in the same clean checkout. It ran ``make -j3 eco`` at commit
+``6bc3223`` (rounds as in eco-12, with the ECO's settings passed to each
+session on four threads), and took 35 minutes. Neither
+detailed route met DRT-1231.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, func, slow
+     - Setup, shift, slow
+     - Hold (slow, typical, fast)
+     - Cells changed (all rounds)
+   * - frozen (trial-13)
+     - -0.254 ns, TNS -2.441 ns, 23 endpoints
+     - +0.030 ns
+     - +0.317, +0.051, +0.038 ns
+     - 0
+   * - round 1
+     - -0.032 ns, TNS -0.073 ns, 5 endpoints
+     - +0.030 ns
+     - +0.317, +0.072, +0.053 ns
+     - 20
+   * - round 2
+     - +0.017 ns
+     - +0.103 ns
+     - +0.317, +0.073, +0.053 ns
+     - 53 of 90,085 (0.06%)
+
+Round 1 made 16 delay cells faster and gave 4 loads a delay cell of their
+own (20 cells, 50 nets routed again in 552 s). Round 2 resized 33 cells for
+setup (79 nets, 534 s) and found no hold miss. Both routes ended with no
+violation and no antenna violation. Round 2's estimate was +0.055 ns and the
+routed, extracted result +0.017 ns, so the margin left at 12.5 ns is thin.
+The sign-off run of the ECO revision is recorded with the release.

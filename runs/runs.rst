@@ -166,6 +166,16 @@ Area is the synthesized standard-cell area.
      - 0 router
      - 70,206, 91 changed
      - 0.588
+   * - eco-13
+     - ECO rounds 1 and 2 on the frozen database (trial-13)
+     - +0.017 ns (extracted)
+     - 0
+     - not run
+     - +0.053 ns (extracted, ff)
+     - 0
+     - 0 router
+     - 70,206, 53 changed
+     - 0.588
 
 The clock-tree runs cts-1 to cts-8 stopped after the clock-tree stage and
 are listed in their record, as are the routed-repair runs rt-1 to rt-5 on a
