@@ -11,7 +11,9 @@ routed database, with the same outline, pins and pin order.
 This page gives what you need to place, power, time and test the block at
 the chip level. The ports and registers themselves are described in
 Petrolia-DFS interface. The figures of the base revision come from run
-trial-13, its signed-off build, and its routed database and sign-off run.
+trial-13, its signed-off build, and those of the ECO revision from run
+eco-13, the rounds on trial-13's routed database and their sign-off run.
+Where only one figure is given, it holds for both.
 Figures that rest on the SRAMs' typical-only views are marked as estimates.
 
 Hand-off views
@@ -211,6 +213,11 @@ are the feed points of the block's IR-drop analysis.
      - 59.6 mW (estimate)
    * - Static IR drop, worst rail
      - 3.87 mV, 0.215% of the supply (estimate)
+
+The ECO revision draws 117.9 mW on the same workload, 60.6 mW of it in the
+SRAMs, with a worst static drop of 3.95 mV (0.220%), all estimates. Its
+clock insertion delays and port-register spread are those of the base
+revision within 1 ps.
 
 The IR-drop analysis adds 5 mW to each SRAM macro on top of its Liberty
 power. The macro figures used are these:

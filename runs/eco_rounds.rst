@@ -366,4 +366,21 @@ own (20 cells, 50 nets routed again in 552 s). Round 2 resized 33 cells for
 setup (79 nets, 534 s) and found no hold miss. Both routes ended with no
 violation and no antenna violation. Round 2's estimate was +0.055 ns and the
 routed, extracted result +0.017 ns, so the margin left at 12.5 ns is thin.
-The sign-off run of the ECO revision is recorded with the release.
+
+The ECO revision was then judged with ``REVISIONS=eco SIGNOFF_ARGS=--record
+make -j2 signoff`` in the same checkout, which wrote its hand-off views and
+ran the sign-off and the own checks on it:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 309 s
+   PASS  slack        48 of 48 items passed, 271 s
+   PASS  drc          3 of 3 items passed, 1672 s
+   SIGNOFF PASS petrolia_dfs_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   eco_changes: PASS, 53 of 90085 standard cells changed (0.06%, limit 4%)
+   signoff.sh: 6 passed, 0 failed
+
+Its worst setup path at 12.5 ns is now in the CORDIC of lane 1
+(``u_lane1.u_cordic.g_stage[0].x_start[1]_reg`` to
+``g_stage[1].v_start[17]_reg``, +0.017 ns), and the pulse latency in the bench
+at 12.5 ns is 20 cycles, as in the base revision.

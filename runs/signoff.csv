@@ -18,3 +18,22 @@ petrolia_dfs,setup_slack_ns,0.030195
 petrolia_dfs,synth_cells,70199
 petrolia_dfs,timed_endpoints,32713
 petrolia_dfs,wire_length_um,3.47194e+06
+petrolia_dfs_eco,bench_pulse_latency_cycles,20
+petrolia_dfs_eco,bench_samples_end_ns,468145
+petrolia_dfs_eco,bench_samples_per_cycle,2
+petrolia_dfs_eco,bench_samples_start_ns,7844.8
+petrolia_dfs_eco,cell_area_um2,848550
+petrolia_dfs_eco,core_area_um2,5.01509e+06
+petrolia_dfs_eco,die_area_um2,5.11769e+06
+petrolia_dfs_eco,die_aspect_ratio,1.6
+petrolia_dfs_eco,excepted_endpoints,1510
+petrolia_dfs_eco,exceptions,14
+petrolia_dfs_eco,hold_slack_ns,0.052981
+petrolia_dfs_eco,max_delays_ns,32.5
+petrolia_dfs_eco,period_ns,12.5
+petrolia_dfs_eco,power_mw,117.905
+petrolia_dfs_eco,pulse_latency_spread_cycles,0
+petrolia_dfs_eco,setup_slack_ns,0.017085
+petrolia_dfs_eco,synth_cells,70199
+petrolia_dfs_eco,timed_endpoints,32713
+petrolia_dfs_eco,wire_length_um,3.47217e+06

@@ -19,41 +19,49 @@ met5 (fill cells left out).
 
 ## Targets and results
 
-The base revision is signed off. Run trial-13 was built by `make signoff`
-from a clean checkout of commit `b538ce3` and ended SIGNOFF PASS for
-`petrolia_dfs`, with 28 checks passing and the project's seven own checks
-passing (see [runs](runs/runs.rst) and the records of
-[trial-13](runs/trial_closure.rst), [the routed repair](runs/trial_routed_repair.rst),
-[the clock tree](runs/trial_clock_plan.rst) and [the RTL rebalance](runs/trial_rtl_rebalance.rst)).
-Before its sign-off step the checkout was moved to `8234e04`, which changed
-only the pending list and a run record. `runs/signoff.csv` holds its figures.
+Both revisions are signed off. The base revision (run trial-13) was built by
+`make signoff` from a clean checkout of commit `b538ce3` and ended SIGNOFF
+PASS for `petrolia_dfs`, with 28 checks passing and the project's seven own
+checks passing. Before its sign-off step the checkout was moved to
+`8234e04`, which changed only the pending list and a run record. The ECO
+revision (run eco-13) was built in the same checkout at commit `6bc3223` by
+`make eco` on the frozen base database, and ended SIGNOFF PASS for
+`petrolia_dfs_eco` with 29 checks passing (`REVISIONS=eco make signoff`), its
+own checks passing. `runs/signoff.csv` holds the figures of both runs. See
+[runs](runs/runs.rst) and the records of [trial-13](runs/trial_closure.rst),
+[the ECO rounds](runs/eco_rounds.rst), [the routed repair](runs/trial_routed_repair.rst),
+[the clock tree](runs/trial_clock_plan.rst) and [the RTL rebalance](runs/trial_rtl_rebalance.rst).
 Timing on paths that touch an SRAM is an estimate, because the macros have
 only a typical view.
 
-| Target | Specification | Measured (trial-13) | Status |
-|---|---|---|---|
-| `clk_dfs`, base revision | 13.0208 ns at ss, 1.60 V, 100 C, 5% OCV | setup slack +0.030 ns in both modes (`scan_out[7]` budget), +0.267 ns register to register | met |
-| `clk_dfs`, ECO revision | 12.5 ns | -0.254 ns on the frozen database before the ECO rounds | open (ECO rounds) |
-| `clk_reg` | 20 ns | no failing setup path | met |
-| Hold | 50 ps uncertainty, at ss, tt and ff | +0.317 ns (ss), +0.051 ns (tt), +0.038 ns (ff), both modes | met |
-| Port-register skew | within 500 ps of the mean arrival | 0.490 ns (`clk_dfs`), 0.197 ns (`clk_reg`) | met |
-| Clock-pin slew | at most 150 ps at tt | 136.5 ps, none over | met |
-| Slew and capacitance | 1.0 ns (SDC), Liberty limits | worst 0.735 ns (an SRAM address pin), no capacitance miss | met |
-| Port buffers | a buffer at every switching port | met | met |
-| Throughput | 2 samples a cycle over both lanes | 2.000 | met |
-| Pulse latency | fixed, at most 24 cycles | 20 cycles in every run, spread 0 | met |
-| Standard cells | about 71,000 planned (37,000 estimated), at most 74,000 | 70,035 logic cells (90,085 placed with taps and fill), 0.588 mm2 at synthesis | met |
-| `CORDIC_ITERATIONS` | 10 to 14, nearest the estimate | 10 | met |
-| Outline | die 2,861.52 x 1,788.45 um (at most 5,117,700 um2, 1.59 to 1.61) | as specified, 1.6:1 | met |
-| Routing | met1 to met5, no violation | 0 router violations, 0 DRC markers, LVS clean, no antenna violation | met |
-| Static IR drop | 3% a rail, 5 mW a macro | 0.215% (3.87 mV), estimate | met |
-| Power | recorded | 114.7 mW on the workload at tt, 59.6 mW of it in the SRAMs (estimate) | recorded |
-| Scan | eight chains, no mixed domains | 8 chains of 7,502 flops, flushed on the final netlist | met |
-| Coverage | 90% of lines and branches | 97.8% and 97.2% | met |
-| Mutants | 85% overall, 70% in control logic | 100% and 90% | met |
-| RTL against netlist | the rtl check | passes | met |
-| ECO change count | at most 4% of cells | not yet run on the frozen database | open |
-| Sign-off | SIGNOFF PASS at every target | SIGNOFF PASS for the base revision (trial-13) | met |
+| Target | Specification | Base, 76.8 MHz (trial-13) | ECO, 80 MHz (eco-13) | Status |
+|---|---|---|---|---|
+| `clk_dfs` | 13.0208 ns base, 12.5 ns ECO, at ss, 1.60 V, 100 C, 5% OCV | setup +0.030 ns (`scan_out[7]` budget), +0.267 ns register to register | setup +0.017 ns (func), +0.103 ns (shift) | met |
+| `clk_reg` | 20 ns | no failing setup path | no failing setup path | met |
+| Hold | 50 ps uncertainty, at ss, tt and ff | +0.317 (ss), +0.051 (tt), +0.038 ns (ff) | +0.317 (ss), +0.073 (tt), +0.053 ns (ff) | met |
+| Port-register skew | within 500 ps of the mean arrival | 0.490 ns (`clk_dfs`), 0.197 ns (`clk_reg`) | 0.489 ns, 0.197 ns | met |
+| Clock-pin slew | at most 150 ps at tt | 136.5 ps | 136.6 ps | met |
+| Slew and capacitance | 1.0 ns (SDC), Liberty limits | worst 0.735 ns (an SRAM address pin), no capacitance miss | the same | met |
+| Port buffers | a buffer at every switching port | met | met | met |
+| Throughput | 2 samples a cycle over both lanes | 2.000 | 2.000 | met |
+| Pulse latency | fixed, at most 24 cycles | 20 cycles, spread 0 | 20 cycles, spread 0 | met |
+| Standard cells | about 71,000 planned (37,000 estimated), at most 74,000 | 70,035 logic cells (90,085 placed with taps and fill) | 70,035 (90,089 placed) | met |
+| `CORDIC_ITERATIONS` | 10 to 14, nearest the estimate | 10 | 10 | met |
+| Outline | die 2,861.52 x 1,788.45 um (at most 5,117,700 um2, 1.59 to 1.61) | as specified, 1.6:1 | unchanged (frozen check) | met |
+| ECO change count | at most 4% of the frozen standard cells | | 53 of 90,085 (0.06%) | met |
+| Frozen logic, pins, pin order, outline | unchanged by the ECO | | 0 changes each | met |
+| Routing | met1 to met5, no violation | 0 router violations, 0 DRC markers, LVS clean, no antenna violation | the same | met |
+| Static IR drop | 3% a rail, 5 mW a macro | 0.215% (3.87 mV), estimate | 0.220% (3.95 mV), estimate | met |
+| Power | recorded | 114.7 mW on the workload at tt, 59.6 mW in the SRAMs (estimate) | 117.9 mW, 60.6 mW in the SRAMs (estimate) | recorded |
+| Scan | eight chains, no mixed domains | 8 chains of 7,502 flops, flushed on the final netlist | flushed on the final netlist | met |
+| Coverage | 90% of lines and branches | 97.8% and 97.2% | the same | met |
+| Mutants | 85% overall, 70% in control logic | 100% and 90% | the same | met |
+| RTL against netlist | the rtl and equiv checks | pass | pass | met |
+| Sign-off | SIGNOFF PASS at every target | SIGNOFF PASS | SIGNOFF PASS | met |
+
+Release 1.0 is not declared yet. It waits for one `make signoff` that builds
+both revisions from a clean checkout in a single run, and for
+`signoff run --release` on both configurations.
 
 ## Status
 
@@ -78,14 +86,21 @@ Closed:
   the routed database with a repair stage (`flow/repair_routed.tcl`) that
   splits clock leaves over the slew limit, resizes the drivers of slew misses
   and repairs hold at every corner in both modes.
-- The own checks on the final layout: feed points, floorplan, pin order,
-  four-state reset simulation, scan flush and SRAM power.
+- The 80 MHz ECO revision: two rounds in `eco/` on a copy of the frozen
+  database (delay cells relieved on the worst paths, then sizing), signed off
+  with 53 changed cells.
+- The own checks on the final layout of each revision: pin order, four-state
+  reset simulation, scan flush and SRAM power, with the feed points and
+  floorplan on the base.
 
 Open:
 
-- The 80 MHz ECO revision. The rounds in `eco/` met 12.5 ns on a copy of
-  trial-12 (the record [ECO rounds](runs/eco_rounds.rst)); they have not yet
-  been judged on the frozen database.
+- Release 1.0: one `make signoff` from a clean checkout for both revisions,
+  and `signoff run --release` on both configurations. The two sign-off runs
+  above were made in one checkout that was moved forward between them
+  (`b538ce3`, `8234e04`, `6bc3223`), with no base stage run again.
+- The ECO revision's setup margin is 17 ps at the slow corner. Round 2's
+  sizing estimated +0.055 ns, and routing took 38 ps of it.
 - The routed repair retries a detailed route that stopped on DRT-1231 in the
   same session, and that second route ends with about 180 violations that
   only the next pass clears. Sign-off would catch a retry in the last pass,
