@@ -59,9 +59,12 @@ only a typical view.
 | RTL against netlist | the rtl and equiv checks | pass | pass | met |
 | Sign-off | SIGNOFF PASS at every target | SIGNOFF PASS | SIGNOFF PASS | met |
 
+`signoff run --release` was run on both configurations in the same checkout
+at commit `fe13dfa`, and ended SIGNOFF PASS for `petrolia_dfs` (29 checks)
+and `petrolia_dfs_eco` (30 checks). The lock check was not applicable there,
+because the locked limits were not beside that checkout. CI compares them.
 Release 1.0 is not declared yet. It waits for one `make signoff` that builds
-both revisions from a clean checkout in a single run, and for
-`signoff run --release` on both configurations.
+both revisions from a clean checkout in a single run.
 
 ## Status
 
@@ -95,10 +98,10 @@ Closed:
 
 Open:
 
-- Release 1.0: one `make signoff` from a clean checkout for both revisions,
-  and `signoff run --release` on both configurations. The two sign-off runs
-  above were made in one checkout that was moved forward between them
-  (`b538ce3`, `8234e04`, `6bc3223`), with no base stage run again.
+- Release 1.0: one `make signoff` from a clean checkout for both revisions.
+  The sign-off runs above were made in one checkout that was moved forward
+  between them (`b538ce3`, `8234e04`, `6bc3223`, `fe13dfa`), with no base
+  stage run again.
 - The ECO revision's setup margin is 17 ps at the slow corner. Round 2's
   sizing estimated +0.055 ns, and routing took 38 ps of it.
 - The routed repair retries a detailed route that stopped on DRT-1231 in the
