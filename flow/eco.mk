@@ -19,8 +19,8 @@ $(ECO_DIR)/%: private override NUM_THREADS = $(ECO_THREADS)
 $(ECO_DIR)/%: private override CLK_DFS_TARGET = $(ECO_PERIOD)
 $(ECO_DIR)/%: private VIEWS_DIR = $(ECO_DIR)/views
 $(ECO_DIR)/%: private RESULTS_DIR = $(ECO_DIR)
-$(ECO_DIR)/%: private OPENROAD = NUM_THREADS=$(ECO_THREADS) CLK_DFS_TARGET=$(ECO_PERIOD) VIEWS_DIR=$(ECO_DIR)/views \
-  RESULTS_DIR=$(ECO_DIR) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
+$(ECO_DIR)/%: private OPENROAD = NUM_THREADS=$(NUM_THREADS) CLK_DFS_TARGET=$(CLK_DFS_TARGET) VIEWS_DIR=$(VIEWS_DIR) \
+  RESULTS_DIR=$(RESULTS_DIR) openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 export ECO_SETUP_MARGIN
 
 .PHONY: eco eco-report eco-changes handoff-eco
