@@ -10,9 +10,10 @@ routed database, with the same outline, pins and pin order.
 
 This page gives what you need to place, power, time and test the block at
 the chip level. The ports and registers themselves are described in
-Petrolia-DFS interface. The figures of the base revision come from run
-trial-13, its signed-off build, and those of the ECO revision from run
-eco-13, the rounds on trial-13's routed database and their sign-off run.
+Petrolia-DFS interface. The figures come from run release-1, which built
+and signed off both revisions of release 1.0 from a clean checkout of commit
+``3656600``. Its databases equal those of the earlier runs trial-13 (base)
+and eco-13 (ECO).
 Where only one figure is given, it holds for both.
 Figures that rest on the SRAMs' typical-only views are marked as estimates.
 
@@ -115,7 +116,7 @@ Clocks
 
 Both clock ports enter buffered trees that were built inside the block. The
 insertion delay is the mean clock arrival at the block's registers, measured
-from the pin with extracted parasitics (trial-13).
+from the pin with extracted parasitics (release-1, base revision).
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +206,7 @@ are the feed points of the block's IR-drop analysis.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (trial-13, typical corner)
+   * - Figure (release-1, base revision, typical corner)
      - Value
    * - Power on the sustained workload
      - 114.7 mW (estimate)
@@ -227,36 +228,52 @@ power. The macro figures used are these:
 
    * - Macro
      - Cell
-     - Liberty (mW)
-     - Analysis (mW)
+     - Base, Liberty (mW)
+     - Base, analysis (mW)
+     - ECO, Liberty (mW)
+     - ECO, analysis (mW)
    * - ``u_lane0.u_fit.u_window.u_macro``
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - 2.961
      - 7.961
+     - 3.084
+     - 8.084
    * - ``u_lane1.u_fit.u_window.u_macro``
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - 2.963
      - 7.963
+     - 3.086
+     - 8.086
    * - ``u_scorer.g_memory[0].u_memory.u_macro``
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - 2.956
      - 7.956
+     - 3.078
+     - 8.078
    * - ``u_scorer.g_memory[1].u_memory.u_macro``
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - 2.956
      - 7.956
+     - 3.078
+     - 8.078
    * - ``u_writer.g_memory[0].u_memory.u_macro``
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``
      - 4.260
      - 9.260
+     - 4.436
+     - 9.436
    * - ``u_writer.g_memory[1].u_memory.u_macro``
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``
      - 4.260
      - 9.260
+     - 4.436
+     - 9.436
    * - ``u_writer.g_memory[2].u_memory.u_macro``
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``
      - 4.260
      - 9.260
+     - 4.436
+     - 9.436
 
 Note that your own IR-drop budget and the block's 3% add, since the drops of
 the two levels are in series.
@@ -297,7 +314,7 @@ inactive, and ``scan_en`` selects the scan input of every flop and enables
 every clock gate. A chain is flushed after 1,061 cycles. For capture, lower
 ``scan_en`` and keep ``scan_mode`` high. In functional operation both must be
 held low. Every chain was flushed in simulation of the final netlist of
-trial-13.
+each revision in release-1.
 
 Figures that rest on the SRAMs' typical view
 --------------------------------------------

@@ -176,6 +176,26 @@ Area is the synthesized standard-cell area.
      - 0 router
      - 70,206, 53 changed
      - 0.588
+   * - release-1, base
+     - GDS and sign-off of release 1.0 from a clean checkout, one ``make signoff``; SIGNOFF PASS, equal to trial-13
+     - -0.254 ns (extracted)
+     - not read
+     - +0.030 ns (sign-off)
+     - +0.038 ns (sign-off, ff)
+     - 0
+     - 0 router, 0 DRC
+     - 70,206
+     - 0.588
+   * - release-1, ECO
+     - ECO rounds and sign-off in the same run; SIGNOFF PASS, equal to eco-13
+     - +0.017 ns (sign-off)
+     - 0
+     - not run
+     - +0.053 ns (sign-off, ff)
+     - 0
+     - 0 router, 0 DRC
+     - 70,206, 53 changed
+     - 0.588
 
 The clock-tree runs cts-1 to cts-8 stopped after the clock-tree stage and
 are listed in their record, as are the routed-repair runs rt-1 to rt-5 on a
@@ -194,4 +214,5 @@ below give the cause and the fix of each.
    trial_routed_repair
    eco_round1_dev
    eco_rounds
+   release
    own_checks

@@ -9,62 +9,59 @@ a scorer raises a detect event when enough consistent bursts fall within a
 12 s window. The block is one flat sky130hd design with seven SRAM macros,
 to be closed at 76.8 MHz and then raised to 80 MHz by timing ECO rounds.
 
-![Routed layout, run trial-13](runs/images/trial13_routed.png)
+![Routed layout of the ECO revision, run release-1](runs/images/release1_eco_routed.png)
 
-The picture is the routed base revision of run trial-13 (built at commit
-`b538ce3`): the fit windows at the west ends of both macro rows, the pulse
-record and burst entry memories to the east, lane 0 and lane 1 in the upper
-and lower halves of the band between them, and the signal wiring on met1 to
-met5 (fill cells left out).
+The picture is the routed ECO revision of run release-1 (commit `3656600`):
+the fit windows at the west ends of both macro rows, the pulse record and
+burst entry memories to the east, lane 0 and lane 1 in the upper and lower
+halves of the band between them, and the signal wiring on met1 to met5 (fill
+cells left out).
 
-## Targets and results
+## Release 1.0
 
-Both revisions are signed off. The base revision (run trial-13) was built by
-`make signoff` from a clean checkout of commit `b538ce3` and ended SIGNOFF
-PASS for `petrolia_dfs`, with 28 checks passing and the project's seven own
-checks passing. Before its sign-off step the checkout was moved to
-`8234e04`, which changed only the pending list and a run record. The ECO
-revision (run eco-13) was built in the same checkout at commit `6bc3223` by
-`make eco` on the frozen base database, and ended SIGNOFF PASS for
-`petrolia_dfs_eco` with 29 checks passing (`REVISIONS=eco make signoff`), its
-own checks passing. `runs/signoff.csv` holds the figures of both runs. See
-[runs](runs/runs.rst) and the records of [trial-13](runs/trial_closure.rst),
-[the ECO rounds](runs/eco_rounds.rst), [the routed repair](runs/trial_routed_repair.rst),
-[the clock tree](runs/trial_clock_plan.rst) and [the RTL rebalance](runs/trial_rtl_rebalance.rst).
-Timing on paths that touch an SRAM is an estimate, because the macros have
-only a typical view.
+Release 1.0 is commit `3656600`. Both revisions are signed off. Run
+release-1 built both from a clean checkout of that commit with one
+`make signoff` (8 threads, 4 in the ECO sessions), which ended SIGNOFF PASS
+for `petrolia_dfs` (base, 76.8 MHz) and for `petrolia_dfs_eco` (ECO,
+80 MHz), with the project's own checks passing on each revision.
+`signoff run --release` then passed on both configurations in the same
+checkout. The commits after `3656600` change only the documents and run
+records. The record [release build](runs/release.rst) gives the run's lines,
+and [runs](runs/runs.rst) lists every run.
 
-| Target | Specification | Base, 76.8 MHz (trial-13) | ECO, 80 MHz (eco-13) | Status |
+The table gives every target of the specification with the figure that
+run release-1 measured (sign-off, extracted parasitics, ss 1.60 V 100 C for
+setup, every corner for hold). Both columns come from commit `3656600`.
+
+| Target | Specification | Base, 76.8 MHz (release-1, `3656600`) | ECO, 80 MHz (release-1, `3656600`) | Status |
 |---|---|---|---|---|
-| `clk_dfs` | 13.0208 ns base, 12.5 ns ECO, at ss, 1.60 V, 100 C, 5% OCV | setup +0.030 ns (`scan_out[7]` budget), +0.267 ns register to register | setup +0.017 ns (func), +0.103 ns (shift) | met |
-| `clk_reg` | 20 ns | no failing setup path | no failing setup path | met |
-| Hold | 50 ps uncertainty, at ss, tt and ff | +0.317 (ss), +0.051 (tt), +0.038 ns (ff) | +0.317 (ss), +0.073 (tt), +0.053 ns (ff) | met |
-| Port-register skew | within 500 ps of the mean arrival | 0.490 ns (`clk_dfs`), 0.197 ns (`clk_reg`) | 0.489 ns, 0.197 ns | met |
+| `clk_dfs` setup | 13.0208 ns base, 12.5 ns ECO, 0.38 ns uncertainty, 5% OCV | +0.267 ns register to register, +0.030 ns worst (the `scan_out[7]` budget) | +0.017 ns (lane 1 CORDIC), +0.103 ns at `scan_out[7]` | met |
+| `clk_reg` setup | 20 ns (50 MHz), asynchronous to `clk_dfs` | +7.828 ns | +7.828 ns | met |
+| Hold | 50 ps uncertainty, at ss, tt and ff | +0.317, +0.051, +0.038 ns | +0.317, +0.073, +0.053 ns | met |
+| Modes | functional, and scan shift at 20 MHz, judged at every corner | shift setup +0.030 ns, hold as functional | shift setup +0.103 ns, hold as functional | met |
+| West edge, `seg*` inputs | 5.0 ns input delay | setup +3.275 ns, hold +0.231 ns | setup +2.754 ns, hold +0.231 ns | met |
+| East edge, `evt_*` outputs | 5.6 ns output delay | setup +2.289 ns, hold +0.419 ns | setup +1.769 ns, hold +0.419 ns | met |
+| North edge, `reg_*`, `rst_*`, `scan_*` | 9 ns input and output delay against `clk_reg` | setup +0.030 ns (`scan_out[7]`), +0.761 ns (`rst_reg_n`), +7.883 ns (`reg_*`); hold +0.073 ns | setup +0.103 ns, +0.761 ns, +7.883 ns; hold +0.073 ns | met |
+| Port-register skew | within 500 ps of the mean arrival (`clk_reg` 600 ps) | 0.490 ns (`clk_dfs`), 0.197 ns (`clk_reg`) | 0.489 ns, 0.197 ns | met |
 | Clock-pin slew | at most 150 ps at tt | 136.5 ps | 136.6 ps | met |
-| Slew and capacitance | 1.0 ns (SDC), Liberty limits | worst 0.735 ns (an SRAM address pin), no capacitance miss | the same | met |
-| Port buffers | a buffer at every switching port | met | met | met |
-| Throughput | 2 samples a cycle over both lanes | 2.000 | 2.000 | met |
-| Pulse latency | fixed, at most 24 cycles | 20 cycles, spread 0 | 20 cycles, spread 0 | met |
-| Standard cells | about 71,000 planned (37,000 estimated), at most 74,000 | 70,035 logic cells (90,085 placed with taps and fill) | 70,035 (90,089 placed) | met |
-| `CORDIC_ITERATIONS` | 10 to 14, nearest the estimate | 10 | 10 | met |
-| Outline | die 2,861.52 x 1,788.45 um (at most 5,117,700 um2, 1.59 to 1.61) | as specified, 1.6:1 | unchanged (frozen check) | met |
-| ECO change count | at most 4% of the frozen standard cells | | 53 of 90,085 (0.06%) | met |
-| Frozen logic, pins, pin order, outline | unchanged by the ECO | | 0 changes each | met |
-| Routing | met1 to met5, no violation | 0 router violations, 0 DRC markers, LVS clean, no antenna violation | the same | met |
+| Slew, capacitance, fanout | 1.0 ns (constraints) and the Liberty limits | worst slew 0.735 ns (an SRAM address pin), no miss | the same | met |
+| Throughput | one sample a cycle a lane | 2.000 a cycle, 153.6 Msps | 2.000 a cycle, 160 Msps | met |
+| Pulse latency | fixed, at most 24 cycles, the same in both revisions | 20 cycles, spread 0 | 20 cycles, spread 0 | met |
+| Size | 37,000 cells estimated, about 71,000 planned, at most 74,000; `CORDIC_ITERATIONS` 10 to 14 | 10 iterations, 70,035 logic cells, 90,085 placed with taps and fill | 70,035 logic cells, 90,089 placed | met |
+| Outline | rectangle 1.6:1, long side east to west, 45% starting utilization | 2,861.52 x 1,788.45 um, 1.6:1, 50.2% final | unchanged (frozen check) | met |
+| Layers | met1 to met5, power grid on met4 and met5 | as specified | as specified | met |
+| Routing, DRC, LVS, antennas | no violation | 0 router violations, 0 DRC markers, LVS clean, no antenna violation | the same | met |
 | Static IR drop | 3% a rail, 5 mW a macro | 0.215% (3.87 mV), estimate | 0.220% (3.95 mV), estimate | met |
 | Power | recorded | 114.7 mW on the workload at tt, 59.6 mW in the SRAMs (estimate) | 117.9 mW, 60.6 mW in the SRAMs (estimate) | recorded |
-| Scan | eight chains, no mixed domains | 8 chains of 7,502 flops, flushed on the final netlist | flushed on the final netlist | met |
-| Coverage | 90% of lines and branches | 97.8% and 97.2% | the same | met |
-| Mutants | 85% overall, 70% in control logic | 100% and 90% | the same | met |
-| RTL against netlist | the rtl and equiv checks | pass | pass | met |
-| Sign-off | SIGNOFF PASS at every target | SIGNOFF PASS | SIGNOFF PASS | met |
+| Scan and clock gating | full scan, clock gating throughout | 8 chains, 7,502 flops, flushed on the final netlist | flushed on the final netlist | met |
+| ECO change count | at most 4% of the frozen standard cells, all rounds | | 53 of 90,085 (0.06%) | met |
+| Frozen function, macros, pins, outline | unchanged by the ECO | | 0 changes each, final netlist equal to the frozen netlist and RTL | met |
+| RTL against netlists | equivalence and the bench on the netlists | pass | pass | met |
+| Coverage and mutants | 90% of lines and branches; 85% of mutants, 70% in control | 97.8% and 97.2%; 100% and 90% | the same RTL | met |
+| Sign-off | SIGNOFF PASS at every target, own checks passing | SIGNOFF PASS, 7 own checks pass | SIGNOFF PASS, 6 own checks pass | met |
 
-`signoff run --release` was run on both configurations in the same checkout
-at commit `fe13dfa`, and ended SIGNOFF PASS for `petrolia_dfs` (29 checks)
-and `petrolia_dfs_eco` (30 checks). The lock check was not applicable there,
-because the locked limits were not beside that checkout. CI compares them.
-Release 1.0 is not declared yet. It waits for one `make signoff` that builds
-both revisions from a clean checkout in a single run.
+Timing on paths that touch an SRAM, and the power and IR-drop figures, are
+estimates, because the macros have only a typical view.
 
 ## Status
 
@@ -95,13 +92,13 @@ Closed:
 - The own checks on the final layout of each revision: pin order, four-state
   reset simulation, scan flush and SRAM power, with the feed points and
   floorplan on the base.
+- Release 1.0: one `make signoff` from a clean checkout of `3656600` built
+  and judged both revisions (run release-1), and `signoff run --release`
+  passed on both configurations. Its databases equal those of trial-13 and
+  eco-13 byte for byte from the global route stage on.
 
 Open:
 
-- Release 1.0: one `make signoff` from a clean checkout for both revisions.
-  The sign-off runs above were made in one checkout that was moved forward
-  between them (`b538ce3`, `8234e04`, `6bc3223`, `fe13dfa`), with no base
-  stage run again.
 - The ECO revision's setup margin is 17 ps at the slow corner. Round 2's
   sizing estimated +0.055 ns, and routing took 38 ps of it.
 - The routed repair retries a detailed route that stopped on DRT-1231 in the
@@ -111,15 +108,28 @@ Open:
   do. It is left as it is, since the base flow is frozen.
 - The flow's own clock check counts antenna diode pins as clock pins, so its
   stop stays off (`CLOCK_CHECK_STOP=0`); sign-off judges clock-pin slew.
-- Two builds from the same inputs gave routed databases that differ in
-  detail (trial-12 and trial-13): the global route stage's database already
-  differs in content.
+- Builds do not repeat exactly at every stage. The placed database of
+  release-1 differs from trial-13's in the orientation of one buffer
+  (`wire6303`), which the clock tree stage's legalization evens out, so that
+  every later stage matched. trial-12 and trial-13 differed from global
+  route on. Neither cause was found.
 - The SRAM clock pins are spread from -0.551 to +0.553 ns about the
   register mean at the slow corner, against a planned -0.3 ns.
 - The `p16` half of each fit window word is written but never read.
 - `scan_out` is unknown in functional mode until a pattern has been shifted.
 - Figures that touch an SRAM rest on its typical-only view, so they are
   estimates. DRC density was not checked.
+- Two of the 20 control mutants survive, each a lost reset
+  (`u_lane1.u_frequency.partial_valid` and the output flop of
+  `u_regs.u_reg_reset_sync`). Both flops load a value that is held reset at
+  the first clock edge inside a reset, so only a reset shorter than one
+  clock period, which the specification does not allow, could show them.
+  No test was added for them.
+- What the sign-off reports as left out: the rtl check rests on 20,000
+  random cycles for 91 of 23,452 compare points (92 in the ECO revision),
+  equivalence is compared with `scan_en` and `scan_mode` low and without
+  `scan_out`, the SRAMs are black boxes in LVS, glitch power is left out,
+  and the shift mode was not searched for crossings.
 
 ## Using the repository
 
@@ -146,7 +156,7 @@ Other targets:
 | `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `repair`, `final`, `gds` | one stage and those before it |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC by mode and pin table in `build/petrolia_dfs/handoff/` |
 | `make eco`, `eco-report`, `eco-changes`, `handoff-eco` | the timing ECO rounds of the 80 MHz revision on a copy of the frozen routed database, in `build/petrolia_dfs_eco/`, their timing, change count and hand-off |
-| `make signoff` | both revisions and their hand-off views, then `signoff run` and the own checks on each (`scripts/signoff.sh`, about 40 minutes a revision); `REVISIONS=base` or `eco` judges one |
+| `make signoff` | both revisions and their hand-off views, then `signoff run` and the own checks on each (`scripts/signoff.sh`); about 3 hours from a clean checkout with `make -j3`, 30 minutes a revision of it in sign-off; `REVISIONS=base` or `eco` judges one |
 | `make report` | placed timing at 12.5 ns and 13.0208 ns |
 | `make check-floorplan` | utilization, outline, macros, channels, pin sides, chains and layers |
 | `make power-sources` | `signoff/power_sources.toml` from the power grid stage |
