@@ -36,7 +36,7 @@ setup, every corner for hold). Both columns come from commit `3656600`.
 | Target | Specification | Base, 76.8 MHz (release-1, `3656600`) | ECO, 80 MHz (release-1, `3656600`) | Status |
 |---|---|---|---|---|
 | `clk_dfs` setup | 13.0208 ns base, 12.5 ns ECO, 0.38 ns uncertainty, 5% OCV | +0.267 ns register to register, +0.030 ns worst (the `scan_out[7]` budget) | +0.017 ns (lane 1 CORDIC), +0.103 ns at `scan_out[7]` | met |
-| `clk_reg` setup | 20 ns (50 MHz), asynchronous to `clk_dfs` | +7.828 ns | +7.828 ns | met |
+| `clk_reg` setup | 20 ns (50 MHz), asynchronous to `clk_dfs` | +7.828 ns, worst at a `clk_reg` register | +7.828 ns | met |
 | Hold | 50 ps uncertainty, at ss, tt and ff | +0.317, +0.051, +0.038 ns | +0.317, +0.073, +0.053 ns | met |
 | Modes | functional, and scan shift at 20 MHz, judged at every corner | shift setup +0.030 ns, hold as functional | shift setup +0.103 ns, hold as functional | met |
 | West edge, `seg*` inputs | 5.0 ns input delay | setup +3.275 ns, hold +0.231 ns | setup +2.754 ns, hold +0.231 ns | met |
@@ -44,6 +44,7 @@ setup, every corner for hold). Both columns come from commit `3656600`.
 | North edge, `reg_*`, `rst_*`, `scan_*` | 9 ns input and output delay against `clk_reg` | setup +0.030 ns (`scan_out[7]`), +0.761 ns (`rst_reg_n`), +7.883 ns (`reg_*`); hold +0.073 ns | setup +0.103 ns, +0.761 ns, +7.883 ns; hold +0.073 ns | met |
 | Port-register skew | within 500 ps of the mean arrival (`clk_reg` 600 ps) | 0.490 ns (`clk_dfs`), 0.197 ns (`clk_reg`) | 0.489 ns, 0.197 ns | met |
 | Clock-pin slew | at most 150 ps at tt | 136.5 ps | 136.6 ps | met |
+| Port buffers | a buffer at every switching port | 0 ports meet logic without a buffer | the same | met |
 | Slew, capacitance, fanout | 1.0 ns (constraints) and the Liberty limits | worst slew 0.735 ns (an SRAM address pin), no miss | the same | met |
 | Throughput | one sample a cycle a lane | 2.000 a cycle, 153.6 Msps | 2.000 a cycle, 160 Msps | met |
 | Pulse latency | fixed, at most 24 cycles, the same in both revisions | 20 cycles, spread 0 | 20 cycles, spread 0 | met |
