@@ -92,6 +92,16 @@ check-floorplan: $(RESULTS_DIR)/5_place.odb
 
 ci-place: place check-floorplan
 
+# The scan stitch's dead-driver removal on the power-grid database, with the tie-off net visited last
+# and freed memory overwritten (DEAD_DRIVERS_TCL names another version of the procedure to check)
+DEAD_DRIVERS_TCL ?= flow/scan_chains.tcl
+.PHONY: check-dead-drivers
+check-dead-drivers: $(RESULTS_DIR)/4_pdn.odb
+	@mkdir -p $(SCRATCH_DIR)
+	DD_ODB=$(RESULTS_DIR)/4_pdn.odb DD_SCAN_TCL=$(DEAD_DRIVERS_TCL) DD_CHAINS=$(SCAN_CHAINS) \
+	  DD_JSON=$(SCRATCH_DIR)/dead_drivers.json GLIBC_TUNABLES=glibc.malloc.perturb=165 \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/dead_drivers.tcl
+
 clean:
 	rm -rf $(RESULTS_DIR) $(SCRATCH_DIR)
 

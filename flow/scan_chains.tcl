@@ -44,32 +44,46 @@ proc port_of {block name} {
   return $bterm
 }
 
-# Remove buffers and tie cells that drive nothing any more
-proc remove_dead_drivers {block nets} {
+# Remove buffers and tie cells that drive nothing any more. Nets are carried by name and looked up
+# again at each visit, in name order, so that no handle is kept once its object is destroyed: a net
+# that lost its last load may be queued by several removed buffers and destroyed on an earlier visit.
+proc remove_dead_drivers {block net_names} {
   set removed 0
-  while {[llength $nets]} {
+  set net_names [lsort -unique $net_names]
+  while {[llength $net_names]} {
     set next {}
-    foreach net $nets {
-      if {[llength [$net getBTerms]]} continue
+    foreach name $net_names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} continue
       set loads 0
       set drivers {}
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { lappend drivers $iterm } else { incr loads }
       }
       if {$loads} continue
+      # A driver goes only when all of its outputs are on this net (a tie cell has two)
+      set dead_insts [dict create]
       foreach driver $drivers {
         set inst [$driver getInst]
         if {![regexp {__(buf|conb)_} [[$inst getMaster] getName]]} continue
+        set alive 0
         foreach iterm [$inst getITerms] {
           set other [$iterm getNet]
-          if {$other ne "NULL" && $other ne $net && [$iterm isInputSignal]} { lappend next $other }
+          if {[$iterm isOutputSignal] && $other ne "NULL" && [$other getName] ne $name} { set alive 1 }
+        }
+        if {!$alive} { dict set dead_insts [$inst getName] $inst }
+      }
+      foreach inst [dict values $dead_insts] {
+        foreach iterm [$inst getITerms] {
+          set other [$iterm getNet]
+          if {$other ne "NULL" && [$iterm isInputSignal]} { lappend next [$other getName] }
         }
         odb::dbInst_destroy $inst
         incr removed
       }
       if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
     }
-    set nets [lsort -unique $next]
+    set net_names [lsort -unique $next]
   }
   return $removed
 }
@@ -131,7 +145,7 @@ proc stitch_scan_chains {chain_count json_file} {
     }
 
     # Drive the scan output through a buffer at its pin, in place of the tie-off
-    lappend dead [$scan_out getNet]
+    lappend dead [[$scan_out getNet] getName]
     set output_net [odb::dbNet_create $block "scan_out_chain$index"]
     $scan_out connect $output_net
     set buffer [odb::dbInst_create $block $master "scan_out_buffer$index"]
@@ -148,7 +162,7 @@ proc stitch_scan_chains {chain_count json_file} {
     puts "Scan: chain $index, $clock, [llength $flops] flops"
     incr index
   }
-  puts "Scan: [remove_dead_drivers $block [lsort -unique $dead]] tie-off cells removed"
+  puts "Scan: [remove_dead_drivers $block $dead] tie-off cells removed"
 
   set file [open $json_file w]
   puts $file "\{\n  \"scan_enable\": \"scan_en\",\n  \"chains\": \[\n[join $records ",\n"]\n  \]\n\}"

@@ -43,6 +43,7 @@ step function signoff_step PARTIAL signoff/petrolia_dfs.toml --only "${CI_FUNCTI
 step place make place NUM_THREADS="$threads"
 step early signoff_step PARTIAL signoff/petrolia_dfs.toml --early build/petrolia_dfs/5_place.odb --out build/signoff/ci-early
 step floorplan make check-floorplan NUM_THREADS="$threads"
+step dead-drivers make check-dead-drivers NUM_THREADS="$threads"
 step netlist signoff_step PARTIAL signoff/petrolia_dfs.toml -D database=build/petrolia_dfs/5_place.odb --only size,structure,crossings,equiv,gatesim --out build/signoff/ci-netlist
 
 echo "ci: failed steps: ${failures[*]:-none}"
