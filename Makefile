@@ -205,7 +205,7 @@ $(RESULTS_DIR)/final.gds: $(STAMP_DIR)/gds.stamp
 # Hand-off views: a timing model and parasitics for each corner, each in a session of its own,
 # the constraints of each mode, the abstract, netlist, GDS and pin table
 HANDOFF_DIR = $(RESULTS_DIR)/handoff
-$(HANDOFF_DIR)/handoff.done: $(RESULTS_DIR)/final.gds flow/handoff.tcl
+$(HANDOFF_DIR)/handoff.done: $(RESULTS_DIR)/final.gds flow/handoff.tcl flow/handoff_sdc.tcl
 	$(call handoff_views,$(RESULTS_DIR),)
 	@touch $@
 

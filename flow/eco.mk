@@ -119,11 +119,14 @@ define handoff_views
 	RESULTS_DIR=$1 HANDOFF_CORNER=slow $2 $(OPENROAD) -log $1/handoff/slow.log flow/handoff.tcl
 	RESULTS_DIR=$1 HANDOFF_CORNER=typical $2 $(OPENROAD) -log $1/handoff/typical.log flow/handoff.tcl
 	RESULTS_DIR=$1 HANDOFF_CORNER=fast $2 $(OPENROAD) -log $1/handoff/fast.log flow/handoff.tcl
+	$(foreach corner,slow typical fast,$(foreach mode,func shift,RESULTS_DIR=$1 SCRATCH_DIR=$1/flow HANDOFF_CORNER=$(corner) HANDOFF_MODE=$(mode) $2 \
+	  $(OPENROAD) -log $1/handoff/$(mode)_$(corner).log flow/handoff_sdc.tcl
+	))
 	cp $1/final.gds $1/final.v $1/handoff/
 	$(PYTHON) scripts/pin_order.py $1/final.def --table $1/handoff/pin_order.csv
 endef
 
-$(ECO_DIR)/handoff/handoff.done: $(ECO_DIR)/final.odb flow/handoff.tcl
+$(ECO_DIR)/handoff/handoff.done: $(ECO_DIR)/final.odb flow/handoff.tcl flow/handoff_sdc.tcl
 	$(call handoff_views,$(ECO_DIR),CLK_DFS_PERIOD=$(ECO_PERIOD))
 	@touch $@
 

@@ -1,11 +1,4 @@
-# Check of the scan stitch's dead-driver removal on a power-grid database: stitches the chains with
-# the given procedures and has the first pass visit the nets in the order that once crashed the
-# placement stage, the tie-off net after the buffer nets that it feeds. It then checks that the
-# tie-off cells are gone, that no net is left without a driver, and that new objects get their own
-# table entries (an object destroyed twice is handed out twice).
-#
-# Environment: DD_ODB (a 4_pdn.odb), DD_SCAN_TCL (the scan_chains.tcl under test),
-# DD_CHAINS (chain count), DD_JSON (where the chain table is written).
+# Scan stitch dead-driver check
 
 proc fail {message} {
   puts "dead_drivers: FAIL: $message"
@@ -16,8 +9,8 @@ read_db $::env(DD_ODB)
 source $::env(DD_SCAN_TCL)
 set block [ord::get_db_block]
 
-# Visit order of the first pass: tie-off nets last. The procedure under test takes nets either as
-# handles or as names; the order is given in the same form.
+# Hand the tie-off nets over last, which crashed the procedure that kept its first pass in the order
+# given. The present procedure sorts the names itself, so the order only matters to older versions.
 rename remove_dead_drivers remove_dead_drivers_under_test
 proc remove_dead_drivers {block nets} {
   set ties {}
@@ -40,7 +33,7 @@ stitch_scan_chains $::env(DD_CHAINS) $::env(DD_JSON)
 set ties_after [llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {__conb_}]]
 puts "dead_drivers: $::removed cells removed, tie-off cells $ties_before before and $ties_after after"
 
-# Every scan output is driven by its own buffer, and no signal net is left without a driver
+# Check that every scan output has its buffer and no net lost its driver
 for {set index 0} {$index < $::env(DD_CHAINS)} {incr index} {
   set net [[$block findBTerm "scan_out\[$index\]"] getNet]
   if {[$net getName] ne "scan_out_chain$index"} { fail "scan_out\[$index\] is on [$net getName]" }
@@ -55,8 +48,7 @@ foreach net [$block getNets] {
 if {$undriven} { fail "$undriven nets have loads and no driver" }
 if {$::removed < 1 || $ties_after >= $ties_before} { fail "no tie-off cell was removed" }
 
-# A destroyed object that is destroyed again goes twice onto its table's free list, and the next
-# objects created share an entry
+# Create nets, which share a table entry when a destroyed net was destroyed again
 set ids {}
 for {set index 0} {$index < 64} {incr index} {
   set net [odb::dbNet_create $block "dead_drivers_probe$index"]

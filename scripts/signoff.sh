@@ -48,6 +48,8 @@ revision() {
   check "$name signoff" signoff_run "$config" "$folder" "$out" "$@"
   check "$name macro-power" python3 scripts/macro_power.py "$out" signoff/petrolia_dfs.limits.toml
   check "$name pin-order" python3 scripts/pin_order.py "$folder/final.def"
+  check "$name handoff-sdc" python3 scripts/handoff_sdc.py --handoff "$folder/handoff" --signoff "$out" \
+    --table "build/handoff_sdc/$name.tsv"
   check "$name four-state" python3 scripts/reset_xcheck.py --netlist "$folder/final.v"
   check "$name scan-flush" python3 scripts/scan_flush.py --odb "$folder/final.odb" --chains "$folder/scan_chains.json" \
     --out "build/scan_flush/$name"
