@@ -10,12 +10,11 @@ routed database, with the same outline, pins and pin order.
 
 This page gives what you need to place, power, time and test the block at
 the chip level. The ports and registers themselves are described in
-Petrolia-DFS interface. The figures come from run release-1, which built
-and signed off both revisions of release 1.0 from a clean checkout of commit
-``3656600``. Its databases equal those of the earlier runs trial-13 (base)
-and eco-13 (ECO).
-Where only one figure is given, it holds for both.
-Figures that rest on the SRAMs' typical-only views are marked as estimates.
+Petrolia-DFS interface. The figures come from run release-2, which built
+and signed off both revisions of release 1.0.1 from a clean checkout of
+commit ``5ebf167``. Where only one figure is given, it holds for both.
+Figures that rest on the SRAMs' views are marked as estimates, for the
+reasons given at the end of this page.
 
 Hand-off views
 --------------
@@ -40,15 +39,23 @@ of files.
      - Timing model of functional mode at ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V -40 C, each written in its own session
    * - ``petrolia_dfs_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - Parasitics extracted with the kit's maximum, nominal and minimum rules
-   * - ``petrolia_dfs_func.sdc``, ``petrolia_dfs_shift.sdc``
-     - The block's constraints for each mode, read with the clock tree built and clocks propagated
-   * - ``constraints/``
-     - The constraint files as written, which the two mode files read
+   * - ``petrolia_dfs_func_slow.sdc`` and the five others, one for each mode and corner
+     - The block's constraints as plain SDC, with clocks propagated and each port budget's reference written as a number for this layout and corner
    * - ``pin_order.csv``
      - Every signal pin with its edge, layer and position
 
 The timing models are written without the outside driver, load and clock
 source latency, so that your level supplies them.
+
+The SDC files need nothing but OpenSTA or another SDC timer, the netlist,
+the kit's Liberty of their corner (the SRAMs' typical view at every corner)
+and the SPEF of the same corner. Each is written by ``write_sdc`` from the
+block's own constraints, so the register lists of the crossing exceptions
+are spelled out and a file is about 1 MB. Read in a stock OpenSTA session
+started outside the repository, they give the sign-off's worst slack at
+every port-path endpoint within 1 ps, at every corner and in both modes of
+both revisions. ``scripts/handoff_sdc.py`` makes that comparison in every
+``make signoff``.
 
 Outline and pins
 ----------------
@@ -116,7 +123,7 @@ Clocks
 
 Both clock ports enter buffered trees that were built inside the block. The
 insertion delay is the mean clock arrival at the block's registers, measured
-from the pin with extracted parasitics (release-1, base revision).
+from the pin with extracted parasitics (release-2, base revision).
 
 .. list-table::
    :header-rows: 1
@@ -128,21 +135,21 @@ from the pin with extracted parasitics (release-1, base revision).
      - ff
    * - ``clk_dfs``
      - 13.0208 ns base, 12.5 ns ECO
-     - 4.280 ns
-     - 2.406 ns
-     - 1.588 ns
+     - 4.269 ns
+     - 2.399 ns
+     - 1.584 ns
    * - ``clk_reg``
      - 20 ns
-     - 2.069 ns
-     - 1.137 ns
-     - 0.759 ns
+     - 2.064 ns
+     - 1.135 ns
+     - 0.757 ns
 
 The two clocks are asynchronous. Every path between them is bounded to
 12.5 ns, and the block handles the crossing itself. In scan shift mode both
 clock ports run at 50 ns. At the slow corner the ``clk_dfs`` registers are
-clocked from 3.523 to 6.315 ns after the pin, the clock-gated domains the
-latest, and the registers on port paths lie within 0.490 ns of the mean
-arrival (``clk_reg``: 0.197 ns).
+clocked from 3.511 to 6.290 ns after the pin, the clock-gated domains the
+latest, and the registers on port paths lie within 0.495 ns of the mean
+arrival (``clk_reg``: 0.193 ns).
 
 Resets
 ------
@@ -187,10 +194,18 @@ block's ports against your own clock tree.
 
 Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs load 15 fF in
 the block's analysis. The setup uncertainty is 0.38 ns and the hold
-uncertainty 50 ps on every clock. The constraints take the reference pin of
-each budget from ``at_mean_arrival``, a procedure of the sign-off tool's
-SDC helper (``/opt/signoff/sdc.tcl``), so your timer must be able to source
-that file.
+uncertainty 50 ps on every clock.
+
+In the hand-off SDC the budgets are written against the clock ports. The
+clock arrival at a reference register next to the mean is added to each
+input delay and taken from each output delay, late for ``-max`` and early
+for ``-min``, and every file lists its reference registers and their
+arrivals in its header. A file therefore holds only for the corner and
+layout that it names. The ``scan_out`` ports are the exception. Their worst
+paths are bounded by ``set_max_delay -ignore_clock_latency`` (in functional
+mode all eight, in shift mode ``scan_out[1]`` to ``[7]``, which cross from
+``clk_dfs``), and on such a path the timer leaves the reference's latency
+out of the required time, so these ports keep the bare 9.0 ns.
 
 Power
 -----
@@ -206,7 +221,7 @@ are the feed points of the block's IR-drop analysis.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (release-1, base revision, typical corner)
+   * - Figure (release-2, base revision, typical corner)
      - Value
    * - Power on the sustained workload
      - 114.7 mW (estimate)
@@ -216,7 +231,7 @@ are the feed points of the block's IR-drop analysis.
      - 3.87 mV, 0.215% of the supply (estimate)
 
 The ECO revision draws 117.9 mW on the same workload, 60.6 mW of it in the
-SRAMs, with a worst static drop of 3.95 mV (0.220%), all estimates. Its
+SRAMs, with a worst static drop of 3.95 mV (0.219%), all estimates. Its
 clock insertion delays and port-register spread are those of the base
 revision within 1 ps.
 
@@ -314,25 +329,110 @@ inactive, and ``scan_en`` selects the scan input of every flop and enables
 every clock gate. A chain is flushed after 1,061 cycles. For capture, lower
 ``scan_en`` and keep ``scan_mode`` high. In functional operation both must be
 held low. Every chain was flushed in simulation of the final netlist of
-each revision in release-1.
+each revision in release-2.
 
-Figures that rest on the SRAMs' typical view
---------------------------------------------
+Figures that rest on the SRAMs' views
+-------------------------------------
 
-The SRAM macros have only a typical Liberty view, which the block's
-analysis reads at every corner with a 10% derate. The following figures are
-therefore estimates:
+The SRAM macros have only a typical Liberty view (tt, 1.8 V, 25 C), which
+the block's analysis reads at every corner with a 10% derate. Its delay and
+constraint tables are characterized for input and clock slews of 0.00125 to
+0.04 ns and for output loads of 1.7 to 27.6 fF. The block drives the SRAM
+inputs much more slowly than that. The table gives the worst slew at each
+group of SRAM input pins (release-2, base revision, extracted parasitics,
+the ECO revision's within 0.05 ns of these) and how many pins exceed
+0.04 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - ss (ns)
+     - tt (ns)
+     - ff (ns)
+     - Over 0.04 ns at tt
+   * - Address, port 0 (read and write) (``addr0``)
+     - 59
+     - 0.690
+     - 0.405
+     - 0.277
+     - 59
+   * - Address, port 1 (read) (``addr1``)
+     - 59
+     - 0.712
+     - 0.439
+     - 0.302
+     - 19
+   * - Write data (``din0``)
+     - 224
+     - 0.823
+     - 0.496
+     - 0.338
+     - 212
+   * - Write mask (``wmask0``)
+     - 28
+     - 0.184
+     - 0.140
+     - 0.095
+     - 6
+   * - Write enable (``web0``)
+     - 7
+     - 0.991
+     - 0.610
+     - 0.431
+     - 7
+   * - Chip select, port 0 (``csb0``)
+     - 7
+     - 0.451
+     - 0.259
+     - 0.191
+     - 7
+   * - Chip select, port 1 (``csb1``)
+     - 7
+     - 0.766
+     - 0.489
+     - 0.350
+     - 5
+   * - Clock, port 0 (``clk0``)
+     - 7
+     - 0.315
+     - 0.196
+     - 0.139
+     - 7
+   * - Clock, port 1 (``clk1``)
+     - 7
+     - 0.319
+     - 0.197
+     - 0.139
+     - 7
+
+The Liberty also sets a 0.04 ns slew limit on the address and mask pins,
+which no cell of the library meets. The flow's copy of the view drops that
+limit so that repair is not stopped by it, and the block holds every pin to
+the constraints' 1.0 ns instead. The write enable of the lane 1 fit window
+comes within 9 ps of that bound at ss. The SRAM outputs drive at most
+26 fF, inside the tables.
+
+Every SRAM setup, hold, clock-to-output and pulse-width figure is
+therefore read beyond the edge of its table, where the timer extends the
+table linearly, and at ss and ff also from a view of another corner. The
+following figures are estimates:
 
 - every slack and timing-model arc on a path that starts or ends at an SRAM
-  pin, at the slow and fast corners in particular;
+  pin, at every corner;
 - the SRAMs' share of the power and the power of the workload;
 - the static IR drop, which uses that power.
+
+``make signoff`` writes these slews and loads for each revision and corner
+to ``build/sram_pins/`` with ``scripts/sram_pins.py``, which times the
+hand-off files in a stock ``sta`` session.
 
 Open items
 ----------
 
 - The timing models cover functional mode only. Scan shift is timed with
-  ``petrolia_dfs_shift.sdc`` on the netlist and parasitics.
-- The SRAM clock pins are clocked from 0.551 ns before to 0.553 ns after the
+  ``petrolia_dfs_shift_*.sdc`` on the netlist and parasitics.
+- The SRAM clock pins are clocked from 0.543 ns before to 0.560 ns after the
   register mean at the slow corner, not at one planned offset. Every path into
   and out of them meets timing in the block's analysis.

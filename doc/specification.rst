@@ -541,6 +541,20 @@ on the RTL, the constraints and the base flow stay as they are, so that
 ``make`` rebuilds the database from the same inputs, and every change to the netlist is
 made as an ECO round on a copy of it.
 
+One change was made to the base flow after freeze, because a build crashed.
+The scan stitch in the placement stage removes the tie-off cell and the
+buffers that drove the scan outputs before the chains existed. It visited
+their nets in the order of their memory addresses and kept a net after
+destroying it, so that some builds aborted with a double free in the
+placement stage. The stitch now carries the nets by name, in name order
+(release 1.0.1, commit ``5ebf167``). Every cell keeps its place, and from
+the clock tree on its orientation, but the port buffers created after the
+stitch now take other table entries, and from detailed routing on the
+router finds a different, equally clean route. The frozen design is
+therefore the base revision that ``make`` builds from commit ``5ebf167``
+(run release-2), and the ECO rounds were run again on its routed database
+with their scripts unchanged.
+
 ECO revision
 ------------
 

@@ -50,8 +50,16 @@ The project's files were not changed.
    * - Flow, supply connection
      - a copy of trial-7's floorplan database with one SRAM's ``vccd1`` pin disconnected and its connection rule removed
      - ``PDN: u_lane0.u_fit.u_window.u_macro/vccd1 unconnected``, ``Error: 1 supply pins unconnected``, exit 2
-
-The scan flush ran on a netlist written from the globally placed database
+   * - ``scripts/dead_drivers.tcl`` (``make check-dead-drivers``)
+     - the scan stitch of release 1.0 (``DEAD_DRIVERS_TCL`` set to a copy of its ``flow/scan_chains.tcl``) on release-1's ``4_pdn.odb``, with the tie-off net visited after the seven buffer nets it feeds
+     - ``double free or corruption (fasttop)``, and with ``glibc.malloc.perturb=165`` ``malloc_consolidate(): unaligned fastbin chunk detected``, both aborts (exit 134); the present procedure passes on the same database (``dead_drivers: PASS``)
+   * - ``scripts/handoff_sdc.py``
+     - the first version of ``flow/handoff_sdc.tcl``, which took the reference's arrival from every output delay, on release-1's results
+     - ``func slow scan_ out max: sign-off 0.0302 ns, hand-off 2.2208 ns`` in both modes, ``FAIL``, exit 1
+   * - ``scripts/sram_pins.py``
+     - a hand-off folder without its SPEF files
+     - ``cannot read file .../petrolia_dfs_slow.spef``, ``sram_pins: slow: sta session failed``, exit 1
+ written from the globally placed database
 of trial-3 and on the placed database of trial-7 (8 chains, 7,424 flops,
 longest 1,050), and passed both in about 5.5 minutes of Icarus simulation. The reset simulation passed on the RTL and on
 the synthesized netlist of trial-2.

@@ -196,6 +196,36 @@ Area is the synthesized standard-cell area.
      - 0 router, 0 DRC
      - 70,206, 53 changed
      - 0.588
+   * - repeat-1
+     - second clean build of ``4ee9d49``, base to GDS and both ECO rounds, no sign-off; every database from the clock tree on equal to release-2's
+     - -0.249 ns (extracted), ECO +0.030 ns (extracted)
+     - -2.288 ns (extracted)
+     - not judged
+     - +0.032 ns (extracted, ff)
+     - 0
+     - 0 router
+     - 70,206
+     - 0.588
+   * - release-2, base
+     - GDS and sign-off of release 1.0.1 from a clean checkout, one ``make signoff``; SIGNOFF PASS
+     - -0.249 ns (extracted)
+     - -2.288 ns (extracted)
+     - +0.013 ns (sign-off)
+     - +0.032 ns (sign-off, ff)
+     - 0
+     - 0 router, 0 DRC
+     - 70,206
+     - 0.588
+   * - release-2, ECO
+     - ECO rounds and sign-off in the same run; SIGNOFF PASS
+     - +0.031 ns (sign-off)
+     - 0
+     - not run
+     - +0.052 ns (sign-off, ff)
+     - 0
+     - 0 router, 0 DRC
+     - 70,206, 83 changed
+     - 0.588
 
 The clock-tree runs cts-1 to cts-8 stopped after the clock-tree stage and
 are listed in their record, as are the routed-repair runs rt-1 to rt-5 on a
@@ -215,4 +245,5 @@ below give the cause and the fix of each.
    eco_round1_dev
    eco_rounds
    release
+   release_1_0_1
    own_checks
