@@ -23,20 +23,21 @@ Release 1.0.1 is commit `5ebf167`. It has the design of release 1.0 and
 three changes. The placement stage no longer aborts. Release 1.0's scan
 stitch could destroy a net twice, and a clean build of it aborted there with
 a double free and then passed when started again, so release 1.0
-(`3656600`) needs this fix to build reliably. The hand-off constraints are plain SDC for each mode and
-corner, which a stock timer reads with the hand-off netlist, Liberty and
-SPEF alone. `make signoff` reports the slews and loads at the SRAM pins
-against the macros' tables.
+(`3656600`) needs this fix to build reliably. The hand-off constraints are
+plain SDC for each mode and corner, which a stock timer reads with the
+hand-off netlist, Liberty and SPEF alone. `make signoff` reports the slews
+and loads at the SRAM pins against the macros' tables.
 
 Both revisions are signed off. Run release-2 built both from a clean
 checkout of `5ebf167` with one `make signoff` (8 threads, 4 in the ECO
 sessions), which ended SIGNOFF PASS for `petrolia_dfs` (base, 76.8 MHz) and
 for `petrolia_dfs_eco` (ECO, 80 MHz), with the project's own checks passing
 on each revision. `signoff run --release` then passed on both
-configurations in the same checkout, with the lock and record checks. The commits after `5ebf167` change only the
-documents and run records. The record [release 1.0.1 build](runs/release_1_0_1.rst)
-gives the run's lines and what repeats, and [runs](runs/runs.rst) lists
-every run. Release 1.0's record is [release build](runs/release.rst).
+configurations in the same checkout, with the lock and record checks. The
+commits after `5ebf167` change only the documents and run records. The
+record [release 1.0.1 build](runs/release_1_0_1.rst) gives the run's lines
+and what repeats, and [runs](runs/runs.rst) lists every run. Release 1.0's
+record is [release build](runs/release.rst).
 
 The table gives every target of the specification with the figure that
 run release-2 measured (sign-off, extracted parasitics, ss 1.60 V 100 C for
@@ -72,11 +73,9 @@ setup, every corner for hold). Both columns come from commit `5ebf167`.
 | Sign-off | SIGNOFF PASS at every target, own checks passing | SIGNOFF PASS, 8 of 8 own checks pass | SIGNOFF PASS, 7 of 7 own checks pass | met |
 
 Timing on paths that touch an SRAM, and the power and IR-drop figures, are
-estimates. The macros have a typical Liberty view only, and its tables stop
-at 0.04 ns of input slew, while the block drives the SRAM inputs at up to
-0.99 ns at ss and 0.61 ns at tt, so every SRAM setup, hold and access figure is extrapolated
-from the edge of its table (see the integration notes, section Figures that
-rest on the SRAMs' views).
+estimates, because the macros' only view is typical and the block drives
+their inputs far beyond its tables (see Open below, and the integration
+notes, section Figures that rest on the SRAMs' views).
 
 ## Status
 
@@ -130,7 +129,7 @@ Closed:
 
 Open:
 
-- The ECO revision's setup margin is +0.031 ns (30.5 ps) at the slow corner, and the
+- The ECO revision's setup margin is +0.031 ns at the slow corner, and the
   base revision's worst setup slack is +0.013 ns, on the `scan_out[7]`
   budget.
 - The routed repair retries a detailed route that stopped on DRT-1231 in the
@@ -142,9 +141,10 @@ Open:
   stop stays off (`CLOCK_CHECK_STOP=0`); sign-off judges clock-pin slew.
 - The placed database does not repeat exactly. repeat-1 and release-2
   differ in the orientation of one buffer (`wire6303`, S against FS), as
-  release-1 and trial-13 did. In OpenROAD's public source, `optimize_mirroring` orders its candidates
-  through a hash map keyed by net addresses and an unstable sort, so ties
-  follow the heap of the session. The clock tree stage mirrors again, and
+  release-1 and trial-13 did. In OpenROAD's public source,
+  `optimize_mirroring` orders its candidates through a hash map keyed by
+  net addresses and an unstable sort, so ties follow the heap of the
+  session. The clock tree stage mirrors again, and
   every later stage repeats. The flow was not changed for it.
 - The GDS writer puts the date into the GDS header records, so two builds'
   GDS files differ in those bytes.
@@ -183,8 +183,9 @@ The test command is
 
 which runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`,
 the flow through placement, `signoff run --early` on the placed database, the
-floorplan and scan check, the scan stitch check, and `signoff run --only size,structure,crossings,equiv,gatesim`
-on the placed database. `.ci/run` calls it, and it takes about 20 minutes on
+floorplan and scan check, the scan stitch check, and
+`signoff run --only size,structure,crossings,equiv,gatesim` on the placed
+database. `.ci/run` calls it, and it takes about 20 minutes on
 8 threads.
 
 Other targets:
@@ -195,7 +196,7 @@ Other targets:
 | `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `repair`, `final`, `gds` | one stage and those before it |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, plain SDC for each mode and corner, and pin table in `build/petrolia_dfs/handoff/` |
 | `make eco`, `eco-report`, `eco-changes`, `handoff-eco` | the timing ECO rounds of the 80 MHz revision on a copy of the frozen routed database, in `build/petrolia_dfs_eco/`, their timing, change count and hand-off |
-| `make signoff` | both revisions and their hand-off views, then `signoff run` and the own checks on each (`scripts/signoff.sh`); about 3 hours from a clean checkout with `make -j3`, 30 minutes a revision of it in sign-off; `REVISIONS=base` or `eco` judges one |
+| `make signoff` | both revisions and their hand-off views, then `signoff run` and the own checks on each (`scripts/signoff.sh`); about 3.5 hours from a clean checkout with `make -j3`, about 35 minutes a revision of it in sign-off and the own checks; `REVISIONS=base` or `eco` judges one |
 | `make report` | placed timing at 12.5 ns and 13.0208 ns |
 | `make check-floorplan` | utilization, outline, macros, channels, pin sides, chains and layers |
 | `make power-sources` | `signoff/power_sources.toml` from the power grid stage |
