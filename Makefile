@@ -124,11 +124,11 @@ CHAIN_DEPTH     ?= 4
 HOLD_MARGIN     ?= 0.05
 GRT_ADJUSTMENTS ?= met1:0.45 met2:0.35 met3:0.1
 export CHAIN_DEPTH HOLD_MARGIN GRT_ADJUSTMENTS
-export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_CLOCK_OFFSET PORT_LEAF_LIMIT CTS_NDR CLOCK_SLEW_LIMIT
+export CTS_LEAF_SIZE CTS_LEAF_SPAN CTS_TREE_DEPTH CTS_BALANCE_ROUNDS CTS_BALANCE_TOLERANCE MACRO_CLOCK_OFFSET PORT_LEAF_LIMIT CLOCK_SLEW_LIMIT
 
 .PHONY: cts groute route repair
 $(STAMP_DIR)/cts.stamp: $(RESULTS_DIR)/5_place.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ flow/cts.tcl flow/clock_plan.tcl flow/shift_hold.tcl flow/buffer_trees.tcl flow/clock_report.tcl flow/clock_check.tcl $(COMMON) $(RESULTS_DIR)/5_place.odb $(SDC) CLK_DFS_TARGET=$(CLK_DFS_TARGET) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) MACRO_CLOCK_OFFSET=$(MACRO_CLOCK_OFFSET) PORT_LEAF_LIMIT=$(PORT_LEAF_LIMIT) CTS_NDR=$(CTS_NDR) CHAIN_DEPTH=$(CHAIN_DEPTH) HOLD_MARGIN=$(HOLD_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_TNS=$(REPAIR_TNS) NUM_THREADS=$(NUM_THREADS)
+	@$(PYTHON) flow/stamp.py $@ flow/cts.tcl flow/clock_plan.tcl flow/clock_tree.tcl flow/shift_hold.tcl flow/buffer_trees.tcl flow/clock_report.tcl flow/clock_check.tcl $(COMMON) $(RESULTS_DIR)/5_place.odb $(SDC) CLK_DFS_TARGET=$(CLK_DFS_TARGET) CTS_LEAF_SIZE=$(CTS_LEAF_SIZE) CTS_LEAF_SPAN=$(CTS_LEAF_SPAN) CTS_TREE_DEPTH=$(CTS_TREE_DEPTH) CTS_BALANCE_ROUNDS=$(CTS_BALANCE_ROUNDS) CTS_BALANCE_TOLERANCE=$(CTS_BALANCE_TOLERANCE) MACRO_CLOCK_OFFSET=$(MACRO_CLOCK_OFFSET) PORT_LEAF_LIMIT=$(PORT_LEAF_LIMIT) CHAIN_DEPTH=$(CHAIN_DEPTH) HOLD_MARGIN=$(HOLD_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_TNS=$(REPAIR_TNS) NUM_THREADS=$(NUM_THREADS)
 $(STAMP_DIR)/groute.stamp: $(RESULTS_DIR)/6_cts.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ flow/groute.tcl flow/clock_report.tcl $(COMMON) $(RESULTS_DIR)/6_cts.odb $(SDC) CLK_DFS_TARGET=$(CLK_DFS_TARGET) HOLD_MARGIN=$(HOLD_MARGIN) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" NUM_THREADS=$(NUM_THREADS)
 $(STAMP_DIR)/route.stamp: $(RESULTS_DIR)/7_groute.odb FORCE
@@ -140,6 +140,7 @@ $(RESULTS_DIR)/6_cts.odb: $(STAMP_DIR)/cts.stamp
 	$(OPENROAD) -log $(LOG_DIR)/6_shift_hold.log flow/shift_hold.tcl
 	rm -f $(RESULTS_DIR)/clock_tree_6_cts.txt
 	CLOCK_CHECK_STAGE=6_cts CLOCK_CHECK_CORNER=typical CLOCK_CHECK_JUDGE=0 $(OPENROAD) -log $(LOG_DIR)/6_clock_check.log flow/clock_check.tcl
+	CLOCK_CHECK_STAGE=6_cts CLOCK_CHECK_CORNER=slow CLOCK_CHECK_JUDGE=0 $(OPENROAD) -log $(LOG_DIR)/6_clock_check_slow.log flow/clock_check.tcl
 
 $(RESULTS_DIR)/7_groute.odb: $(STAMP_DIR)/groute.stamp
 	$(OPENROAD) -log $(LOG_DIR)/7_groute.log flow/groute.tcl
@@ -165,7 +166,7 @@ endef
 # Repair the routed database: split clock leaves that miss the slew limit and resize drivers of slew
 # misses, then repair hold in each mode, each pass on parasitics extracted after the one before
 ROUTED_REPAIR     ?= 1
-CLOCK_CHECK_STOP  ?= 0
+CLOCK_CHECK_STOP  ?= 1
 CLOCK_SLEW_MARGIN ?= 0.02
 CLOCK_LEAF_SPAN   ?= 300
 export CLOCK_SLEW_MARGIN CLOCK_LEAF_SPAN

@@ -396,6 +396,70 @@ inserted by the flow into eight chains. Time-based settings (``BURST_GAP``,
 the ECO revision cannot change the function. Software writes the 80 MHz
 values for that revision.
 
+Clock trees
+-----------
+
+The flow builds both clock trees itself, from the registers up, in the clock
+tree stage. Every register of ``clk_dfs`` hangs on a leaf buffer, and every
+leaf on its clock gate or, for the ungated registers, on a buffer of its tap.
+An H-tree over the band between the macro rows feeds the gates, those tap
+buffers and the SRAM pin buffers from 64 taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Structure
+   * - Port
+     - A ``clkbuf_16`` beside the pin drives the root of the H-tree.
+   * - H-tree
+     - At the centre of each region one ``clkbuf_16`` for each quarter drives the wire to that quarter's centre. Three levels over the band give 4, 16 and 64 buffers, and the 64 lowest are the taps. Taps left without a sink are removed.
+   * - Tap
+     - Each clock gate, each SRAM pin buffer and each tap's group of ungated leaves (behind one ``clkbuf_16``) hangs on the nearest tap.
+   * - Gate
+     - Each clock gate is placed at the median of its registers. It drives its leaves directly when they are at most six within 520 um. A larger domain gets a ``clkbuf_16`` beside the gate and a level of ``clkbuf_16`` branches.
+   * - Leaf
+     - At most 28 clock pins within 260 um (width plus height), driven by a ``clkbuf_4``, ``clkbuf_8`` or ``clkbuf_16`` by their number.
+   * - SRAM pin
+     - A ``clkbuf_8`` beside each ``clk0`` and ``clk1``.
+
+The tree is then balanced at the slow corner on placement parasitics. For
+each sink of the taps the mean arrival of its registers is taken, and the
+target is the arrival that three quarters of the sinks reach. A sink more than
+0.3 ns late is fed from a higher level of the H-tree, and a sink more than
+0.15 ns early gets a chain of clock delay cells (``clkdlybuf4s15``,
+``clkdlybuf4s25`` and ``clkdlybuf4s50``, about 0.37, 0.52 and 0.85 ns at
+the slow corner). Four rounds are made. The chain in front of each SRAM pin
+buffer is then set so that the pin leads the register mean by 0.3 ns at the
+slow corner, in up to four rounds. Port registers are brought within 0.4 ns of
+the mean afterwards, as the port budgets assume. ``clk_reg`` has 85 registers
+near the north pin field, and its pin buffer drives its gates and leaves
+through two levels of branches. The data repairs never use ``clkbuf`` cells,
+which are kept for the clock trees.
+
+The trees are built for these figures, measured on the routed and extracted
+base revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+   * - ``clk_dfs`` register arrival at the slow corner
+     - Within 1.0 ns, mean at most 4.27 ns
+   * - SRAM clock pins against the register mean
+     - 0.2 ns ahead, within 0.15 ns, at every corner
+   * - Clock pin slew at the typical corner
+     - At most 150 ps at the clock pins of registers, gates and SRAMs
+   * - ``clkbuf`` cells
+     - At most 801
+
+The SRAM lead shrinks with the corner's delays, to about 0.6 of the slow
+figure at the typical corner and 0.4 at the fast one, so 0.3 ns at the slow
+corner gives about 0.18 and 0.12 ns there. The lead gives each SRAM read,
+which has half a cycle from the falling edge, that time back from the full
+cycle of its address and data.
+
 Floorplan
 ---------
 

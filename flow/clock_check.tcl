@@ -90,12 +90,21 @@ foreach cell [get_cells -filter "ref_name =~ sky130_sram_*" *] {
   }
 }
 
-# Count the clock buffers
+# Count the clock buffers, the hold delay cells and the buffers in the clock network
 set buffers 0
+set buffer_area 0
+set delay_cells 0
 foreach inst [$block getInsts] {
-  if {[string match *clkbuf* [[$inst getMaster] getName]]} { incr buffers }
+  set master [$inst getMaster]
+  if {[string match *clkbuf* [$master getName]]} {
+    incr buffers
+    set buffer_area [expr {$buffer_area + [$master getWidth] * [$master getHeight]}]
+  }
+  if {[string match *dlygate* [$master getName]]} { incr delay_cells }
 }
-puts $table "  clock buffers: $buffers"
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+puts $table [format "  clock buffers: %d clkbuf cells, %.0f um2" $buffers [expr {$buffer_area / double($micron * $micron)}]]
+puts $table "  hold delay cells: $delay_cells dlygate cells"
 
 # Check the slew at every clock pin
 set worst 0.0
@@ -103,26 +112,31 @@ set worst_pin none
 set over {}
 set count 0
 set clock_pins {}
+set network_buffers 0
 set pending [lmap port {clk_dfs clk_reg} { [$block findBTerm $port] getNet }]
 while {[llength $pending]} {
   set pending [lassign $pending net]
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
+    # Antenna diodes load the net but have no clock pin
+    if {[string match *diode* [[$inst getMaster] getName]]} continue
     lappend clock_pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {![regexp {clkbuf|__buf_|__inv_|clkinv|dlclkp} [[$inst getMaster] getName]]} continue
+    if {![regexp {clkbuf|clkdlybuf|__buf_|__inv_|clkinv|dlclkp} [[$inst getMaster] getName]]} continue
     if {[[$iterm getMTerm] getName] ni {A CLK}} continue
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} { incr network_buffers }
     foreach output [$inst getITerms] {
       if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
     }
   }
 }
+puts $table "  clock network: $network_buffers buffers and inverters between the clock ports and the clock pins"
 # Judge the sinks, and report the worst buffer input apart
 set buffer_worst 0.0
 set buffer_pin none
 foreach pin $clock_pins {
   set slew [pin_slew $pin]
-  if {[regexp {clkbuf|__buf_} [get_property [$pin instance] ref_name]]} {
+  if {[regexp {clkbuf|clkdlybuf|__buf_} [get_property [$pin instance] ref_name]]} {
     if {$slew > $buffer_worst} { set buffer_worst $slew; set buffer_pin [get_full_name $pin] }
     continue
   }

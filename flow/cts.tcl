@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] buffer_trees.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] clock_plan.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 read_db $results/5_place.odb
 read_timing
@@ -19,6 +20,9 @@ release_scan_enable
 set_parasitics
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {*probe* *lpflow* *_0 *sdf* *sedf* *edf* *dlx* *dlr* *dlclkp* *clkdlybuf*}
+# Keep the clock buffers for the clock network
+# Release 1.0.1's repairs put 2,010 of its 3,206 clkbuf cells on data nets.
+set_dont_use *clkbuf*
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement
 report_worst_slack -max
@@ -55,38 +59,32 @@ detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 
-# Build the register trees
-# The SRAM clock pins are set apart behind a root buffer of their own first. Leaf clusters are left to
-# the builder. Dummy loads are left out, since the tree builder finds no physical view for its inverter
-# (CTS-0118).
-set macro_clocks [isolate_macro_clocks]
-set tree_options [list -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -sink_clustering_enable]
-if {$::env(CTS_CLUSTER_SIZE) > 0} {
-  lappend tree_options -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
-}
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 {*}$tree_options -apply_ndr $::env(CTS_NDR) -dont_use_dummy_load
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-
-# Drive each clock from a buffer at its pin, and buffer the long wire to the root
-# The port's own driver is only a buf_4, and took over 1 ns to reach the root buffer near the middle of the die.
-foreach port {clk_dfs clk_reg} {
-  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-  insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] -buffer_name ${port}_pin_buffer
-}
-repair_clock_nets
-move_branch_sinks 200
-estimate_parasitics -placement
-
-# Feed the SRAM tree so that the SRAMs are clocked ahead of the register mean
-# Their reads have half a cycle into the read registers, and their address and data a whole one.
-repeat_macro_wires 350
+# Place each clock gate among the registers that it drives
+place_clock_gates
 detailed_placement
 estimate_parasitics -placement
-tap_macro_tree $macro_clocks $::env(MACRO_CLOCK_OFFSET)
+
+# Build the register trees
+# The builder's trees put the clock gates 2.2 ns apart at the slow corner, so the trees are built here
+# from the registers up.
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+set leaf_span [expr {round($::env(CTS_LEAF_SPAN) * $micron)}]
+set macro_pins [macro_pin_buffers]
+build_clock_tree clk_dfs $::env(CTS_LEAF_SIZE) $leaf_span $::env(CTS_TREE_DEPTH) $macro_pins
+build_clock_tree clk_reg $::env(CTS_LEAF_SIZE) $leaf_span 0 {}
+puts "Clock tree: $::clock_tree_buffers buffers"
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+report_clock_arrivals
+
+# Balance the sinks of each tree, then the SRAM pins, at the slow corner
+balance_clock_sinks clk_dfs $::env(CTS_BALANCE_TOLERANCE) 0.75 0.5e-9 $::env(CTS_BALANCE_ROUNDS)
+balance_clock_sinks clk_reg $::env(CTS_BALANCE_TOLERANCE) 0.75 0.5e-9 2
+balance_macro_sinks clk_dfs $::env(MACRO_CLOCK_OFFSET) 0.05e-9 4
+detailed_placement
+estimate_parasitics -placement
+report_clock_arrivals
 
 # Bring the port registers toward the mean
 balance_port_leaves $::env(PORT_LEAF_LIMIT) 2

@@ -11,7 +11,7 @@ read_constraints $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_parasitics
-set_dont_use {*probe* *lpflow* *_0 *sdf* *sedf* *edf* *dlx* *dlr* *dlclkp* *clkdlybuf*}
+set_dont_use {*probe* *lpflow* *_0 *sdf* *sedf* *edf* *dlx* *dlr* *dlclkp* *clkdlybuf* *clkbuf*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Setup at the slow corner, hold at both

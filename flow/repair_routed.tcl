@@ -8,7 +8,7 @@ set stage $::env(REPAIR_FROM)
 read_db $results/$stage.odb
 read_timing
 set_parasitics
-set_dont_use {*probe* *lpflow* *_0 *sdf* *sedf* *edf* *dlx* *dlr* *dlclkp* *clkdlybuf*}
+set_dont_use {*probe* *lpflow* *_0 *sdf* *sedf* *edf* *dlx* *dlr* *dlclkp* *clkdlybuf* *clkbuf*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Read the extracted parasitics of every corner, before and after the constraints

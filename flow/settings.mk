@@ -48,14 +48,17 @@ SCAN_CHAINS       = 8
 SETUP_MARGIN     ?= 0.0
 REPAIR_TNS       ?= 20
 
-# Clock tree: leaf clusters of the builder's own choice (a size of 0), SRAMs 0.3 ns ahead of the mean,
-# port registers within 0.4 ns of it at the slow corner
-CTS_CLUSTER_SIZE     ?= 0
-CTS_CLUSTER_DIAMETER ?= 40
-MACRO_CLOCK_OFFSET   ?= -0.3e-9
-PORT_LEAF_LIMIT      ?= 0.4e-9
-CTS_NDR              ?= none
-CLOCK_SLEW_LIMIT     ?= 0.15
+# Clock tree: leaves of at most a size and span (um), an H-tree of quarters the given levels deep, and a
+# balance at the slow corner to a tolerance (s); SRAMs 0.3 ns ahead of the register mean, port registers
+# within 0.4 ns of it
+CTS_LEAF_SIZE         ?= 28
+CTS_LEAF_SPAN         ?= 260
+CTS_TREE_DEPTH        ?= 3
+CTS_BALANCE_ROUNDS    ?= 4
+CTS_BALANCE_TOLERANCE ?= 0.15e-9
+MACRO_CLOCK_OFFSET    ?= -0.3e-9
+PORT_LEAF_LIMIT       ?= 0.4e-9
+CLOCK_SLEW_LIMIT      ?= 0.15
 
 # Routing layers
 MIN_ROUTING_LAYER = met1

@@ -1,0 +1,439 @@
+# Register clock trees
+
+# Pins with their locations
+proc located {iterms} {
+  lmap iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm $x $y
+  }
+}
+
+# Split located pins into groups of at most size and at most span across, halving the longer side at the median
+proc cluster_pins {items size span} {
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] < 2 || ([llength $items] <= $size && $width + $height <= $span)} { return [list $items] }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [cluster_pins [lrange $sorted 0 [expr {$half - 1}]] $size $span] [cluster_pins [lrange $sorted $half end] $size $span]
+}
+
+proc centre {items} {
+  set count [llength $items]
+  list [expr {round([tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / double($count))}] \
+    [expr {round([tcl::mathop::+ {*}[lmap item $items { lindex $item 2 }]] / double($count))}]
+}
+
+# Clock buffer at a location, fed from net; returns its output net
+proc clock_buffer {master name location net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  incr ::clock_tree_buffers
+  return $output
+}
+
+proc move_pins {items net} {
+  foreach item $items {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Drive located input pins from net through levels of buffers with at most fanout loads within span each
+# Every pin passes the same number of buffers. Returns the levels built.
+proc build_branches {net items fanout span master prefix} {
+  set level 0
+  while {[llength [set groups [cluster_pins $items $fanout [expr {$level ? 1e12 : $span}]]]] > 1} {
+    incr level
+    set next {}
+    set index 0
+    foreach group $groups {
+      set location [centre $group]
+      set output [clock_buffer $master ${prefix}_${level}_[incr index] $location $net]
+      move_pins $group $output
+      lappend next [list [[[ord::get_db_block] findInst ${prefix}_${level}_$index] findITerm A] {*}$location]
+    }
+    set items $next
+  }
+  move_pins $items $net
+  return $level
+}
+
+# Leaf buffers for the clock pins on a net, in groups of at most size within span; returns their inputs
+proc build_leaves {net size span prefix} {
+  set sinks [located [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+  set groups [cluster_pins $sinks $size $span]
+  set inputs {}
+  set index 0
+  foreach group $groups {
+    set location [centre $group]
+    set count [llength $group]
+    set master sky130_fd_sc_hd__clkbuf_[expr {$count > 16 ? 16 : ($count > 8 ? 8 : 4)}]
+    set output [clock_buffer $master ${prefix}_leaf_[incr index] $location $net]
+    move_pins $group $output
+    lappend inputs [list [[[ord::get_db_block] findInst ${prefix}_leaf_$index] findITerm A] {*}$location]
+  }
+  return $inputs
+}
+
+# Build the tree of one clock port
+# Every register sits two cells below a tap of an H-tree over the band between the macro rows, a clock
+# gate and a leaf, or for ungated registers a buffer of the tap and a leaf. A gate whose leaves are many
+# or far apart drives them through a buffer and branches, and the balance feeds it from a level higher.
+# The extra sinks (the SRAM pin buffers) hang on the taps directly. A tree of no depth drives its sinks
+# through branches from the pin buffer.
+proc build_clock_tree {port size span depth extra} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port] getNet]
+  set loads [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+
+  # Drive each gated domain through leaves
+  set sinks {}
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    $gated setSigType CLOCK
+    set prefix clock_[regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]
+    set levels [build_branches $gated [build_leaves $gated $size $span $prefix] 6 [expr {2 * $span}] sky130_fd_sc_hd__clkbuf_16 ${prefix}_branch]
+    # Let a buffer beside the gate drive the branches, since the gate alone gave them over 1 ns of slew
+    if {$levels} {
+      set branches [lmap load [$gated getITerms] { expr {[$load isInputSignal] ? [list $load 0 0] : [continue]} }]
+      lassign [[$inst findITerm GCLK] getAvgXY] found x y
+      move_pins $branches [clock_buffer sky130_fd_sc_hd__clkbuf_16 ${prefix}_root [list $x $y] $gated]
+    }
+    lappend sinks [lindex [located [list $iterm]] 0]
+  }
+
+  # Put the ungated registers on leaves of their own
+  set ungated [odb::dbNet_create $block ${port}_ungated]
+  $ungated setSigType CLOCK
+  foreach iterm $loads {
+    if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} continue
+    $iterm disconnect
+    $iterm connect $ungated
+  }
+  set leaves [build_leaves $ungated $size $span ${port}_ungated]
+  foreach leaf $leaves { [lindex $leaf 0] disconnect }
+  odb::dbNet_destroy $ungated
+
+  # Build the H-tree from a buffer at the port
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set root [clock_buffer sky130_fd_sc_hd__clkbuf_16 ${port}_pin_buffer $pin_location $port_net]
+  if {!$depth} {
+    # Drive a small tree's sinks from branches near them
+    set all [concat $sinks $extra $leaves]
+    set levels [build_branches $root $all 4 $span sky130_fd_sc_hd__clkbuf_16 ${port}_branch]
+    puts "Clock tree: $port drives [llength $all] sinks through $levels levels of branches"
+    return
+  }
+  set taps [build_htree $port $root [cell_band] 1 $depth]
+
+  # Hang each sink on its nearest tap, the ungated leaves of a tap behind one buffer
+  set groups [dict create]
+  foreach sink [concat $sinks $extra] { dict lappend groups [nearest_tap $taps $sink] direct $sink }
+  foreach leaf $leaves { dict lappend groups [nearest_tap $taps $leaf] ungated $leaf }
+  set index 0
+  dict for {tap members} $groups {
+    set direct {}
+    set ungated {}
+    foreach {kind item} $members { lappend $kind $item }
+    move_pins $direct [lindex $taps $tap 0]
+    if {![llength $ungated]} continue
+    set output [clock_buffer sky130_fd_sc_hd__clkbuf_16 ${port}_ungated_[incr index] [centre $ungated] [lindex $taps $tap 0]]
+    move_pins $ungated $output
+  }
+  remove_idle_branches $port
+  puts "Clock tree: $port drives [llength $sinks] gates, [llength $extra] other sinks and [llength $leaves] ungated leaves from [llength $taps] taps"
+}
+
+# Core between the macro rows, where the standard cells are
+proc cell_band {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set low [$core yMin]
+  set high [$core yMax]
+  foreach inst [instances_of sky130_sram_*] {
+    set box [$inst getBBox]
+    if {[$box yMax] < $middle} { set low [expr {max($low, [$box yMax])}] } else { set high [expr {min($high, [$box yMin])}] }
+  }
+  list [$core xMin] $low [$core xMax] $high
+}
+
+proc nearest_tap {taps item} {
+  lassign $item iterm x y
+  set best 0
+  set distance 1e12
+  set index 0
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y
+    set length [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$length < $distance} { set distance $length; set best $index }
+    incr index
+  }
+  return $best
+}
+
+# Buffers at the centre of a region, one for each quarter, each driving the wire to its quarter's centre,
+# down to the given level; returns the lowest buffers' output nets with the centres that they drive
+# A buffer of its own for each wire keeps the load of every stage to one wire and four inputs.
+proc build_htree {port net region level depth} {
+  lassign $region x0 y0 x1 y1
+  set xm [expr {($x0 + $x1) / 2}]
+  set ym [expr {($y0 + $y1) / 2}]
+  set taps {}
+  foreach quarter [list [list $x0 $y0 $xm $ym] [list $xm $y0 $x1 $ym] [list $x0 $ym $xm $y1] [list $xm $ym $x1 $y1]] {
+    lassign $quarter qx0 qy0 qx1 qy1
+    set centre [list [expr {($qx0 + $qx1) / 2}] [expr {($qy0 + $qy1) / 2}]]
+    set output [clock_buffer sky130_fd_sc_hd__clkbuf_16 ${port}_branch_${level}_[incr ::htree_index($port,$level)] [list $xm $ym] $net]
+    if {$level == $depth} {
+      lappend taps [list $output {*}$centre]
+    } else {
+      lappend taps {*}[build_htree $port $output $quarter [expr {$level + 1}] $depth]
+    }
+  }
+  return $taps
+}
+
+# Chain of clock delay cells from a net, nearest to a delay at the slow corner; returns its last net
+# The cells give about 0.85 ns (clkdlybuf4s50), 0.52 ns (clkdlybuf4s25) and 0.37 ns (clkdlybuf4s15) there.
+proc delay_chain {net delay location} {
+  set best {0 0 0}
+  set error $delay
+  for {set long 0} {$long <= 2} {incr long} {
+    for {set middle 0} {$middle <= 2} {incr middle} {
+      for {set short 0} {$short <= 2} {incr short} {
+        set miss [expr {abs($long * 0.85e-9 + $middle * 0.52e-9 + $short * 0.37e-9 - $delay)}]
+        if {$miss < $error - 1e-12} { set error $miss; set best [list $long $middle $short] }
+      }
+    }
+  }
+  lassign $best long middle short
+  set cells [concat [lrepeat $long sky130_fd_sc_hd__clkdlybuf4s50_1] [lrepeat $middle sky130_fd_sc_hd__clkdlybuf4s25_1] \
+    [lrepeat $short sky130_fd_sc_hd__clkdlybuf4s15_1]]
+  foreach master $cells { set net [clock_buffer $master clock_delay_[incr ::clock_delay_count] $location $net] }
+  return $net
+}
+
+# Clock pins of registers and SRAMs below a pin of the tree
+proc clock_pins_below {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[$inst isBlock] || ![regexp {clkbuf|dlclkp} $master]} { return [list $iterm] }
+  set output [expr {[string match *dlclkp* $master] ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+  set found {}
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal]} { lappend found {*}[clock_pins_below $load] }
+  }
+  return $found
+}
+
+# Arrival of a clock at a pin at the slow corner, midway between early and late, in seconds
+proc slow_arrival_of {clock iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock slow
+}
+
+# Feed each late sink of the taps from a level above, and delay each early one, until the registers
+# below every sink are within tolerance of a late percentile of the sinks at the slow corner
+proc balance_clock_sinks {port tolerance percentile step rounds} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [::clock_arrival::measure $port] name pins means
+    set arrival [dict create]
+    dict for {pin corners} $pins { dict set arrival [sta::sta_to_db_pin $pin] [dict get $corners slow] }
+
+    # Taps and the two levels above them, with their slow arrivals
+    set levels [dict create]
+    unset -nocomplain level
+    foreach inst [$block getInsts] {
+      if {[regexp "^${port}_branch_(\\d+)_\\d+\$" [$inst getName] -> level] || [$inst getName] eq "${port}_pin_buffer"} {
+        dict lappend levels [expr {[info exists level] ? $level : 0}] $inst
+        unset -nocomplain level
+      }
+    }
+    set lowest [tcl::mathfunc::max {*}[dict keys $levels]]
+    set branches {}
+    foreach level [list [expr {$lowest - 2}] [expr {$lowest - 1}] $lowest] {
+      if {![dict exists $levels $level]} continue
+      foreach inst [dict get $levels $level] {
+        lassign [$inst getLocation] x y
+        lappend branches [list [[$inst findITerm X] getNet] [slow_arrival_of $port [$inst findITerm X]] $x $y]
+      }
+    }
+
+    # Mean arrival of the registers below each sink
+    set means_below {}
+    foreach iterm [sink_pins $port] {
+      set times {}
+      foreach pin [clock_pins_below $iterm] {
+        if {[dict exists $arrival $pin]} { lappend times [dict get $arrival $pin] }
+      }
+      if {[llength $times]} { lappend means_below [list $iterm [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]] }
+    }
+
+    # Move each sink that misses the target, a late percentile of the sinks
+    set sorted [lsort -real -index 1 $means_below]
+    set target [lindex $sorted [expr {int([llength $sorted] * $percentile)}] 1]
+    set changes 0
+    set low 1e9
+    set high -1e9
+    foreach item $means_below {
+      lassign $item iterm time
+      set error [expr {$time - $target}]
+      set low [expr {min($low, $error)}]
+      set high [expr {max($high, $error)}]
+      if {abs($error) <= $tolerance || ($error > 0 && $error <= 0.6 * $step)} continue
+      lassign [$iterm getAvgXY] found x y
+      if {$error > 0.6 * $step} {
+        # Feed from the branch nearest in time and place, weighing 1 mm like 0.1 ns
+        set wanted [expr {[slow_arrival_of $port $iterm] - $error}]
+        set best ""
+        set score 1e12
+        foreach branch $branches {
+          lassign $branch net time branch_x branch_y
+          if {[$net getName] eq [[$iterm getNet] getName]} continue
+          set cost [expr {abs($time - $wanted) * 1e9 + (abs($branch_x - $x) + abs($branch_y - $y)) / 1e7}]
+          if {$cost < $score} { set score $cost; set best $net; set best_time $time }
+        }
+        if {$best eq "" || $best_time > $wanted + $error - $tolerance} continue
+        $iterm disconnect
+        $iterm connect $best
+      } else {
+        set net [delay_chain [$iterm getNet] [expr {-$error}] [list $x $y]]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr changes
+    }
+    remove_idle_branches $port
+    estimate_parasitics -placement
+    puts [format "Clock balance: %s round %d, sinks %+.3f to %+.3f ns from their targets, %d changed" $port $round \
+      [expr {$low * 1e9}] [expr {$high * 1e9}] $changes]
+    if {!$changes} break
+  }
+}
+
+# Remove branch buffers left without loads
+proc remove_idle_branches {port} {
+  set block [ord::get_db_block]
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match ${port}_branch_* [$inst getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      set loads [llength [lmap load [$output getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]]
+      if {$loads} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+}
+
+# Pins of the top tree's sinks: the loads of its branch nets that are no branch buffers
+proc sink_pins {port} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match ${port}_branch_* [$inst getName]] && [$inst getName] ne "${port}_pin_buffer"} continue
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set name [[$load getInst] getName]
+      if {[string match ${port}_branch_* $name]} continue
+      lappend found $load
+    }
+  }
+  return $found
+}
+
+# Put a buffer beside every SRAM clock pin, left unfed; returns the buffers' inputs with their locations
+proc macro_pin_buffers {} {
+  set inputs {}
+  foreach inst [instances_of sky130_sram_*] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {clk0 clk1} || [$iterm getNet] eq "NULL"} continue
+      lassign [$iterm getAvgXY] found x y
+      set name clock_[regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]_[[$iterm getMTerm] getName]
+      set block [ord::get_db_block]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $output
+      [$buffer findITerm X] connect $output
+      incr ::clock_tree_buffers
+      lappend inputs [list [$buffer findITerm A] $x $y]
+    }
+  }
+  puts "Clock tree: [llength $inputs] SRAM clock pins behind buffers of their own"
+  return $inputs
+}
+
+# Set the delay in front of each SRAM pin buffer so that its pin leads the register mean by the offset at
+# the slow corner, taking the chain off and building it again from the tap in each round
+proc balance_macro_sinks {port offset tolerance rounds} {
+  set block [ord::get_db_block]
+  set buffers [lmap inst [$block getInsts] { expr {[regexp {^clock_.*_clk[01]$} [$inst getName]] ? $inst : [continue]} }]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [::clock_arrival::measure $port] name pins means
+    set mean [dict get $means slow]
+    set errors {}
+    set changes 0
+    foreach buffer $buffers {
+      set pin ""
+      foreach load [[[$buffer findITerm X] getNet] getITerms] {
+        if {[[$load getInst] isBlock]} { set pin $load }
+      }
+      set error [expr {[slow_arrival_of $port $pin] - $mean - $offset}]
+      lappend errors $error
+      if {abs($error) <= $tolerance} continue
+
+      # Find the chain's delay, then take it off
+      set input [$buffer findITerm A]
+      set end [slow_arrival_of $port $input]
+      set cells {}
+      set driver [net_driver_inst [$input getNet]]
+      while {$driver ne "" && [string match clock_delay_* [$driver getName]]} {
+        lappend cells $driver
+        set driver [net_driver_inst [[$driver findITerm A] getNet]]
+      }
+      set top [expr {[llength $cells] ? [[lindex $cells end] findITerm A] : $input}]
+      set tap [$top getNet]
+      set wanted [expr {$end - [slow_arrival_of $port $top] - $error}]
+      foreach cell $cells {
+        set output [[$cell findITerm X] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+      }
+      if {[$input getNet] eq "NULL"} { $input connect $tap }
+
+      # Build it again
+      lassign [$input getAvgXY] found x y
+      set net [delay_chain $tap $wanted [list $x $y]]
+      if {$net ne $tap} {
+        $input disconnect
+        $input connect $net
+      }
+      incr changes
+    }
+    estimate_parasitics -placement
+    puts [format "Clock balance: SRAM pins round %d, %+.3f to %+.3f ns from %+.3f ns, %d changed" $round \
+      [expr {[tcl::mathfunc::min {*}$errors] * 1e9}] [expr {[tcl::mathfunc::max {*}$errors] * 1e9}] [expr {$offset * 1e9}] $changes]
+    if {!$changes} break
+  }
+}
