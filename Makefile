@@ -149,7 +149,7 @@ $(RESULTS_DIR)/8_route.odb: $(STAMP_DIR)/route.stamp
 	$(OPENROAD) -log $(LOG_DIR)/8_route.log flow/droute.tcl
 
 $(STAMP_DIR)/repair.stamp: $(RESULTS_DIR)/8_route.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ flow/repair_routed.tcl flow/extract.tcl flow/routing.tcl flow/clock_check.tcl $(COMMON) $(RESULTS_DIR)/8_route.odb $(SDC) CLK_DFS_TARGET=$(CLK_DFS_TARGET) HOLD_MARGIN=$(HOLD_MARGIN) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) ROUTED_REPAIR=$(ROUTED_REPAIR) CLOCK_CHECK_STOP=$(CLOCK_CHECK_STOP) CLOCK_SLEW_MARGIN=$(CLOCK_SLEW_MARGIN) CLOCK_LEAF_SPAN=$(CLOCK_LEAF_SPAN) NUM_THREADS=$(NUM_THREADS)
+	@$(PYTHON) flow/stamp.py $@ flow/repair_routed.tcl flow/repair_droute.tcl flow/route_attempt.tcl flow/extract.tcl flow/routing.tcl flow/clock_check.tcl $(COMMON) $(RESULTS_DIR)/8_route.odb $(SDC) CLK_DFS_TARGET=$(CLK_DFS_TARGET) HOLD_MARGIN=$(HOLD_MARGIN) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) ROUTED_REPAIR=$(ROUTED_REPAIR) CLOCK_CHECK_STOP=$(CLOCK_CHECK_STOP) CLOCK_SLEW_MARGIN=$(CLOCK_SLEW_MARGIN) CLOCK_LEAF_SPAN=$(CLOCK_LEAF_SPAN) NUM_THREADS=$(NUM_THREADS)
 $(STAMP_DIR)/final.stamp: $(RESULTS_DIR)/8_repair.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ flow/final.tcl $(COMMON) $(RESULTS_DIR)/8_repair.odb
 $(STAMP_DIR)/gds.stamp: $(RESULTS_DIR)/final.odb FORCE
@@ -163,6 +163,25 @@ define extract
 	for pid in $$pids; do wait $$pid || { echo "Extraction of $(1) failed"; exit 1; }; done
 endef
 
+# Detailed route from a saved unrouted database, in a fresh session for each attempt: $1 the list of
+# nets to drop, $2 the session's settings, $3 the log name, $4 the script, $5 the label of its messages
+# The script stops with status 3 when the router finds a pin without an access point, after listing that
+# pin's net, and the next attempt starts from the unrouted database with the net dropped.
+define route_attempts
+	@rm -f $1
+	@for attempt in 1 2 3 4; do \
+	  $2 $(OPENROAD) -log $3_$$attempt.log $4 && exit 0; \
+	  status=$$?; [ $$status -eq 3 ] || exit $$status; \
+	  echo "$5 routes again without the wires of `tr '\n' ' ' < $1`"; \
+	done; exit 1
+endef
+
+# One routed repair pass in mode $1 from stage $2 to stage $3, logged as pass $4, with its detailed route
+define repair_pass
+	REPAIR_MODE=$1 REPAIR_FROM=$2 REPAIR_TO=$3 $(OPENROAD) -log $(LOG_DIR)/8_$4_repair.log flow/repair_routed.tcl
+	$(call route_attempts,$(SCRATCH_DIR)/$3_clear_nets.txt,REPAIR_TO=$3,$(LOG_DIR)/8_$4_route,flow/repair_droute.tcl,Routed repair: $3)
+endef
+
 # Repair the routed database: split clock leaves that miss the slew limit and resize drivers of slew
 # misses, then repair hold in each mode, each pass on parasitics extracted after the one before
 ROUTED_REPAIR     ?= 1
@@ -173,11 +192,11 @@ export CLOCK_SLEW_MARGIN CLOCK_LEAF_SPAN
 $(RESULTS_DIR)/8_repair.odb: $(STAMP_DIR)/repair.stamp
 ifeq ($(ROUTED_REPAIR),1)
 	$(call extract,8_route)
-	REPAIR_MODE=clock REPAIR_FROM=8_route REPAIR_TO=8_1_repair $(OPENROAD) -log $(LOG_DIR)/8_1_repair.log flow/repair_routed.tcl
+	$(call repair_pass,clock,8_route,8_1_repair,1)
 	$(call extract,8_1_repair)
-	REPAIR_MODE=func REPAIR_FROM=8_1_repair REPAIR_TO=8_2_repair $(OPENROAD) -log $(LOG_DIR)/8_2_repair.log flow/repair_routed.tcl
+	$(call repair_pass,func,8_1_repair,8_2_repair,2)
 	$(call extract,8_2_repair)
-	REPAIR_MODE=shift REPAIR_FROM=8_2_repair REPAIR_TO=8_repair $(OPENROAD) -log $(LOG_DIR)/8_3_repair.log flow/repair_routed.tcl
+	$(call repair_pass,shift,8_2_repair,8_repair,3)
 else
 	cp $(RESULTS_DIR)/8_route.odb $@
 endif

@@ -70,25 +70,13 @@ $(ECO_DIR)/$1/timing.rpt: $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_COR
 	@cat $$@
 endef
 
-# Detailed route of a round in folder $1, logged as $2, in a fresh session for each attempt
-# eco/route.tcl stops with status 3 when the router finds a pin without an access point, after listing
-# that pin's net, and the next attempt starts from the unrouted database with the net dropped.
-define route_round
-	@rm -f $1/clear_nets.txt
-	@for attempt in 1 2 3 4; do \
-	  ECO_OUTPUT=$1 $(OPENROAD) -log $(ECO_LOGS)/$2_route_$$attempt.log eco/route.tcl && exit 0; \
-	  status=$$?; [ $$status -eq 3 ] || exit $$status; \
-	  echo "ECO: $2 routes again without the wires of `tr '\n' ' ' < $1/clear_nets.txt`"; \
-	done; exit 1
-endef
-
 # One round ($1) on the result of the stage before it ($2)
 define eco_round
-$(ECO_DIR)/$1/final.odb: eco/$1.tcl eco/steps.tcl eco/route.tcl $(ECO_DIR)/$2/final.odb $(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/$2/parasitics/$(corner).spef)
+$(ECO_DIR)/$1/final.odb: eco/$1.tcl eco/steps.tcl eco/route.tcl flow/route_attempt.tcl $(ECO_DIR)/$2/final.odb $(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/$2/parasitics/$(corner).spef)
 	@mkdir -p $$(@D)
 	ECO_INPUT=$(ECO_DIR)/$2/final.odb ECO_SPEF_DIR=$(ECO_DIR)/$2/parasitics ECO_OUTPUT=$$(@D) \
 	  $$(OPENROAD) -log $(ECO_LOGS)/$1.log eco/$1.tcl
-	$$(call route_round,$$(@D),$1)
+	$$(call route_attempts,$$(@D)/clear_nets.txt,ECO_OUTPUT=$$(@D),$(ECO_LOGS)/$1_route,eco/route.tcl,ECO: $1)
 	$$(call stream_gds,$$(@D),$(ECO_LOGS)/$1_gds.log)
 
 $(ECO_DIR)/$1/changes.txt: $(ECO_DIR)/$1/final.odb scripts/eco_changes.py

@@ -1,7 +1,6 @@
 # Repair on the routed database
 
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] routing.tcl]
 
 set mode $::env(REPAIR_MODE)
 set stage $::env(REPAIR_FROM)
@@ -252,36 +251,11 @@ foreach name [dict keys $nets] {
 global_route -end_incremental
 puts "Routed repair: wires of $cleared nets cleared"
 
-# Route the changed nets, and where the router finds a pin without an access point (DRT-1231), take the
-# wires off that pin's net too and route again
-# The -log file is written too late to be read here, so the router's messages are captured as well.
-proc route {report} {
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    set start [clock seconds]
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} error]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      puts "Detailed route: [expr {[clock seconds] - $start}] s"
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {![string match *DRT-1231* $error] || ![llength $pins]} { error $error }
-    foreach {match name} $pins {
-      set pin [string map {\\ ""} $name]
-      set found [sta::find_pin $pin]
-      if {$found eq "NULL" || $found eq ""} { error "$error on $pin, which is not found" }
-      set iterm [sta::sta_to_db_pin $found]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "$error on $pin, which has no net" }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      puts "Detailed route: no access point on $pin, wires of [$net getName] cleared, attempt [expr {$attempt + 1}]"
-    }
-  }
-  error "detailed route found pins without access points four times"
-}
-
-if {[llength $changed]} { route_with_antennas $::env(REPAIR_TO) }
 report_state after
 
-save_stage $::env(REPAIR_TO)
+# Save the pass for its detailed route
+# The route runs in a session of its own (flow/repair_droute.tcl), so that a router stopped by DRT-1231
+# can start again from this database.
+set unrouted $::env(SCRATCH_DIR)/$::env(REPAIR_TO)_unrouted.odb
+write_db $unrouted
+puts "Routed repair: wrote $unrouted"
