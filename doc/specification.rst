@@ -619,6 +619,18 @@ therefore the base revision that ``make`` builds from commit ``5ebf167``
 (run release-2), and the ECO rounds were run again on its routed database
 with their scripts unchanged.
 
+A second change concerns the routed repair. When the router stopped on a
+pin without an access point, the stage routed again in the same session,
+starting from the first attempt's partial wiring, and in run release-2
+that route ended with 259 violations that only the next pass cleared. Each
+pass now saves its database before the detailed route, and the route runs
+in a session of its own that make starts again from that database, as in
+the ECO rounds. On release-2's routed database this gives the same cells in
+the clock pass, one hold cell fewer in the functional pass and a clean
+route in every pass (run record "Routed repair in a fresh session"). Until
+the base revision is built with this flow and signed off, the frozen design
+remains that of run release-2.
+
 ECO revision
 ------------
 

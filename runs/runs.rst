@@ -226,6 +226,16 @@ Area is the synthesized standard-cell area.
      - 0 router, 0 DRC
      - 70,206, 83 changed
      - 0.588
+   * - repair-1
+     - routed repair stage on a copy of release-2, each pass routed in a session of its own
+     - -0.249 ns (extracted)
+     - -2.244 ns (extracted)
+     - +0.007 ns (extracted)
+     - +0.041 ns (extracted, ff)
+     - 0
+     - 0 router
+     - 70,206
+     - 0.588
 
 The clock-tree runs cts-1 to cts-8 stopped after the clock-tree stage and
 are listed in their record, as are the routed-repair runs rt-1 to rt-5 on a
@@ -246,4 +256,5 @@ below give the cause and the fix of each.
    eco_rounds
    release
    release_1_0_1
+   routed_repair_restart
    own_checks

@@ -85,8 +85,9 @@ the rtl check, and the lag product's stages at 12.5 ns), as the
 specification's RTL freeze section records. The netlist is frozen: the
 frozen design is the base revision that `make` builds from the flow and RTL
 of commit `5ebf167` (release-2), and the ECO rounds start from its routed
-database, `build/petrolia_dfs/final.odb`. The base flow changed once after
-netlist freeze, because release 1.0's placement stage could crash, as the
+database, `build/petrolia_dfs/final.odb`. The base flow changed twice after
+netlist freeze, because release 1.0's placement stage could crash and
+because the routed repair's retry could leave router violations, as the
 specification's netlist freeze section records. The RTL, constraints and
 base flow stay as they are from then on.
 
@@ -132,11 +133,14 @@ Open:
 - The ECO revision's setup margin is +0.031 ns at the slow corner, and the
   base revision's worst setup slack is +0.013 ns, on the `scan_out[7]`
   budget.
-- The routed repair retries a detailed route that stopped on DRT-1231 in the
-  same session, and that second route ends with about 180 violations that
-  only the next pass clears. Sign-off would catch a retry in the last pass,
-  but the stage should restart from its unrouted database, as the ECO rounds
-  do. It is left as it is, since the base flow is frozen.
+- The routed repair now routes each pass in a session of its own and, on
+  DRT-1231, starts again from the pass's unrouted database, as the ECO
+  rounds do (run repair-1). On release-2's routed database its clock pass
+  routed clean where the old retry left 259 violations. Its functional pass
+  then added 56 hold cells instead of 57, and the worst setup slack became
+  +0.007 ns (extracted, `scan_out[7]`). The base revision has not been
+  built with this flow through the ECO rounds and sign-off, so the frozen
+  design is still the one that release-2 built.
 - The flow's own clock check counts antenna diode pins as clock pins, so its
   stop stays off (`CLOCK_CHECK_STOP=0`); sign-off judges clock-pin slew.
 - The placed database does not repeat exactly. repeat-1 and release-2
