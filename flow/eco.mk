@@ -3,7 +3,7 @@
 FROZEN_DIR  ?= $(BUILD_DIR)/$(DESIGN)
 ECO_DIR     ?= $(BUILD_DIR)/$(DESIGN)_eco
 ECO_PERIOD   = 12.5
-ECO_SETUP_MARGIN ?= 0.05
+ECO_SETUP_MARGIN ?= 0.1
 ECO_ROUNDS   = $(basename $(notdir $(sort $(wildcard eco/round*.tcl))))
 ECO_LAST     = $(lastword $(ECO_ROUNDS))
 ECO_CORNERS  = slow typical fast
