@@ -77,8 +77,9 @@ proc build_leaves {net size span prefix} {
   set index 0
   foreach group $groups {
     set location [centre $group]
-    set count [llength $group]
-    set master sky130_fd_sc_hd__clkbuf_[expr {$count > 16 ? 16 : ($count > 8 ? 8 : 4)}]
+    # Drive a leaf of more than eight pins from the largest buffer
+    # Routed leaves of 14 pins on a clkbuf_8, and of 4 on a clkbuf_4, had over 130 ps at the typical corner.
+    set master sky130_fd_sc_hd__clkbuf_[expr {[llength $group] > 8 ? 16 : 8}]
     set output [clock_buffer $master ${prefix}_leaf_[incr index] $location $net]
     move_pins $group $output
     lappend inputs [list [[[ord::get_db_block] findInst ${prefix}_leaf_$index] findITerm A] {*}$location]

@@ -130,6 +130,16 @@ if {$mode eq "clock"} {
     set buffer [$driver getInst]
     set input [[$buffer findITerm A] getNet]
     set groups [split_sinks $sinks $span]
+    # Halve a leaf that is already within the span, across its longer side
+    if {[llength $groups] < 2 && [llength $sinks] > 1} {
+      set located [lmap iterm $sinks { lassign [$iterm getAvgXY] found px py; list $iterm $px $py }]
+      set xs [lmap item $located { lindex $item 1 }]
+      set ys [lmap item $located { lindex $item 2 }]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set sorted [lmap item [lsort -integer -index $axis $located] { lindex $item 0 }]
+      set half [expr {[llength $sorted] / 2}]
+      set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    }
     puts "Routed repair: $name from [$buffer getName] ([[$buffer getMaster] getName]), [llength $sinks] sinks in [llength $groups] groups"
     if {[llength $groups] < 2} continue
     lassign [centre_of [lindex $groups 0]] x y
