@@ -163,6 +163,26 @@ if {$mode eq "clock"} {
   global_connect
   puts "Routed repair: $copies clock buffers added"
 
+  # Drive each clock gate whose clock pin misses the limit from a buffer beside it
+  # A gate hangs on a tap net that can reach 1 mm, which gave its clock pin up to 240 ps at the typical corner.
+  set gate_buffers 0
+  foreach gate [instances_of *dlclkp*] {
+    set clock [$gate findITerm CLK]
+    if {[pin_slew [sta::find_pin "[$gate getName]/CLK"] typical] <= $limit} continue
+    lassign [$clock getAvgXY] found x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clock_gate_buffer_[incr gate_buffers]]
+    set output [odb::dbNet_create $block clock_gate_buffer_${gate_buffers}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [$clock getNet]
+    [$buffer findITerm X] connect $output
+    $clock disconnect
+    $clock connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  global_connect
+  puts "Routed repair: $gate_buffers clock gates driven from a buffer beside them"
+
   # Resize the drivers of pins over the slew or capacitance limit at the slow corner
   # repair_design stops here on RSZ-0074, so each driver takes the next drive strength that is at least
   # four times its own, or the largest there is.
