@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it. A second reading of the plan added five
-cases (S1 to S5). Each row gives the failing case, the fix that the
+cases (S1 to S5). The clock trees of release 1.1 were read the same way, by
+a reviewer who got only the requirements and the specification, and added
+six cases (C1 to C6). Each row gives the failing case, the fix that the
 specification carries, and the test or run that covers it. Testbench runs are
 named by their ``+test`` plusarg.
 
@@ -101,3 +103,33 @@ named by their ``+test`` plusarg.
      - A continuation whose first piece was dropped as too narrow was joined to an earlier, unrelated chirp of the lane.
      - A pulse is a continuation only after a recorded cut piece of the same lane, and joins happen only within one lane.
      - ``continuation``: a chirp whose first five samples are cut off by a gap, against a true continuation.
+   * - C1
+     - high
+     - A leaf of 32 clock pins within 300 um needs 500 to 650 um of wire, which gives 154 to 196 ps of slew at the typical corner from a ``clkbuf_16``. A clock gate that drives branches spread over 900 to 1,500 um gives them 0.92 to 1.44 ns at the slow corner, over the constraints' 1.0 ns.
+     - Leaves hold at most 28 pins within 260 um. A gate whose leaves are more than six or spread over more than 520 um drives them through a ``clkbuf_16`` beside it and a level of branches. The routed repair splits every leaf whose register pins exceed 130 ps at the typical corner, and the flow's clock check stops the build on a clock pin over 150 ps. The SDC sets no clock-path slew limit, so the clock pins are held to 150 ps at the typical corner as before.
+     - The flow's clock table at 8_repair at three corners, and sign-off's clock slew and slew checks.
+   * - C2
+     - high
+     - The timing plan counted 0.05 ns of clock OCV. With 5% derate on a tree about 3.5 ns deep at the slow corner, registers in different quarters pay about 0.34 ns below their common point, which leaves 10.0 ns of logic, not 10.3 ns.
+     - The timing plan now counts 5% of the launch and capture latency below the common point, 0.34 ns at most.
+     - Setup at 12.5 ns in the sign-off of both revisions, which applies the derate.
+   * - C3
+     - medium
+     - The balance leaves a sink alone from 0.15 ns early to 0.3 ns late, and measures the SRAM pins against the sinks' percentile, not the register mean, so an SRAM pin can end with no lead at all. The lead also shrinks with the corner, to about 0.6 at typical and 0.4 at fast of the slow-corner figure.
+     - The SRAM pins are balanced in a step of their own after the registers, against the register mean, to 0.3 ns at the slow corner within 0.05 ns. The plan is 0.3 ns at the slow corner, scaled at the other corners by the mean latency, within 0.15 ns at each.
+     - scripts/clock_goals.py on the clock table at 8_repair, at every corner.
+   * - C4
+     - medium
+     - With output delays counted from the ``clk_dfs`` pin, the tree's 4.3 ns latency leaves the east outputs 0.8 ns.
+     - No change. The constraints count every port budget from the mean clock arrival of this layout's registers, and the port registers are kept within 0.4 ns of that mean. The timing plan says so.
+     - Sign-off's port budget and port skew checks.
+   * - C5
+     - low
+     - An H-tree of quarters over the whole core puts 32 of its 64 taps over the macro rows, where 16 tap buffers must move about 200 um to legal rows.
+     - The H-tree covers only the band between the macro rows. The SRAM pin buffers hang on the band's edge taps.
+     - The clock tree stage's log and the clock table at CTS.
+   * - C6
+     - low
+     - Port 1 of the record and burst macros is tied off, yet its ``clk1`` gets a pin buffer, five buffers that serve no function.
+     - No change. ``clk1`` is connected in the RTL's SRAM wrappers, and the RTL and the netlist's function stay as they are in release 1.1.
+     - Listed as open in the README.

@@ -448,17 +448,17 @@ base revision:
    * - ``clk_dfs`` register arrival at the slow corner
      - Within 1.0 ns, mean at most 4.27 ns
    * - SRAM clock pins against the register mean
-     - 0.2 ns ahead, within 0.15 ns, at every corner
+     - 0.3 ns ahead at the slow corner and the same share of the mean latency at the other corners, within 0.15 ns at each
    * - Clock pin slew at the typical corner
      - At most 150 ps at the clock pins of registers, gates and SRAMs
    * - ``clkbuf`` cells
      - At most 801
 
-The SRAM lead shrinks with the corner's delays, to about 0.6 of the slow
-figure at the typical corner and 0.4 at the fast one, so 0.3 ns at the slow
-corner gives about 0.18 and 0.12 ns there. The lead gives each SRAM read,
-which has half a cycle from the falling edge, that time back from the full
-cycle of its address and data.
+The SRAM lead is made of the same cells and wires as the tree, so it shrinks
+with the corner's delays like the mean latency does: 0.3 ns at the slow
+corner is about 0.17 ns at the typical corner and 0.11 ns at the fast one.
+The lead gives each SRAM read, which has half a cycle from the falling edge,
+that time back from the full cycle of its address and data.
 
 Floorplan
 ---------
@@ -525,11 +525,18 @@ stage gets
 
 .. code-block:: text
 
-   (12.5 - 0.38 uncertainty - 0.49 scan flop setup - 0.05 clock OCV) / 1.05
-       - 0.76 clock-to-output = 10.3 ns
+   (12.5 - 0.38 uncertainty - 0.49 scan flop setup - 0.34 clock OCV) / 1.05
+       - 0.76 clock-to-output = 10.0 ns
 
-and 10.8 ns at 13.0208 ns. The pipeline is built for 12.5 ns from the first
-trial, because the latency can't change in the ECO revision.
+and 10.5 ns at 13.0208 ns. The clock OCV is 5% of the launch and capture
+latency below their common point, which is at most about 3.4 ns at the slow
+corner, for registers in different quarters of the H-tree. The pipeline was
+built for 12.5 ns from the first trial, because the latency can't change in
+the ECO revision, and against a budget of 10.3 ns that counted only 0.05 ns
+of clock OCV.
+The port budgets count from the mean clock arrival of the layout's
+registers, not from the clock pin, so the tree's latency does not shorten
+them.
 
 .. list-table::
    :header-rows: 1
@@ -537,7 +544,7 @@ trial, because the latency can't change in the ECO revision.
    * - Path
      - Budget at 12.5 ns
    * - Register to register
-     - 10.3 ns of logic
+     - 10.0 ns of logic
    * - West inputs (5.0 ns outside)
      - about 7 ns to the input registers
    * - East outputs (5.6 ns outside)
@@ -630,6 +637,14 @@ the clock pass, one hold cell fewer in the functional pass and a clean
 route in every pass (run record "Routed repair in a fresh session"). Until
 the base revision is built with this flow and signed off, the frozen design
 remains that of run release-2.
+
+Release 1.1 changes the base flow from placement on, for the goals of that
+release: fewer clock buffers and hold delay cells, a narrower clock arrival
+spread at less clock power, and more setup margin at 12.5 ns (section Clock
+trees). The RTL, the netlist's function, the outline, the macros' places
+and the pin order stay as they are. The netlist freeze moves to the base
+database of release 1.1 once one ``make signoff`` from a clean checkout has
+passed both revisions with it. Until then the frozen design is release-2's.
 
 ECO revision
 ------------

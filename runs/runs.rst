@@ -236,11 +236,52 @@ Area is the synthesized standard-cell area.
      - 0 router
      - 70,206
      - 0.588
+   * - trial-14
+     - global route with the flow's own clock trees (an H-tree over the whole core), stopped in the routed repair
+     - -0.306 ns (global route)
+     - -1.60 ns (global route)
+     - +0.044 ns (global route)
+     - +0.060 ns (global route, ff)
+     - 0
+     - 0 router at detailed route
+     - 70,206
+     - 0.588
+   * - trial-15
+     - routed repair on trial-14's placement, H-tree over the cell band; stopped by the flow's clock check (187 clock pins over 150 ps at tt)
+     - -0.088 ns (extracted)
+     - not recorded
+     - not run
+     - +0.051 ns (extracted, ff)
+     - 0
+     - 0 router
+     - 70,206
+     - 0.588
+   * - trial-16, base
+     - GDS and sign-off of commit ``e5d641d``'s flow on trial-14's placement, continued by hand past the flow's clock check; SIGNOFF FAIL (``clk_reg`` port skew, record)
+     - -0.254 ns (extracted)
+     - -1.546 ns (extracted)
+     - +0.207 ns (sign-off)
+     - +0.028 ns (sign-off, ff)
+     - 0
+     - 0 router, 0 DRC
+     - 70,199
+     - 0.588
+   * - trial-16, ECO
+     - ECO rounds of commit ``e5d641d`` and sign-off; SIGNOFF FAIL (setup at 12.5 ns, ``clk_reg`` port skew, record)
+     - -0.088 ns (extracted, flow)
+     - -0.088 ns (extracted, flow)
+     - not run
+     - +0.032 ns (extracted, flow, ff)
+     - 0
+     - 0 router
+     - 70,199, 83 changed
+     - 0.588
 
 The clock-tree runs cts-1 to cts-8 stopped after the clock-tree stage and
 are listed in their record, as are the routed-repair runs rt-1 to rt-5 on a
-copy of trial-11, rt-6 to rt-8 on trial-12, and the two ECO rounds on a copy of trial-11. The records
-below give the cause and the fix of each.
+copy of trial-11, rt-6 to rt-8 on trial-12, and the two ECO rounds on a copy of trial-11. cts-b1
+and tree-a also stopped after the clock-tree stage, and the record "Clock trees from the registers
+up" lists them. The records below give the cause and the fix of each.
 
 .. toctree::
 
@@ -257,4 +298,5 @@ below give the cause and the fix of each.
    release
    release_1_0_1
    routed_repair_restart
+   trial_clock_rebuild
    own_checks

@@ -17,6 +17,50 @@ burst entry memories to the east, lane 0 and lane 1 in the upper and lower
 halves of the band between them, and the signal wiring on met1 to met5 (fill
 cells left out).
 
+## Release 1.1 (in progress)
+
+Release 1.1 keeps the RTL, the synthesized netlist's function, the outline,
+the macros' places and the pin order of release 1.0.1, and rebuilds the
+implementation from placement on. The flow now builds both clock trees
+itself (specification, section Clock trees): every register hangs on a leaf
+below its clock gate, and an H-tree over the band between the macro rows
+feeds the gates, the ungated leaves and the SRAM pin buffers, balanced at
+the slow corner. The data repairs no longer use `clkbuf` cells, the routed
+repair routes each pass in a session of its own and starts again from the
+pass's unrouted database on DRT-1231, and the flow's clock check counts
+clock pins only, with its stop on. A reviewer read the new clock plan
+against the requirements, and the six cases found are rows C1 to C6 of the
+design review.
+
+Release 1.1 is not declared. No `make signoff` from a clean checkout has
+been run with this flow, and the netlist freeze stays on release 1.0.1's
+base database. The figures below come from the development build
+trial-16: the flow of commit `e5d641d` from the clock tree stage on, on
+trial-14's placement (whose stage is unchanged), with `signoff run` started
+by hand on each revision (see [clock trees from the registers
+up](runs/trial_clock_rebuild.rst)). trial-16 does not pass sign-off.
+
+| Goal (release 1.1) | Release 1.0.1 (release-2, `5ebf167`) | trial-16 (`e5d641d`) | Status |
+|---|---|---|---|
+| `clk_dfs` register arrivals at ss within 1.0 ns, mean no later than release 1.0.1's | 3.511 to 6.290 ns (2.779 ns), mean 4.269 ns | 2.975 to 3.856 ns (0.881 ns), mean 3.328 ns | met in trial-16 |
+| At most a quarter of the clock buffers (801 `clkbuf` cells) | 3,206 (1,196 of them in the clock network) | 766 base, 768 ECO; the clock network also holds 148 clock delay cells (914 cells in all) | met in trial-16 (`clkbuf` count) |
+| At most a quarter of the hold delay cells (484 base, 481 ECO) | 1,939 base, 1,927 ECO | 281 base, 282 ECO | met in trial-16 |
+| Clock network power and total power at tt below release 1.0.1's | 17.07 and 114.66 mW base, 17.76 and 117.90 mW ECO | 13.27 and 110.41 mW base, 13.81 and 113.49 mW ECO | met in trial-16 |
+| ECO setup at 12.5 ns at ss at least +0.100 ns in both modes, changes within 4% | +0.031 ns func, +0.097 ns shift, 0.09% | -0.088 ns func (one endpoint in the lane 1 CORDIC), +0.230 ns shift, 83 cells (0.09%) | missed |
+| SRAM clock pins at their planned lead (0.3 ns at ss, scaled by the mean latency at tt and ff) within 0.15 ns | -0.543 to +0.560 ns at ss | -0.456 to -0.209 ns at ss (one pin 6 ps outside), -0.244 to -0.076 ns at tt, -0.158 to -0.046 ns at ff | missed by 6 ps at ss |
+| Every check of `make signoff` passing for both revisions, with the own checks | SIGNOFF PASS on both | base SIGNOFF FAIL (the `clk_reg` port-register skew, 0.727 ns against 0.6 ns, and the record of release 1.0.1's figures); ECO SIGNOFF FAIL (the same skew and record, and setup at 12.5 ns) | missed |
+
+The base revision's other figures in trial-16: setup +0.207 ns at
+13.0208 ns (release-2: +0.013 ns), hold +0.226, +0.083 and +0.028 ns at ss,
+tt and ff, clock-pin slew 128.5 ps at tt, IR drop 0.211%, 87,725 placed
+cells, and no router, DRC, LVS or antenna violation. The SRAM input slews
+at ss reach 0.914 ns at a write enable (release-2: 0.991 ns); no change was
+made for them yet. Of the own checks, trial-16 ran the pin order, the
+four-state reset simulation, the SRAM pin report, the feed points and the
+floorplan check on the base revision, and all passed. The scan flush, the
+SRAM power and hand-off SDC checks, and every own check of the ECO
+revision, were not run on it.
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit `5ebf167`. It has the design of release 1.0 and
@@ -33,8 +77,10 @@ checkout of `5ebf167` with one `make signoff` (8 threads, 4 in the ECO
 sessions), which ended SIGNOFF PASS for `petrolia_dfs` (base, 76.8 MHz) and
 for `petrolia_dfs_eco` (ECO, 80 MHz), with the project's own checks passing
 on each revision. `signoff run --release` then passed on both
-configurations in the same checkout, with the lock and record checks. The
-commits after `5ebf167` change only the documents and run records. The
+configurations in the same checkout, with the lock and record checks.
+Release 1.0.1 is the signed-off release until release 1.1 is declared. The
+commits after `5ebf167` belong to release 1.1, so you build release 1.0.1
+by checking out `5ebf167` and running `make signoff` there. The
 record [release 1.0.1 build](runs/release_1_0_1.rst) gives the run's lines
 and what repeats, and [runs](runs/runs.rst) lists every run. Release 1.0's
 record is [release build](runs/release.rst).
@@ -88,8 +134,9 @@ of commit `5ebf167` (release-2), and the ECO rounds start from its routed
 database, `build/petrolia_dfs/final.odb`. The base flow changed twice after
 netlist freeze, because release 1.0's placement stage could crash and
 because the routed repair's retry could leave router violations, as the
-specification's netlist freeze section records. The RTL, constraints and
-base flow stay as they are from then on.
+specification's netlist freeze section records. Release 1.1 changes the
+base flow from placement on for its clock trees, and the freeze moves to its
+base database only when it is declared.
 
 Closed:
 
@@ -133,16 +180,26 @@ Open:
 - The ECO revision's setup margin is +0.031 ns at the slow corner, and the
   base revision's worst setup slack is +0.013 ns, on the `scan_out[7]`
   budget.
-- The routed repair now routes each pass in a session of its own and, on
+- Release 1.1 is not declared. Its development build trial-16 fails
+  sign-off on the `clk_reg` port-register skew (0.727 ns against 0.6 ns:
+  the reset synchronizer registers of the port front end at 1.72 ns against
+  a mean of 2.447 ns, which the word gate's late domain pulls up) and on the
+  record check, whose figures are release-2's. Its ECO revision closes setup
+  at 12.5 ns only to -0.088 ns in functional mode, since its second round
+  sized 82 cells and left the rest of its 4% unused. Each miss is listed in
+  `signoff/pending`.
+- The routed repair routes each pass in a session of its own and, on
   DRT-1231, starts again from the pass's unrouted database, as the ECO
-  rounds do (run repair-1). On release-2's routed database its clock pass
-  routed clean where the old retry left 259 violations. Its functional pass
-  then added 56 hold cells instead of 57, and the worst setup slack became
-  +0.007 ns (extracted, `scan_out[7]`). The base revision has not been
-  built with this flow through the ECO rounds and sign-off, so the frozen
-  design is still the one that release-2 built.
-- The flow's own clock check counts antenna diode pins as clock pins, so its
-  stop stays off (`CLOCK_CHECK_STOP=0`); sign-off judges clock-pin slew.
+  rounds do (runs repair-1 and trial-16; in trial-16 the clock pass
+  restarted once and routed clean). This is release 1.1's flow and is not
+  yet in a signed-off release.
+- Release 1.0.1's clock check counted antenna diode pins, so its stop was
+  off. Release 1.1's flow counts the clock pins of registers, gates and
+  SRAMs only and stops on a miss. In trial-16 it found five pins over
+  150 ps at the typical corner (four SRAM clock pins behind their
+  `clkbuf_8`, up to 194 ps, and one clock gate at 151 ps) and stopped the
+  build, which was continued by hand; sign-off's clock-pin slew check, which
+  leaves the SRAM pins out, passed at 128.5 ps.
 - The placed database does not repeat exactly. repeat-1 and release-2
   differ in the orientation of one buffer (`wire6303`, S against FS), as
   release-1 and trial-13 did. In OpenROAD's public source,
@@ -152,8 +209,13 @@ Open:
   every later stage repeats. The flow was not changed for it.
 - The GDS writer puts the date into the GDS header records, so two builds'
   GDS files differ in those bytes.
-- The SRAM clock pins are spread from -0.543 to +0.560 ns about the
-  register mean at the slow corner, against a planned -0.3 ns.
+- Release 1.0.1's SRAM clock pins are spread from -0.543 to +0.560 ns about
+  the register mean at the slow corner, against a planned -0.3 ns. In
+  trial-16 they lie from -0.456 to -0.209 ns, one pin 6 ps beyond the
+  0.15 ns tolerance.
+- Port 1 of the record and burst macros is tied off, yet its `clk1` is
+  clocked through a pin buffer (five buffers), because the RTL's SRAM
+  wrappers connect it (design review case C6).
 - The `p16` half of each fit window word is written but never read.
 - `scan_out` is unknown in functional mode until a pattern has been shifted.
 - Figures that touch an SRAM are estimates. The macros' only view is
@@ -196,11 +258,11 @@ Other targets:
 
 | Target | Result |
 |---|---|
-| `make` | every stage of the base revision to the GDS, in `build/petrolia_dfs/` (about 2 hours on 8 threads); `ROUTED_REPAIR=0` leaves out the repair on the routed database, `CLOCK_CHECK_STOP=1` stops the flow on a clock-pin slew miss |
+| `make` | every stage of the base revision to the GDS, in `build/petrolia_dfs/` (about 2 hours on 8 threads); `ROUTED_REPAIR=0` leaves out the repair on the routed database, `CLOCK_CHECK_STOP=0` lets the flow go on past a clock-pin slew miss |
 | `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `repair`, `final`, `gds` | one stage and those before it |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, plain SDC for each mode and corner, and pin table in `build/petrolia_dfs/handoff/` |
 | `make eco`, `eco-report`, `eco-changes`, `handoff-eco` | the timing ECO rounds of the 80 MHz revision on a copy of the frozen routed database, in `build/petrolia_dfs_eco/`, their timing, change count and hand-off |
-| `make signoff` | both revisions and their hand-off views, then `signoff run` and the own checks on each (`scripts/signoff.sh`); about 3.5 hours from a clean checkout with `make -j3`, about 35 minutes a revision of it in sign-off and the own checks; `REVISIONS=base` or `eco` judges one |
+| `make signoff` | both revisions and their hand-off views, then `signoff run` and the own checks on each (`scripts/signoff.sh`); about 3.5 hours from a clean checkout with `make -j3`, about 35 minutes a revision of it in sign-off and the own checks; `REVISIONS=base` or `eco` judges one; with both, it ends with the clock and hold figures of each revision against release 1.0.1 (`scripts/clock_goals.py`) |
 | `make report` | placed timing at 12.5 ns and 13.0208 ns |
 | `make check-floorplan` | utilization, outline, macros, channels, pin sides, chains and layers |
 | `make power-sources` | `signoff/power_sources.toml` from the power grid stage |
