@@ -419,7 +419,7 @@ buffers and the SRAM pin buffers from 64 taps.
    * - Gate
      - Each clock gate is placed at the median of its registers. It drives its leaves directly when they are at most six within 520 um. A larger domain gets a ``clkbuf_16`` beside the gate and a level of ``clkbuf_16`` branches.
    * - Leaf
-     - At most 28 clock pins within 260 um (width plus height), driven by a ``clkbuf_4``, ``clkbuf_8`` or ``clkbuf_16`` by their number.
+     - At most 28 clock pins within 260 um (width plus height), driven by a ``clkbuf_16``, or a ``clkbuf_8`` for eight pins or fewer.
    * - SRAM pin
      - A ``clkbuf_8`` beside each ``clk0`` and ``clk1``.
 
@@ -431,11 +431,14 @@ target is the arrival that three quarters of the sinks reach. A sink more than
 ``clkdlybuf4s25`` and ``clkdlybuf4s50``, about 0.37, 0.52 and 0.85 ns at
 the slow corner). Four rounds are made. The chain in front of each SRAM pin
 buffer is then set so that the pin leads the register mean by 0.3 ns at the
-slow corner, in up to four rounds. Port registers are brought within 0.4 ns of
-the mean afterwards, as the port budgets assume. ``clk_reg`` has 85 registers
+slow corner, in up to four rounds. The port registers of ``clk_dfs`` are
+brought within 0.4 ns of its mean afterwards, as the port budgets assume. ``clk_reg`` has 85 registers
 near the north pin field, and its pin buffer drives its gates and leaves
 through two levels of branches. The data repairs never use ``clkbuf`` cells,
-which are kept for the clock trees.
+which are kept for the clock trees. On the routed database, the repair
+stage splits every leaf whose register pins exceed 130 ps at the typical
+corner, into halves where the leaf already lies within 300 um, and puts a
+``clkbuf_16`` beside every clock gate whose clock pin does.
 
 The trees are built for these figures, measured on the routed and extracted
 base revision:

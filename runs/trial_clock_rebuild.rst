@@ -1,5 +1,5 @@
-Clock trees from the registers up (cts-b1, tree-a, trial-14, trial-15)
-======================================================================
+Clock trees from the registers up (cts-b1, tree-a, trial-14 to trial-16)
+========================================================================
 
 Release 1.0.1 (run release-2) left the tree builder's trees in place. Each
 of the 113 gated clock nets was built as a tree of its own from a
@@ -86,26 +86,31 @@ unchanged, with the flow of commit ``e5d641d``.
      - cts-b1
      - trial-14
      - trial-15
+     - trial-16
    * - ``clk_dfs`` registers
      - 3.51 to 6.29 ns (routed)
      - 3.62 to 5.89 ns
      - 3.40 to 4.31 ns
      - 3.26 to 3.77 ns
+     - 3.27 to 3.75 ns
    * - Mean
      - 4.27 ns (routed)
      - 4.40 ns
      - 3.65 ns
+     - 3.49 ns
      - 3.49 ns
    * - ``clkbuf`` cells
      - 3,184
      - 1,313
      - 789
      - 744
+     - 744
    * - Hold delay cells
      - 1,880
      - 1,297
      - 153
      - 138
+     - 133
 
 trial-16
 --------
