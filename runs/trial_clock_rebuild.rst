@@ -132,6 +132,10 @@ the hand-off views, and so did the ECO revision's.
    SIGNOFF FAIL petrolia_dfs (not signed off): 28 passed; failed: clocks, record
    fail port_skew/func/ss_100C_1v60/clk_reg: 0.72717 ns (at most 0.6), u_port.u_dfs_reset_sync.meta_reg/CLK at 1.72, mean 2.447
 
+.. figure:: images/trial16_routed.png
+
+   The routed base revision of trial-16 (flow/image.py, fill left out).
+
 Base revision, routed and extracted (the flow's clock table at 8_repair, and
 sign-off for power, slew and timing):
 
