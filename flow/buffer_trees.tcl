@@ -59,16 +59,18 @@ proc pin_location {pin} {
   list $pin $x $y
 }
 
-# Split located pins into groups of at most size, cutting the longer side at the median
-proc split_pins {pins size} {
-  if {[llength $pins] <= $size} { return [list $pins] }
+# Split located pins into groups of at most size, and at most span across (width plus height), cutting the
+# longer side at the median
+proc split_pins {pins size {span 1e12}} {
+  if {[llength $pins] < 2} { return [list $pins] }
   set xs [lmap item $pins { lindex $item 1 }]
   set ys [lmap item $pins { lindex $item 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $size && $width + $height <= $span} { return [list $pins] }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
   set half [expr {[llength $sorted] / 2}]
-  concat [split_pins [lrange $sorted 0 $half-1] $size] [split_pins [lrange $sorted $half end] $size]
+  concat [split_pins [lrange $sorted 0 $half-1] $size $span] [split_pins [lrange $sorted $half end] $size $span]
 }
 
 # Drive the loads of a net through a balanced tree of buffers, leaves first

@@ -8,19 +8,6 @@ proc located {iterms} {
   }
 }
 
-# Split located pins into groups of at most size and at most span across, halving the longer side at the median
-proc cluster_pins {items size span} {
-  set xs [lmap item $items { lindex $item 1 }]
-  set ys [lmap item $items { lindex $item 2 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $items] < 2 || ([llength $items] <= $size && $width + $height <= $span)} { return [list $items] }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $items]
-  set half [expr {[llength $sorted] / 2}]
-  concat [cluster_pins [lrange $sorted 0 [expr {$half - 1}]] $size $span] [cluster_pins [lrange $sorted $half end] $size $span]
-}
-
 proc centre {items} {
   set count [llength $items]
   list [expr {round([tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / double($count))}] \
@@ -53,7 +40,7 @@ proc move_pins {items net} {
 # Every pin passes the same number of buffers. Returns the levels built.
 proc build_branches {net items fanout span master prefix} {
   set level 0
-  while {[llength [set groups [cluster_pins $items $fanout [expr {$level ? 1e12 : $span}]]]] > 1} {
+  while {[llength [set groups [split_pins $items $fanout [expr {$level ? 1e12 : $span}]]]] > 1} {
     incr level
     set next {}
     set index 0
@@ -72,7 +59,7 @@ proc build_branches {net items fanout span master prefix} {
 # Leaf buffers for the clock pins on a net, in groups of at most size within span; returns their inputs
 proc build_leaves {net size span prefix} {
   set sinks [located [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
-  set groups [cluster_pins $sinks $size $span]
+  set groups [split_pins $sinks $size $span]
   set inputs {}
   set index 0
   foreach group $groups {
