@@ -46,7 +46,7 @@ proc place_clock_gates {} {
 
 # Branch net of the free tree, one that feeds only buffers and gates, whose arrival is nearest the wanted
 # time, preferring near ones
-proc earliest_branch_near {wanted iterm} {
+proc earliest_branch_near {clock wanted iterm} {
   set block [ord::get_db_block]
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -54,7 +54,7 @@ proc earliest_branch_near {wanted iterm} {
   foreach inst [$block getInsts] {
     if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL" || [[buffered_root $output] getName] ne "clk_dfs"} continue
+    if {$output eq "NULL" || [[buffered_root $output] getName] ne $clock} continue
     set branch 1
     foreach load [$output getITerms] {
       if {[$load isInputSignal] && ![regexp {clkbuf|dlclkp} [[[$load getInst] getMaster] getName]]} { set branch 0; break }
@@ -62,7 +62,7 @@ proc earliest_branch_near {wanted iterm} {
     if {!$branch} continue
     lassign [$inst getLocation] buffer_x buffer_y
     # Weigh 1 mm of distance like 0.1 ns of arrival
-    set cost [expr {abs([slow_arrival_of clk_dfs [$inst findITerm X]] - $wanted) * 1e9 + (abs($buffer_x - $x) + abs($buffer_y - $y)) / 1e7}]
+    set cost [expr {abs([slow_arrival_of $clock [$inst findITerm X]] - $wanted) * 1e9 + (abs($buffer_x - $x) + abs($buffer_y - $y)) / 1e7}]
     if {$cost < $score} { set score $cost; set best $output }
   }
   return $best
@@ -70,12 +70,12 @@ proc earliest_branch_near {wanted iterm} {
 
 # Delay each early leaf of port registers by a buffer at its driver's input, and feed the clock gate
 # of each late domain from an earlier branch
-proc balance_port_leaves {limit rounds} {
+proc balance_port_leaves {clock limit rounds} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   for {set round 1} {$round <= $rounds} {incr round} {
     set registers [port_registers]
-    lassign [::clock_arrival::measure clk_dfs] name pins means
+    lassign [::clock_arrival::measure $clock] name pins means
     set mean [dict get $means slow]
     set leaves [dict create]
     dict for {pin corners} $pins {
@@ -126,8 +126,8 @@ proc balance_port_leaves {limit rounds} {
       set high [tcl::mathfunc::max {*}[lmap item $items { lindex $item 2 }]]
       set advance [expr {min($low + $limit, ($low + $high) / 2)}]
       set input [$gate findITerm CLK]
-      set wanted [expr {[slow_arrival_of clk_dfs $input] - $advance}]
-      set best [earliest_branch_near $wanted $input]
+      set wanted [expr {[slow_arrival_of $clock $input] - $advance}]
+      set best [earliest_branch_near $clock $wanted $input]
       if {$best eq ""} continue
       $input disconnect
       $input connect $best
@@ -137,7 +137,7 @@ proc balance_port_leaves {limit rounds} {
     }
     global_connect
     estimate_parasitics -placement
-    puts "Port leaves: round $round, $changes leaves changed"
+    puts "Port leaves: $clock round $round, $changes leaves changed"
     if {!$changes} break
   }
 }

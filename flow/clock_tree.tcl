@@ -28,6 +28,37 @@ proc clock_buffer {master name location net} {
   return $output
 }
 
+# Largest of the rise and fall slews at a pin in one corner
+proc pin_slew {pin corner} {
+  set ::slew_pin $pin
+  set ::slew_corner $corner
+  sta::with_output_to_variable ::slew_text { report_slews -scenes $::slew_corner -digits 3 $::slew_pin }
+  set worst 0.0
+  foreach {match value} [regexp -all -inline {[0-9.]+:([0-9.]+)} $::slew_text] {
+    if {$value > $worst} { set worst $value }
+  }
+  return $worst
+}
+
+# Drive each clock gate whose clock pin is over limit (ns) at the typical corner from a clkbuf_16 beside it;
+# returns the number of buffers added
+# A gate hangs on a tap net that can reach 1 mm, which gave its clock pin up to 240 ps at the typical corner.
+proc buffer_slow_gates {limit prefix} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach gate [instances_of *dlclkp*] {
+    set clock [$gate findITerm CLK]
+    if {[pin_slew [sta::find_pin "[$gate getName]/CLK"] typical] <= $limit} continue
+    while {[$block findInst ${prefix}_[incr ::gate_buffer_index]] ne "NULL"} {}
+    lassign [$clock getAvgXY] found x y
+    set output [clock_buffer sky130_fd_sc_hd__clkbuf_16 ${prefix}_$::gate_buffer_index [list $x $y] [$clock getNet]]
+    $clock disconnect
+    $clock connect $output
+    incr count
+  }
+  return $count
+}
+
 proc move_pins {items net} {
   foreach item $items {
     set iterm [lindex $item 0]
@@ -233,6 +264,29 @@ proc slow_arrival_of {clock iterm} {
   dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock slow
 }
 
+# Nets of the taps and the two levels above them, each with its slow arrival and its driver's location
+proc lower_branches {port} {
+  set block [ord::get_db_block]
+  set levels [dict create]
+  unset -nocomplain level
+  foreach inst [$block getInsts] {
+    if {[regexp "^${port}_branch_(\\d+)_\\d+\$" [$inst getName] -> level] || [$inst getName] eq "${port}_pin_buffer"} {
+      dict lappend levels [expr {[info exists level] ? $level : 0}] $inst
+      unset -nocomplain level
+    }
+  }
+  set lowest [tcl::mathfunc::max {*}[dict keys $levels]]
+  set branches {}
+  foreach level [list [expr {$lowest - 2}] [expr {$lowest - 1}] $lowest] {
+    if {![dict exists $levels $level]} continue
+    foreach inst [dict get $levels $level] {
+      lassign [$inst getLocation] x y
+      lappend branches [list [[$inst findITerm X] getNet] [slow_arrival_of $port [$inst findITerm X]] $x $y]
+    }
+  }
+  return $branches
+}
+
 # Feed each late sink of the taps from a level above, and delay each early one, until the registers
 # below every sink are within tolerance of a late percentile of the sinks at the slow corner
 proc balance_clock_sinks {port tolerance percentile step rounds} {
@@ -242,24 +296,7 @@ proc balance_clock_sinks {port tolerance percentile step rounds} {
     set arrival [dict create]
     dict for {pin corners} $pins { dict set arrival [sta::sta_to_db_pin $pin] [dict get $corners slow] }
 
-    # Taps and the two levels above them, with their slow arrivals
-    set levels [dict create]
-    unset -nocomplain level
-    foreach inst [$block getInsts] {
-      if {[regexp "^${port}_branch_(\\d+)_\\d+\$" [$inst getName] -> level] || [$inst getName] eq "${port}_pin_buffer"} {
-        dict lappend levels [expr {[info exists level] ? $level : 0}] $inst
-        unset -nocomplain level
-      }
-    }
-    set lowest [tcl::mathfunc::max {*}[dict keys $levels]]
-    set branches {}
-    foreach level [list [expr {$lowest - 2}] [expr {$lowest - 1}] $lowest] {
-      if {![dict exists $levels $level]} continue
-      foreach inst [dict get $levels $level] {
-        lassign [$inst getLocation] x y
-        lappend branches [list [[$inst findITerm X] getNet] [slow_arrival_of $port [$inst findITerm X]] $x $y]
-      }
-    }
+    set branches [lower_branches $port]
 
     # Mean arrival of the registers below each sink
     set means_below {}
@@ -358,7 +395,9 @@ proc macro_pin_buffers {} {
       lassign [$iterm getAvgXY] found x y
       set name clock_[regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]_[[$iterm getMTerm] getName]
       set block [ord::get_db_block]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] $name]
+      # Four pins face the core's edge, where no cell can stand, so their buffers stand 400 um away: with
+      # clkbuf_8 those pins saw 194 ps at the typical corner in trial-16.
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       set output [odb::dbNet_create $block ${name}_net]
@@ -405,15 +444,29 @@ proc balance_macro_sinks {port offset tolerance rounds} {
       set top [expr {[llength $cells] ? [[lindex $cells end] findITerm A] : $input}]
       set tap [$top getNet]
       set wanted [expr {$end - [slow_arrival_of $port $top] - $error}]
+      # A pin that is late without any delay cells is fed from the branch within reach nearest in time
+      # above it. In the trial on trial-16's placement, 7 pins stayed 0.09 ns late on their taps.
+      lassign [$input getAvgXY] found x y
+      if {$wanted < -$tolerance} {
+        set needed [expr {[slow_arrival_of $port $top] + $wanted}]
+        set reach [expr {600 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+        set score 1e12
+        foreach branch [lower_branches $port] {
+          lassign $branch net time branch_x branch_y
+          if {$time > $needed || abs($branch_x - $x) + abs($branch_y - $y) > $reach} continue
+          set cost [expr {($needed - $time) * 1e9 + (abs($branch_x - $x) + abs($branch_y - $y)) / 1e7}]
+          if {$cost < $score} { set score $cost; set tap $net; set wanted [expr {$needed - $time}] }
+        }
+      }
       foreach cell $cells {
         set output [[$cell findITerm X] getNet]
         odb::dbInst_destroy $cell
         odb::dbNet_destroy $output
       }
-      if {[$input getNet] eq "NULL"} { $input connect $tap }
+      if {[$input getNet] ne "NULL"} { $input disconnect }
+      $input connect $tap
 
       # Build it again
-      lassign [$input getAvgXY] found x y
       set net [delay_chain $tap $wanted [list $x $y]]
       if {$net ne $tap} {
         $input disconnect

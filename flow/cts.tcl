@@ -78,16 +78,32 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals
 
+# Drive the clock gates on long tap nets from a buffer beside them, before the balance and again for
+# those that it moved, and balance with those buffers in place
+# trial-16 added 14 such buffers after routing, which moved setup at 12.5 ns from -0.095 to -0.254 ns.
+proc buffer_gates {} {
+  detailed_placement
+  estimate_parasitics -placement
+  puts "Clock tree: [buffer_slow_gates $::env(CTS_GATE_SLEW) clock_gate_buffer] clock gates over $::env(CTS_GATE_SLEW) ns driven from a buffer beside them"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Balance the sinks of each tree, then the SRAM pins, at the slow corner
+buffer_gates
 balance_clock_sinks clk_dfs $::env(CTS_BALANCE_TOLERANCE) 0.75 0.5e-9 $::env(CTS_BALANCE_ROUNDS)
-balance_clock_sinks clk_reg $::env(CTS_BALANCE_TOLERANCE) 0.75 0.5e-9 2
+buffer_gates
+balance_clock_sinks clk_dfs $::env(CTS_BALANCE_TOLERANCE) 0.75 0.5e-9 2
+# With two rounds, trial-16 left the clk_reg registers outside the gated port word 0.6 ns early.
+balance_clock_sinks clk_reg $::env(CTS_BALANCE_TOLERANCE) 0.75 0.5e-9 $::env(CTS_BALANCE_ROUNDS)
 balance_macro_sinks clk_dfs $::env(MACRO_CLOCK_OFFSET) 0.05e-9 4
 detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals
 
 # Bring the port registers toward the mean
-balance_port_leaves $::env(PORT_LEAF_LIMIT) 2
+balance_port_leaves clk_dfs $::env(PORT_LEAF_LIMIT) 2
+balance_port_leaves clk_reg $::env(PORT_LEAF_LIMIT) 2
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew
@@ -101,15 +117,17 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup, then hold with a margin
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -verbose
+# Repair setup with a margin for the ECO revision, then hold with a margin
+# On trial-16's tree, a margin of 0.3 ns took the worst register-to-register slack here from -0.049 to
+# +0.219 ns for 110 more resized cells and 30 more buffers.
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -verbose
 remove_rebuffer_chains 3
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS)
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,8 @@
 # Repair on the routed database
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] buffer_trees.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 set mode $::env(REPAIR_MODE)
 set stage $::env(REPAIR_FROM)
@@ -63,18 +65,6 @@ foreach item $::env(GRT_ADJUSTMENTS) {
 }
 global_route -start_incremental
 set block [ord::get_db_block]
-
-# Largest of the rise and fall slews at a pin in one corner
-proc pin_slew {pin corner} {
-  set ::slew_pin $pin
-  set ::slew_corner $corner
-  sta::with_output_to_variable ::slew_text { report_slews -scenes $::slew_corner -digits 3 $::slew_pin }
-  set worst 0.0
-  foreach {match value} [regexp -all -inline {[0-9.]+:([0-9.]+)} $::slew_text] {
-    if {$value > $worst} { set worst $value }
-  }
-  return $worst
-}
 
 # Split sinks into groups of at most a span across, halving along the longer side
 proc split_sinks {iterms span} {
@@ -164,22 +154,7 @@ if {$mode eq "clock"} {
   puts "Routed repair: $copies clock buffers added"
 
   # Drive each clock gate whose clock pin misses the limit from a buffer beside it
-  # A gate hangs on a tap net that can reach 1 mm, which gave its clock pin up to 240 ps at the typical corner.
-  set gate_buffers 0
-  foreach gate [instances_of *dlclkp*] {
-    set clock [$gate findITerm CLK]
-    if {[pin_slew [sta::find_pin "[$gate getName]/CLK"] typical] <= $limit} continue
-    lassign [$clock getAvgXY] found x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clock_gate_buffer_[incr gate_buffers]]
-    set output [odb::dbNet_create $block clock_gate_buffer_${gate_buffers}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect [$clock getNet]
-    [$buffer findITerm X] connect $output
-    $clock disconnect
-    $clock connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
+  set gate_buffers [buffer_slow_gates $limit clock_gate_buffer]
   global_connect
   puts "Routed repair: $gate_buffers clock gates driven from a buffer beside them"
 

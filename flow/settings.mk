@@ -46,6 +46,9 @@ STRAP5_PITCH      = 27.2
 PLACE_DENSITY    ?= 0.60
 SCAN_CHAINS       = 8
 SETUP_MARGIN     ?= 0.0
+# Setup margin of the repairs after the clock tree, on placement parasitics (ns), kept for the ECO revision's
+# 12.5 ns
+CTS_SETUP_MARGIN ?= 0.3
 REPAIR_TNS       ?= 20
 
 # Clock tree: leaves of at most a size and span (um), an H-tree of quarters the given levels deep, and a
@@ -58,6 +61,8 @@ CTS_BALANCE_ROUNDS    ?= 4
 CTS_BALANCE_TOLERANCE ?= 0.15e-9
 MACRO_CLOCK_OFFSET    ?= -0.3e-9
 PORT_LEAF_LIMIT       ?= 0.4e-9
+# Clock gate pins over this slew at the typical corner on placement parasitics get a buffer beside them (ns)
+CTS_GATE_SLEW         ?= 0.1
 CLOCK_SLEW_LIMIT      ?= 0.15
 
 # Routing layers
