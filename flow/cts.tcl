@@ -104,8 +104,9 @@ report_clock_arrivals
 # Bring the port registers toward the mean
 balance_port_leaves clk_dfs $::env(PORT_LEAF_LIMIT) 2
 balance_port_leaves clk_reg $::env(PORT_LEAF_LIMIT) 2
-detailed_placement
-estimate_parasitics -placement
+# The last balance rounds and the port step move some gates to branches further away: in trial-17 three
+# clk_dfs gates and the clk_reg port word gate were left at 225 to 233 ps at the typical corner.
+buffer_gates
 report_clock_skew
 report_clock_arrivals
 
