@@ -46,9 +46,13 @@ proc pin_slew {pin corner} {
 proc buffer_slow_gates {limit prefix} {
   set block [ord::get_db_block]
   set count 0
-  foreach gate [instances_of *dlclkp*] {
+  # Measure every gate before changing any net: a changed net loses its estimated parasitics, and in
+  # trial-17 two gates sharing a tap net with a buffered gate read under the limit that way.
+  set slow [lmap gate [instances_of *dlclkp*] {
+    expr {[pin_slew [sta::find_pin "[$gate getName]/CLK"] typical] > $limit ? $gate : [continue]}
+  }]
+  foreach gate $slow {
     set clock [$gate findITerm CLK]
-    if {[pin_slew [sta::find_pin "[$gate getName]/CLK"] typical] <= $limit} continue
     while {[$block findInst ${prefix}_[incr ::gate_buffer_index]] ne "NULL"} {}
     lassign [$clock getAvgXY] found x y
     set output [clock_buffer sky130_fd_sc_hd__clkbuf_16 ${prefix}_$::gate_buffer_index [list $x $y] [$clock getNet]]

@@ -101,12 +101,15 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals
 
+# The last balance rounds move some gates to branches further away: in trial-17 three clk_dfs gates and
+# the clk_reg port word gate were left at 225 to 233 ps at the typical corner.
+buffer_gates
+
 # Bring the port registers toward the mean
 balance_port_leaves clk_dfs $::env(PORT_LEAF_LIMIT) 2
 balance_port_leaves clk_reg $::env(PORT_LEAF_LIMIT) 2
-# The last balance rounds and the port step move some gates to branches further away: in trial-17 three
-# clk_dfs gates and the clk_reg port word gate were left at 225 to 233 ps at the typical corner.
-buffer_gates
+detailed_placement
+estimate_parasitics -placement
 report_clock_skew
 report_clock_arrivals
 
