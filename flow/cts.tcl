@@ -78,9 +78,11 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals
 
-# Drive the clock gates on long tap nets from a buffer beside them, before the balance and again for
-# those that it moved, and balance with those buffers in place
+# Drive the clock gates left on long tap nets after the balance from a buffer beside them, and balance
+# again with those buffers in place
 # trial-16 added 14 such buffers after routing, which moved setup at 12.5 ns from -0.095 to -0.254 ns.
+# Before the balance, 93 of the 115 gates were over the limit on their nearest taps (trial-17), and 30
+# after it (trial-16's tree stage).
 proc buffer_gates {} {
   detailed_placement
   estimate_parasitics -placement
@@ -90,7 +92,6 @@ proc buffer_gates {} {
 }
 
 # Balance the sinks of each tree, then the SRAM pins, at the slow corner
-buffer_gates
 balance_clock_sinks clk_dfs $::env(CTS_BALANCE_TOLERANCE) 0.75 0.5e-9 $::env(CTS_BALANCE_ROUNDS)
 buffer_gates
 balance_clock_sinks clk_dfs $::env(CTS_BALANCE_TOLERANCE) 0.75 0.5e-9 2
