@@ -107,8 +107,10 @@ report_clock_arrivals
 buffer_gates
 
 # Bring the port registers toward the mean
-balance_port_leaves clk_dfs $::env(PORT_LEAF_LIMIT) 2
-balance_port_leaves clk_reg $::env(PORT_LEAF_LIMIT) 2
+# Each round delays an early leaf by one clkbuf_2, about 0.12 ns at the slow corner: in trial-17 two rounds
+# left the clk_reg port registers outside the port word 0.447 ns early.
+balance_port_leaves clk_dfs $::env(PORT_LEAF_LIMIT) 4
+balance_port_leaves clk_reg $::env(PORT_LEAF_LIMIT) 4
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew
