@@ -10,9 +10,9 @@ routed database, with the same outline, pins and pin order.
 
 This page gives what you need to place, power, time and test the block at
 the chip level. The ports and registers themselves are described in
-Petrolia-DFS interface. The figures come from run release-2, which built
-and signed off both revisions of release 1.0.1 from a clean checkout of
-commit ``5ebf167``. Where only one figure is given, it holds for both.
+Petrolia-DFS interface. The figures come from run release-3, which built
+and signed off both revisions of release 1.1 from a clean checkout of
+commit ``b1400ad``. Where only one figure is given, it holds for both.
 Figures that rest on the SRAMs' views are marked as estimates, for the
 reasons given at the end of this page.
 
@@ -123,7 +123,7 @@ Clocks
 
 Both clock ports enter buffered trees that were built inside the block. The
 insertion delay is the mean clock arrival at the block's registers, measured
-from the pin with extracted parasitics (release-2, base revision).
+from the pin with extracted parasitics (release-3, base revision).
 
 .. list-table::
    :header-rows: 1
@@ -135,21 +135,20 @@ from the pin with extracted parasitics (release-2, base revision).
      - ff
    * - ``clk_dfs``
      - 13.0208 ns base, 12.5 ns ECO
-     - 4.269 ns
-     - 2.399 ns
-     - 1.584 ns
+     - 3.436 ns
+     - 1.912 ns
+     - 1.256 ns
    * - ``clk_reg``
      - 20 ns
-     - 2.064 ns
-     - 1.135 ns
-     - 0.757 ns
+     - 2.530 ns
+     - 1.387 ns
+     - 0.917 ns
 
 The two clocks are asynchronous. Every path between them is bounded to
 12.5 ns, and the block handles the crossing itself. In scan shift mode both
 clock ports run at 50 ns. At the slow corner the ``clk_dfs`` registers are
-clocked from 3.511 to 6.290 ns after the pin, the clock-gated domains the
-latest, and the registers on port paths lie within 0.495 ns of the mean
-arrival (``clk_reg``: 0.193 ns).
+clocked from 2.972 to 3.838 ns after the pin, and the registers on port
+paths lie within 0.289 ns of the mean arrival (``clk_reg``: 0.354 ns).
 
 Resets
 ------
@@ -221,17 +220,17 @@ are the feed points of the block's IR-drop analysis.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (release-2, base revision, typical corner)
+   * - Figure (release-3, base revision, typical corner)
      - Value
    * - Power on the sustained workload
-     - 114.7 mW (estimate)
+     - 110.8 mW (estimate)
    * - Power of the seven SRAMs, included above
      - 59.6 mW (estimate)
    * - Static IR drop, worst rail
-     - 3.87 mV, 0.215% of the supply (estimate)
+     - 3.80 mV, 0.211% of the supply (estimate)
 
-The ECO revision draws 117.9 mW on the same workload, 60.6 mW of it in the
-SRAMs, with a worst static drop of 3.95 mV (0.219%), all estimates. Its
+The ECO revision draws 113.9 mW on the same workload, 60.6 mW of it in the
+SRAMs, with a worst static drop of 3.88 mV (0.216%), all estimates. Its
 clock insertion delays and port-register spread are those of the base
 revision within 1 ps.
 
@@ -329,7 +328,7 @@ inactive, and ``scan_en`` selects the scan input of every flop and enables
 every clock gate. A chain is flushed after 1,061 cycles. For capture, lower
 ``scan_en`` and keep ``scan_mode`` high. In functional operation both must be
 held low. Every chain was flushed in simulation of the final netlist of
-each revision in release-2.
+each revision in release-3.
 
 Figures that rest on the SRAMs' views
 -------------------------------------
@@ -339,7 +338,7 @@ the block's analysis reads at every corner with a 10% derate. Its delay and
 constraint tables are characterized for input and clock slews of 0.00125 to
 0.04 ns and for output loads of 1.7 to 27.6 fF. The block drives the SRAM
 inputs much more slowly than that. The table gives the worst slew at each
-group of SRAM input pins (release-2, base revision, extracted parasitics,
+group of SRAM input pins (release-3, base revision, extracted parasitics,
 the ECO revision's within 0.05 ns of these) and how many pins exceed
 0.04 ns.
 
@@ -354,39 +353,39 @@ the ECO revision's within 0.05 ns of these) and how many pins exceed
      - Over 0.04 ns at tt
    * - Address, port 0 (read and write) (``addr0``)
      - 59
-     - 0.690
-     - 0.405
-     - 0.277
+     - 0.663
+     - 0.400
+     - 0.274
      - 59
    * - Address, port 1 (read) (``addr1``)
      - 59
-     - 0.712
-     - 0.439
-     - 0.302
+     - 0.494
+     - 0.300
+     - 0.219
      - 19
    * - Write data (``din0``)
      - 224
-     - 0.823
-     - 0.496
-     - 0.338
+     - 0.627
+     - 0.380
+     - 0.262
      - 212
    * - Write mask (``wmask0``)
      - 28
-     - 0.184
-     - 0.140
-     - 0.095
-     - 6
+     - 0.172
+     - 0.128
+     - 0.088
+     - 7
    * - Write enable (``web0``)
      - 7
-     - 0.991
-     - 0.610
-     - 0.431
+     - 0.728
+     - 0.467
+     - 0.338
      - 7
    * - Chip select, port 0 (``csb0``)
      - 7
-     - 0.451
-     - 0.259
-     - 0.191
+     - 0.527
+     - 0.308
+     - 0.214
      - 7
    * - Chip select, port 1 (``csb1``)
      - 7
@@ -396,23 +395,24 @@ the ECO revision's within 0.05 ns of these) and how many pins exceed
      - 5
    * - Clock, port 0 (``clk0``)
      - 7
-     - 0.315
-     - 0.196
-     - 0.139
+     - 0.218
+     - 0.141
+     - 0.101
      - 7
    * - Clock, port 1 (``clk1``)
      - 7
-     - 0.319
-     - 0.197
-     - 0.139
+     - 0.221
+     - 0.141
+     - 0.101
      - 7
 
 The Liberty also sets a 0.04 ns slew limit on the address and mask pins,
 which no cell of the library meets. The flow's copy of the view drops that
 limit so that repair is not stopped by it, and the block holds every pin to
-the constraints' 1.0 ns instead. The write enable of the lane 1 fit window
-comes within 9 ps of that bound at ss. The SRAM outputs drive at most
-26 fF, inside the tables.
+the constraints' 1.0 ns instead. The slowest input, the port 1 chip select
+of the second burst memory (``u_scorer.g_memory[1]``), reaches 0.766 ns at
+ss, 0.234 ns inside that bound. The SRAM outputs drive at most 27.1 fF,
+inside the tables.
 
 Every SRAM setup, hold, clock-to-output and pulse-width figure is
 therefore read beyond the edge of its table, where the timer extends the
@@ -433,6 +433,7 @@ Open items
 
 - The timing models cover functional mode only. Scan shift is timed with
   ``petrolia_dfs_shift_*.sdc`` on the netlist and parasitics.
-- The SRAM clock pins are clocked from 0.543 ns before to 0.560 ns after the
-  register mean at the slow corner, not at one planned offset. Every path into
-  and out of them meets timing in the block's analysis.
+- The SRAM clock pins are clocked 0.233 to 0.403 ns before the register
+  mean at the slow corner, against a planned 0.3 ns, and within 0.09 ns of
+  the same share of the mean latency at the typical and fast corners. Every
+  path into and out of them meets timing in the block's analysis.

@@ -421,24 +421,34 @@ buffers and the SRAM pin buffers from 64 taps.
    * - Leaf
      - At most 28 clock pins within 260 um (width plus height), driven by a ``clkbuf_16``, or a ``clkbuf_8`` for eight pins or fewer.
    * - SRAM pin
-     - A ``clkbuf_8`` beside each ``clk0`` and ``clk1``.
+     - A ``clkbuf_16`` beside each ``clk0`` and ``clk1``. Four of the pins face the core's edge, where no cell may stand, so their buffers stand about 400 um away, beyond the macro.
 
 The tree is then balanced at the slow corner on placement parasitics. For
 each sink of the taps the mean arrival of its registers is taken, and the
-target is the arrival that three quarters of the sinks reach. A sink more than
-0.3 ns late is fed from a higher level of the H-tree, and a sink more than
-0.15 ns early gets a chain of clock delay cells (``clkdlybuf4s15``,
-``clkdlybuf4s25`` and ``clkdlybuf4s50``, about 0.37, 0.52 and 0.85 ns at
-the slow corner). Four rounds are made. The chain in front of each SRAM pin
-buffer is then set so that the pin leads the register mean by 0.3 ns at the
-slow corner, in up to four rounds. The port registers of ``clk_dfs`` are
-brought within 0.4 ns of its mean afterwards, as the port budgets assume. ``clk_reg`` has 85 registers
-near the north pin field, and its pin buffer drives its gates and leaves
-through two levels of branches. The data repairs never use ``clkbuf`` cells,
-which are kept for the clock trees. On the routed database, the repair
-stage splits every leaf whose register pins exceed 130 ps at the typical
-corner, into halves where the leaf already lies within 300 um, and puts a
-``clkbuf_16`` beside every clock gate whose clock pin does.
+target is the arrival that three quarters of the sinks reach. A sink more
+than 0.3 ns late is fed from one of the three lowest levels of the H-tree
+within 600 um, and a sink more than 0.15 ns early gets a chain of clock
+delay cells (``clkdlybuf4s15``, ``clkdlybuf4s25`` and ``clkdlybuf4s50``,
+about 0.37, 0.52 and 0.85 ns at the slow corner). After four rounds, each
+clock gate whose clock pin exceeds 100 ps at the typical corner gets a
+``clkbuf_16`` beside it, and two more rounds follow. ``clk_reg`` has 85
+registers near the north pin field, and its pin buffer drives its gates and
+leaves through two levels of branches; its sinks are balanced the same way
+in up to four rounds. The chain in front of each SRAM pin buffer is then set
+so that the pin leads the register mean by 0.3 ns at the slow corner, in up
+to four rounds; a pin that is late with no chain is fed from an earlier
+branch within 600 um. The gates' clock pins are checked for slew once more,
+since these steps move some gates. Last, the port registers of each clock
+are brought within 0.4 ns of its mean, as the port budgets assume, in up to
+four rounds: an early leaf gets a ``clkbuf_2`` in front of its buffer, and a
+late gated domain is fed from an earlier branch. The base flow's data
+repairs never use ``clkbuf`` cells, which are kept for the clock trees; the
+ECO rounds' sizing does not bar them. The setup repair after the tree works to
+a margin of 0.3 ns on placement parasitics, so that the ECO revision starts
+with slack at 12.5 ns. On the routed database, the repair stage splits every
+leaf whose register pins exceed 130 ps at the typical corner, into halves
+where the leaf already lies within 300 um, and puts a ``clkbuf_16`` beside
+every clock gate whose clock pin does.
 
 The trees are built for these figures, measured on the routed and extracted
 base revision:
@@ -637,17 +647,19 @@ pass now saves its database before the detailed route, and the route runs
 in a session of its own that make starts again from that database, as in
 the ECO rounds. On release-2's routed database this gives the same cells in
 the clock pass, one hold cell fewer in the functional pass and a clean
-route in every pass (run record "Routed repair in a fresh session"). Until
-the base revision is built with this flow and signed off, the frozen design
-remains that of run release-2.
+route in every pass (run record "Routed repair in a fresh session"). Release
+1.1's base revision is built with this flow.
 
 Release 1.1 changes the base flow from placement on, for the goals of that
 release: fewer clock buffers and hold delay cells, a narrower clock arrival
 spread at less clock power, and more setup margin at 12.5 ns (section Clock
 trees). The RTL, the netlist's function, the outline, the macros' places
-and the pin order stay as they are. The netlist freeze moves to the base
-database of release 1.1 once one ``make signoff`` from a clean checkout has
-passed both revisions with it. Until then the frozen design is release-2's.
+and the pin order stay as they are. Since one ``make signoff`` from a clean
+checkout passed both revisions with it, the netlist freeze has moved: the
+frozen design is the base revision that ``make`` builds from commit
+``b1400ad`` (run release-3), and the ECO rounds start from its routed
+database with their scripts unchanged. Release 1.0.1's frozen design is
+that of run release-2, built from commit ``5ebf167``.
 
 ECO revision
 ------------

@@ -275,3 +275,153 @@ What went unchecked
   writer's session. The comparison covers the worst path of every
   endpoint, so a lesser path of the other kind to the same output would not
   show.
+
+Targets
+-------
+
+Every target of the specification with the figure that run release-2
+measured (sign-off, extracted parasitics, ss 1.60 V 100 C for setup, every
+corner for hold), both revisions from commit ``5ebf167``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Base, 76.8 MHz (release-2, ``5ebf167``)
+     - ECO, 80 MHz (release-2, ``5ebf167``)
+     - Status
+   * - ``clk_dfs`` setup
+     - 13.0208 ns base, 12.5 ns ECO, 0.38 ns uncertainty, 5% OCV
+     - +0.272 ns register to register, +0.013 ns worst (the ``scan_out[7]`` budget)
+     - +0.031 ns (lane 1 CORDIC), +0.097 ns at ``scan_out[7]``
+     - met
+   * - ``clk_reg`` setup
+     - 20 ns (50 MHz), asynchronous to ``clk_dfs``
+     - +7.825 ns, worst at a ``clk_reg`` register
+     - +7.825 ns
+     - met
+   * - Hold
+     - 50 ps uncertainty, at ss, tt and ff
+     - +0.319, +0.031, +0.032 ns
+     - +0.319, +0.073, +0.052 ns
+     - met
+   * - Modes
+     - functional, and scan shift at 20 MHz, judged at every corner
+     - shift setup +0.013 ns, hold as functional
+     - shift setup +0.097 ns, hold as functional
+     - met
+   * - West edge, ``seg*`` inputs
+     - 5.0 ns input delay
+     - setup +3.277 ns, hold +0.229 ns
+     - setup +2.756 ns, hold +0.229 ns
+     - met
+   * - East edge, ``evt_*`` outputs
+     - 5.6 ns output delay
+     - setup +2.301 ns, hold +0.407 ns
+     - setup +1.781 ns, hold +0.407 ns
+     - met
+   * - North edge, ``reg_*``, ``rst_*``, ``scan_*``
+     - 9 ns input and output delay against ``clk_reg``
+     - setup +0.013 ns (``scan_out[7]``), +0.757 ns (``rst_reg_n``), +7.878 ns (``reg_*``); hold +0.072 ns
+     - setup +0.097 ns, +0.757 ns, +7.878 ns; hold +0.072 ns
+     - met
+   * - Port-register skew
+     - within 500 ps of the mean arrival (``clk_reg`` 600 ps)
+     - 0.495 ns (``clk_dfs``), 0.193 ns (``clk_reg``)
+     - 0.494 ns, 0.193 ns
+     - met
+   * - Clock-pin slew
+     - at most 150 ps at tt
+     - 136.8 ps
+     - 136.8 ps
+     - met
+   * - Port buffers
+     - a buffer at every switching port
+     - 0 ports meet logic without a buffer
+     - the same
+     - met
+   * - Slew, capacitance, fanout
+     - 1.0 ns (constraints) and the Liberty limits
+     - no miss; sign-off names 0.712 ns at an SRAM address pin, and the SRAM pin report finds 0.991 ns at a write enable (``web0``) at ss
+     - no miss; sign-off names 0.734 ns at an SRAM address pin
+     - met
+   * - Throughput
+     - one sample a cycle a lane
+     - 2.000 a cycle, 153.6 Msps
+     - 2.000 a cycle, 160 Msps
+     - met
+   * - Pulse latency
+     - fixed, at most 24 cycles, the same in both revisions
+     - 20 cycles, spread 0
+     - 20 cycles, spread 0
+     - met
+   * - Size
+     - 37,000 cells estimated, about 71,000 planned, at most 74,000; ``CORDIC_ITERATIONS`` 10 to 14
+     - 10 iterations, 70,035 logic cells, 90,027 placed with taps and fill
+     - 70,035 logic cells, 90,062 placed
+     - met
+   * - Outline
+     - rectangle 1.6:1, long side east to west, 45% starting utilization
+     - 2,861.52 x 1,788.45 um, 1.6:1, 50.2% final
+     - unchanged (frozen check)
+     - met
+   * - Layers
+     - met1 to met5, power grid on met4 and met5
+     - as specified
+     - as specified
+     - met
+   * - Routing, DRC, LVS, antennas
+     - no violation
+     - 0 router violations, 0 DRC markers, LVS clean, no antenna violation
+     - the same
+     - met
+   * - Static IR drop
+     - 3% a rail, 5 mW a macro
+     - 0.215% (3.87 mV), estimate
+     - 0.219% (3.95 mV), estimate
+     - met
+   * - Power
+     - recorded
+     - 114.7 mW on the workload at tt, 59.6 mW in the SRAMs (estimate)
+     - 117.9 mW, 60.6 mW in the SRAMs (estimate)
+     - recorded
+   * - Scan and clock gating
+     - full scan, clock gating throughout
+     - 8 chains, 7,502 flops, flushed on the final netlist
+     - flushed on the final netlist
+     - met
+   * - ECO change count
+     - at most 4% of the frozen standard cells, all rounds
+     - \ 
+     - 83 of 90,027 (0.09%)
+     - met
+   * - Frozen function, macros, pins, outline
+     - unchanged by the ECO
+     - \ 
+     - 0 changes each, final netlist equal to the frozen netlist and RTL
+     - met
+   * - RTL against netlists
+     - equivalence and the bench on the netlists
+     - pass
+     - pass
+     - met
+   * - Coverage and mutants
+     - 90% of lines and branches; 85% of mutants, 70% in control
+     - 97.8% and 97.2%; 100% and 90%
+     - the same RTL
+     - met
+   * - Hand-off constraints
+     - plain SDC that a stock timer reads with the hand-off files
+     - plain SDC for 2 modes and 3 corners, 3,168 port-path endpoints and 78 port-group slacks equal to sign-off within 1 ps in stock OpenSTA
+     - the same, 3,168 endpoints and 78 port-group slacks within 1 ps
+     - met
+   * - Sign-off
+     - SIGNOFF PASS at every target, own checks passing
+     - SIGNOFF PASS, 8 of 8 own checks pass
+     - SIGNOFF PASS, 7 of 7 own checks pass
+     - met
+
+Timing on paths that touch an SRAM, and the power and IR-drop figures, are
+estimates, because the macros' only view is typical and the block drives
+their inputs far beyond its tables (integration notes, section Figures that rest on the SRAMs' views).

@@ -277,6 +277,37 @@ Area is the synthesized standard-cell area.
      - 70,199, 83 changed
      - 0.588
 
+   * - trial-17
+     - clock tree stage of commits ``36e43cd`` to ``b1400ad`` on trial-14's placement, four versions stopped there for causes read in the clock table, and global route of the last
+     - -0.238 ns (global route, ``b1400ad``)
+     - not recorded
+     - -0.09 ns (clock tree stage, placement parasitics, the ``scan_out`` budget)
+     - +0.05 ns (clock tree stage, ff)
+     - 0
+     - not routed
+     - 70,199
+     - 0.588
+   * - release-3, base
+     - GDS and sign-off of release 1.1 from a clean checkout of ``b1400ad``, one ``make signoff``, its sign-off step run again at ``57bb0c1`` (pending list emptied); SIGNOFF PASS
+     - -0.008 ns (extracted, flow)
+     - not recorded
+     - +0.058 ns (sign-off, the ``scan_out[7]`` budget; +0.512 ns register to register)
+     - +0.037 ns (sign-off, ff)
+     - 0
+     - 0 router, 0 DRC
+     - 70,199
+     - 0.588
+   * - release-3, ECO
+     - ECO rounds and sign-off in the same run; SIGNOFF PASS
+     - +0.064 ns (sign-off, the ``scan_out[7]`` budget; +0.153 ns register to register)
+     - 0
+     - not run
+     - +0.036 ns (sign-off, ff)
+     - 0
+     - 0 router, 0 DRC
+     - 70,199, 40 changed
+     - 0.588
+
 The clock-tree runs cts-1 to cts-8 stopped after the clock-tree stage and
 are listed in their record, as are the routed-repair runs rt-1 to rt-5 on a
 copy of trial-11, rt-6 to rt-8 on trial-12, and the two ECO rounds on a copy of trial-11. cts-b1
@@ -299,4 +330,5 @@ up" lists them. The records below give the cause and the fix of each.
    release_1_0_1
    routed_repair_restart
    trial_clock_rebuild
+   release_1_1
    own_checks

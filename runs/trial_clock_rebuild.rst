@@ -1,4 +1,4 @@
-Clock trees from the registers up (cts-b1, tree-a, trial-14 to trial-16)
+Clock trees from the registers up (cts-b1, tree-a, trial-14 to trial-17)
 ========================================================================
 
 Release 1.0.1 (run release-2) left the tree builder's trees in place. Each
@@ -236,13 +236,81 @@ pin 6 ps beyond the tolerance at the slow corner. On release-2 it reports
 14 of 16 missed, the two met being the mean latency, which is the
 reference itself.
 
+trial-17: the misses of trial-16 taken to the clock tree stage
+-------------------------------------------------------------
+
+Three of trial-16's misses come from the clock tree stage, and were taken
+back there:
+
+- The ``clk_reg`` balance ran two rounds and stopped with its ungated port
+  registers 0.6 ns ahead of the port word's gated domain, and the port step
+  served ``clk_dfs`` only.
+- The 14 buffers that the routed repair put beside clock gates clocked their
+  domains about 0.2 ns later after every timing repair had run.
+- Four SRAM clock pins face the core's edge under the hard channel, so their
+  buffers stand about 400 um away beyond the macro; with ``clkbuf_8`` those
+  pins had 194 ps at the typical corner.
+
+The fourth, setup at 12.5 ns, gets a margin: the setup repair after the tree
+works to 0.3 ns on placement parasitics.
+
+First the tree part of the stage, and then its repair part, ran on
+trial-16's database from just before the tree (runs g1, g2, p0 and p3, on
+trial-14's placement), four threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result (slow corner, placement parasitics)
+   * - g1
+     - gates over 100 ps at tt buffered after the four balance rounds, two more rounds; ``clk_reg`` four rounds; port step for ``clk_reg``; ``clkbuf_16`` at SRAM pins
+     - ``clk_reg`` port registers -0.338 to +0.155 ns from the mean (-0.605 to +0.200 before); 17 gates buffered; registers 3.274 to 3.956 ns; seven SRAM pins 0.09 ns late
+   * - g2
+     - as g1, gates buffered before the balance too; SRAM pins late with no delay cells fed from an earlier branch
+     - 23 and 8 gates buffered; registers 3.346 to 4.014 ns; SRAM pins -0.044 to +0.076 ns from the plan
+   * - p0, p3
+     - repair after the tree on g1's tree with a setup margin of 0 and 0.3 ns
+     - worst register-to-register slack at 13.0208 ns -0.049 and +0.219 ns; p3 resized 169 cells and added 41 buffers (p0: 59 and 11)
+
+trial-17 then ran the whole flow from the clock tree stage on trial-14's
+placement (six threads). Four versions were stopped at the clock tree
+stage, each for a cause read in its clock table, and the next commit
+mended it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Clock tree stage, slow corner, placement parasitics
+     - Cause, and the change made
+   * - ``36e43cd``
+     - registers 3.346 to 4.014 ns; 781 ``clkbuf``; four gates 225 to 233 ps at tt (three ``clk_dfs`` gates and the ``clk_reg`` port word's gate)
+     - the last balance rounds and the ``clk_reg`` steps moved gates to branches further away; the gates are checked once more at the end (``6eb5c6a``)
+   * - ``6eb5c6a``
+     - two gates still at 228 ps; ``clk_reg`` port registers -0.447 ns
+     - a net that has been changed loses its estimated parasitics, so gates sharing a tap net with a buffered gate read under the limit; every gate is now measured before any is buffered, and the last check comes before the port step (``dd0863a``)
+   * - ``dd0863a``
+     - 93 of 115 gates buffered before the balance; 844 ``clkbuf`` (goal 801)
+     - measured before the balance, most gates sit on crowded nearest taps; the first gate check now follows the first four balance rounds (``da59f1a``)
+   * - ``da59f1a``
+     - 29 gates buffered, 780 ``clkbuf``, no clock pin over 150 ps at tt; ``clk_reg`` port registers still -0.447 ns
+     - two port rounds of one ``clkbuf_2`` each were not enough; four rounds (``b1400ad``)
+   * - ``b1400ad``
+     - registers 3.274 to 3.992 ns (0.718 ns), mean 3.633 ns; ``clk_reg`` port registers -0.314 to +0.249 ns; 783 ``clkbuf``, 247 hold delay cells; no clock pin over 150 ps at tt (worst 149 ps)
+     - built on, and the flow of run release-3
+
 What was not done
 -----------------
 
-The SRAM input slews were not worked on; at the slow corner they reach
-0.914 ns at a write enable (release-2: 0.991 ns). No ``make signoff`` from a
-clean checkout was run with this flow. trial-16 was built on trial-14's
-placement and was continued by hand past the flow's clock check. Of the own
-checks only the pin order, the four-state reset simulation, the SRAM pin
-report, the feed points and the floorplan check were run, on the base
-revision, and they passed.
+trial-16 was built on trial-14's placement and was continued by hand past
+the flow's clock check; of the own checks only the pin order, the
+four-state reset simulation, the SRAM pin report, the feed points and the
+floorplan check were run on it, on the base revision, and they passed.
+trial-17 was stopped in detailed routing once release-3 had started, since both
+ran the same commit. The flow of ``b1400ad`` was built and judged from a
+clean checkout in run release-3 (record "Release 1.1 build"), which
+reached every goal but the ECO revision's setup at 12.5 ns. The SRAM input
+slews were not worked on; at the slow corner they reach 0.914 ns in trial-16
+and 0.766 ns in release-3 (release-2: 0.991 ns).
