@@ -237,7 +237,7 @@ pin 6 ps beyond the tolerance at the slow corner. On release-2 it reports
 reference itself.
 
 trial-17: the misses of trial-16 taken to the clock tree stage
--------------------------------------------------------------
+--------------------------------------------------------------
 
 Three of trial-16's misses come from the clock tree stage, and were taken
 back there:
