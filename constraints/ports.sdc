@@ -39,22 +39,3 @@ set_input_delay {*}$register_clock -max 9.0 $north_inputs
 set_input_delay {*}$register_clock -min 0.0 $north_inputs
 set_output_delay {*}$register_clock -max 9.0 $north_outputs
 set_output_delay {*}$register_clock -min 0.0 $north_outputs
-
-# Clock crossings
-# Bound every path between the asynchronous clocks to 12.5 ns, one clk_dfs period of the ECO revision.
-# A word that crosses is held until its two-flop synchronized qualifier is seen, at least one period of
-# the receiving clock after the first stage samples it, so it settles in time with margin.
-set_max_delay 12.5 -ignore_clock_latency -from [all_registers -clock clk_reg] -to [get_clocks clk_dfs]
-# Same bound for the acknowledge and read data leaving clk_dfs
-set_max_delay 12.5 -ignore_clock_latency -from [all_registers -clock clk_dfs] -to [get_clocks clk_reg]
-# Drop hold between registers of the two clocks, which have no phase relation. Ports keep their hold checks.
-set_false_path -hold -from [all_registers -clock clk_reg] -to [get_clocks clk_dfs]
-# Same for registers of clk_dfs captured in clk_reg
-set_false_path -hold -from [all_registers -clock clk_dfs] -to [get_clocks clk_reg]
-
-# Asynchronous resets
-# Both resets are timed against clk_reg at the pins, but each reaches clk_dfs only through a reset
-# synchronizer or a two-flop synchronizer, so into clk_dfs they are crossings with the same bound.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_dfs_n rst_reg_n}] -to [get_clocks clk_dfs]
-# Drop the removal and hold checks of that crossing, which has no phase relation either
-set_false_path -hold -from [get_ports {rst_dfs_n rst_reg_n}] -to [get_clocks clk_dfs]

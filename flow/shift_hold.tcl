@@ -12,7 +12,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement
 report_worst_slack -min
 
-# Repair the paths that only shift mode times, chiefly scan_in into the first flop of each chain
+# Repair the paths that only shift mode times: scan_in into the first flop of each chain, and the crossings, which
+# shift mode times between in-phase clocks
 # Functional mode holds scan_en low, so scan_in is a false path there and gets no repair from the other stages.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 detailed_placement
