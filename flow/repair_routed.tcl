@@ -66,36 +66,6 @@ foreach item $::env(GRT_ADJUSTMENTS) {
 global_route -start_incremental
 set block [ord::get_db_block]
 
-# Split sinks into groups of at most a span across, halving along the longer side
-proc split_sinks {iterms span} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] < 2 || $width + $height <= $span} { return [list $iterms] }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis [lmap iterm $iterms x $xs y $ys { list $iterm $x $y }]]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_sinks [lmap item [lrange $sorted 0 [expr {$half - 1}]] { lindex $item 0 }] $span] \
-    [split_sinks [lmap item [lrange $sorted $half end] { lindex $item 0 }] $span]
-}
-
-proc centre_of {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found px py
-    incr x $px
-    incr y $py
-  }
-  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-}
-
 if {$mode eq "clock"} {
   # Find the clock leaves whose register pins miss the slew limit with margin at the typical corner
   set limit [expr {$::env(CLOCK_SLEW_LIMIT) - $::env(CLOCK_SLEW_MARGIN)}]
@@ -119,21 +89,11 @@ if {$mode eq "clock"} {
     }
     set buffer [$driver getInst]
     set input [[$buffer findITerm A] getNet]
-    set groups [split_sinks $sinks $span]
-    # Halve a leaf that is already within the span, across its longer side
-    if {[llength $groups] < 2 && [llength $sinks] > 1} {
-      set located [lmap iterm $sinks { lassign [$iterm getAvgXY] found px py; list $iterm $px $py }]
-      set xs [lmap item $located { lindex $item 1 }]
-      set ys [lmap item $located { lindex $item 2 }]
-      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-      set sorted [lmap item [lsort -integer -index $axis $located] { lindex $item 0 }]
-      set half [expr {[llength $sorted] / 2}]
-      set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-    }
+    # Allow one sink fewer than the leaf per group, which halves a leaf that already lies within the span
+    set groups [split_pins [located $sinks] [expr {[llength $sinks] - 1}] $span]
     puts "Routed repair: $name from [$buffer getName] ([[$buffer getMaster] getName]), [llength $sinks] sinks in [llength $groups] groups"
     if {[llength $groups] < 2} continue
-    lassign [centre_of [lindex $groups 0]] x y
-    $buffer setLocation $x $y
+    $buffer setLocation {*}[centre [lindex $groups 0]]
     foreach group [lrange $groups 1 end] {
       incr copies
       set copy [odb::dbInst_create $block [$buffer getMaster] clock_split_$copies]
@@ -141,12 +101,8 @@ if {$mode eq "clock"} {
       $leaf setSigType CLOCK
       [$copy findITerm A] connect $input
       [$copy findITerm X] connect $leaf
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $leaf
-      }
-      lassign [centre_of $group] x y
-      $copy setLocation $x $y
+      move_pins $group $leaf
+      $copy setLocation {*}[centre $group]
       $copy setPlacementStatus PLACED
     }
   }
