@@ -18,13 +18,13 @@ set_parasitics
 set spef $::env(SCRATCH_DIR)/${stage}_$corner.spef
 if {[file exists $spef]} {
   read_spef $spef
-  set source "extracted"
+  set source extracted
 } elseif {[string match 8_* $stage] || [string match final* $stage]} {
   extract_corner $corner $spef
-  set source "extracted"
+  set source extracted
 } else {
   estimate_parasitics -placement
-  set source "placement estimate"
+  set source estimated
 }
 
 # Depth in cells from the clock port, by net
@@ -58,10 +58,19 @@ proc pin_slew {pin} {
   return $worst
 }
 
+# Open the clock table, one row a figure, with a header naming its columns
+# Each corner's session appends its rows, so only the first writes the header. scripts/clock_goals.py
+# reads the columns by these names.
+set path $results/clock_tree_$stage.txt
+set fresh [expr {![file exists $path] || [file size $path] == 0}]
+set table [open $path a]
+if {$fresh} { puts $table [join {stage corner parasitics figure object value} \t] }
+proc table_row {figure object value} {
+  puts $::table [join [list $::stage $::corner $::source $figure $object $value] \t]
+}
+
 # Clock pins of registers, clock gates and SRAMs
 set limit $::env(CLOCK_SLEW_LIMIT)
-set table [open $results/clock_tree_$stage.txt a]
-puts $table "$stage, $corner corner, $source parasitics"
 foreach clock {clk_dfs clk_reg} {
   lassign [::clock_arrival::measure $clock] name pins means
   set mean [dict get $means $corner]
@@ -74,8 +83,12 @@ foreach clock {clk_dfs clk_reg} {
     set high [expr {max($high, $time)}]
     set levels [expr {max($levels, [clock_depth [[sta::sta_to_db_pin $pin] getNet]])}]
   }
-  puts $table [format "  %s: %d registers, latency mean %.3f ns, %.3f to %.3f ns, skew %.3f ns, up to %d cells deep" \
-    $clock [dict size $pins] [expr {$mean * 1e9}] [expr {$low * 1e9}] [expr {$high * 1e9}] [expr {($high - $low) * 1e9}] $levels]
+  table_row registers $clock [dict size $pins]
+  table_row latency_mean_ns $clock [format %.3f [expr {$mean * 1e9}]]
+  table_row latency_min_ns $clock [format %.3f [expr {$low * 1e9}]]
+  table_row latency_max_ns $clock [format %.3f [expr {$high * 1e9}]]
+  table_row skew_ns $clock [format %.3f [expr {($high - $low) * 1e9}]]
+  table_row depth_cells $clock $levels
 }
 
 # SRAM clock arrival against the register mean
@@ -85,8 +98,7 @@ foreach cell [get_cells -filter "ref_name =~ sky130_sram_*" *] {
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin lib_pin_name] ni {clk0 clk1}} continue
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    puts $table [format "  %s: %+.3f ns from the clk_dfs mean" [get_full_name $pin] \
-      [expr {([dict get $arrivals clk_dfs $corner] - $mean) * 1e9}]]
+    table_row sram_offset_ns [get_full_name $pin] [format %+.3f [expr {([dict get $arrivals clk_dfs $corner] - $mean) * 1e9}]]
   }
 }
 
@@ -103,8 +115,9 @@ foreach inst [$block getInsts] {
   if {[string match *dlygate* [$master getName]]} { incr delay_cells }
 }
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-puts $table [format "  clock buffers: %d clkbuf cells, %.0f um2" $buffers [expr {$buffer_area / double($micron * $micron)}]]
-puts $table "  hold delay cells: $delay_cells dlygate cells"
+table_row clkbuf_cells - $buffers
+table_row clkbuf_area_um2 - [format %.0f [expr {$buffer_area / double($micron * $micron)}]]
+table_row dlygate_cells - $delay_cells
 
 # Check the slew at every clock pin
 set worst 0.0
@@ -130,7 +143,7 @@ while {[llength $pending]} {
     }
   }
 }
-puts $table "  clock network: $network_buffers buffers and inverters between the clock ports and the clock pins"
+table_row network_buffers - $network_buffers
 # Judge the sinks, and report the worst buffer input apart
 set buffer_worst 0.0
 set buffer_pin none
@@ -144,10 +157,14 @@ foreach pin $clock_pins {
   if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
   if {$slew > $limit} { lappend over [list $slew [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]] }
 }
-puts $table [format "  clock-pin slew: worst %.3f ns at %s, %d of %d sink pins over %.3f ns" $worst $worst_pin [llength $over] $count $limit]
-puts $table [format "  clock buffer inputs: worst %.3f ns at %s" $buffer_worst $buffer_pin]
+table_row sink_pins - $count
+table_row slew_limit_ns - [format %.3f $limit]
+table_row sink_pins_over - [llength $over]
+table_row sink_slew_worst_ns $worst_pin [format %.3f $worst]
+table_row buffer_input_slew_worst_ns $buffer_pin [format %.3f $buffer_worst]
 foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
-  puts $table [format "    %.3f ns %s on %s" {*}$item]
+  lassign $item slew pin net
+  table_row sink_slew_over_ns "$pin on $net" [format %.3f $slew]
 }
 close $table
 puts [exec tail -n 40 $results/clock_tree_$stage.txt]

@@ -48,31 +48,50 @@ def figure(found, key, source):
     return float(found[key])
 
 
-def sram_offsets(table):
+def clock_table(path):
+    """Rows of the flow's clock table, keyed by the column names of its header"""
+    if not path.exists():
+        fail(f"{path} not found")
+    lines = path.read_text().splitlines()
+    if not lines:
+        fail(f"{path} is empty")
+    columns = lines[0].split("\t")
+    missing = {"corner", "parasitics", "figure", "object", "value"} - set(columns)
+    if missing:
+        fail(f"{path}: header has no column {', '.join(sorted(missing))}")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(columns):
+            fail(f"{path}:{number}: {len(fields)} fields under a header of {len(columns)}")
+        row = dict(zip(columns, fields))
+        try:
+            row["value"] = float(row["value"])
+        except ValueError:
+            fail(f"{path}:{number}: value '{row['value']}' is not a number")
+        rows.append(row)
+    return rows
+
+
+def sram_offsets(path):
     """SRAM clock pin offsets, clk_dfs mean and clk_dfs spread (ns) by corner, from the flow's clock table"""
-    if not table.exists():
-        fail(f"{table} not found")
     offsets = {}
     means = {}
     spreads = {}
-    corner = None
-    for line in table.read_text().splitlines():
-        heading = re.match(r"^\S+, (\w+) corner, extracted parasitics$", line)
-        if heading:
-            corner = heading.group(1)
-            offsets[corner] = []
-            continue
-        mean = re.match(r"^\s+clk_dfs: \d+ registers, latency mean ([0-9.]+) ns, .* skew ([0-9.]+) ns", line)
-        if mean and corner:
-            means[corner] = float(mean.group(1))
-            spreads[corner] = float(mean.group(2))
-        pin = re.match(r"^\s+\S+/clk[01]: ([-+][0-9.]+) ns from the clk_dfs mean$", line)
-        if pin and corner:
-            offsets[corner].append(float(pin.group(1)))
+    for row in clock_table(path):
+        corner = row["corner"]
+        if row["parasitics"] != "extracted":
+            fail(f"{path}: {corner} corner rows rest on {row['parasitics']} parasitics")
+        if row["figure"] == "sram_offset_ns":
+            offsets.setdefault(corner, []).append(row["value"])
+        elif row["figure"] == "latency_mean_ns" and row["object"] == "clk_dfs":
+            means[corner] = row["value"]
+        elif row["figure"] == "skew_ns" and row["object"] == "clk_dfs":
+            spreads[corner] = row["value"]
     if sorted(offsets) != ["fast", "slow", "typical"] or any(len(pins) != 14 for pins in offsets.values()):
-        fail(f"{table} lacks the 14 SRAM clock pins at the three corners")
-    if sorted(means) != ["fast", "slow", "typical"]:
-        fail(f"{table} lacks the clk_dfs mean at the three corners")
+        fail(f"{path} lacks the 14 SRAM clock pins at the three corners")
+    if sorted(means) != ["fast", "slow", "typical"] or sorted(spreads) != ["fast", "slow", "typical"]:
+        fail(f"{path} lacks the clk_dfs mean and spread at the three corners")
     return offsets, means, spreads
 
 
