@@ -2,24 +2,16 @@
 """Hand-off constraint check"""
 
 import argparse
-import os
-import subprocess
 import sys
 import tempfile
 from pathlib import Path
 
-CORNERS = {"slow": "ss_100C_1v60", "typical": "tt_025C_1v80", "fast": "ff_n40C_1v95"}
-SRAMS = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
+from handoff_sta import CORNERS, read_views, run_sta
+
 GROUPS = ["seg", "evt_", "reg_", "rst_", "scan_"]
 TOLERANCE_NS = 0.001
 
 SESSION = """\
-read_liberty {cells}
-{srams}
-read_verilog {netlist}
-link_design {design}
-read_spef {spef}
-read_sdc {sdc}
 set out [open {table} w]
 foreach side {{max min}} {{
   foreach end [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {{
@@ -27,7 +19,6 @@ foreach side {{max min}} {{
   }}
 }}
 close $out
-puts "handoff_sdc: session done"
 """
 
 
@@ -78,29 +69,11 @@ def read_session(path):
     return rows
 
 
-def run_session(handoff, design, mode, corner, pdk_root, workdir):
-    library = Path(pdk_root) / "sky130A/libs.ref/sky130_fd_sc_hd/lib" / f"sky130_fd_sc_hd__{CORNERS[corner]}.lib"
-    srams = "\n".join(
-        f"read_liberty {Path(pdk_root) / 'sky130A/libs.ref/sky130_sram_macros/lib' / (sram + '_TT_1p8V_25C.lib')}"
-        for sram in SRAMS)
+def run_session(handoff, design, mode, corner, workdir):
     table = workdir / f"{mode}_{corner}.tsv"
-    script = workdir / f"{mode}_{corner}.tcl"
-    script.write_text(SESSION.format(
-        cells=library, srams=srams, netlist=handoff / "final.v", design=design,
-        spef=handoff / f"{design}_{corner}.spef", sdc=handoff / f"{design}_{mode}_{corner}.sdc", table=table))
-    log = workdir / f"{mode}_{corner}.log"
-    with open(log, "w") as stream:
-        try:
-            status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(script)], cwd=workdir,
-                                    stdout=stream, stderr=subprocess.STDOUT, timeout=1800).returncode
-        except subprocess.TimeoutExpired:
-            status = "timeout"
-    text = log.read_text()
-    errors = [line for line in text.splitlines() if line.startswith(("Error", "[ERROR"))]
-    warnings = [line for line in text.splitlines() if line.startswith(("Warning", "[WARNING")) and "STA-1010" not in line]
-    if status != 0 or errors or "handoff_sdc: session done" not in text:
-        print(text[-3000:])
-        sys.exit(f"handoff_sdc: {mode} {corner}: sta session failed ({status})")
+    body = read_views(handoff, design, mode, corner) + SESSION.format(table=table)
+    warnings = [line for line in run_sta(f"handoff_sdc: {mode} {corner}", f"{mode}_{corner}", body, workdir)
+                if "STA-1010" not in line]
     for line in warnings:
         print(f"handoff_sdc: {mode} {corner}: {line}")
     return read_session(table), len(warnings)
@@ -116,7 +89,6 @@ def main():
     parser.add_argument("--table", type=Path, help="write the comparison here")
     args = parser.parse_args()
 
-    pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
     handoff = args.handoff.resolve()
     lines = ["mode\tcorner\tgroup\tdirection\tside\tsignoff_ns\thandoff_ns\tdifference_ps"]
     misses = 0
@@ -126,7 +98,7 @@ def main():
         for mode in args.modes.split(","):
             for corner in args.corners.split(","):
                 print(f"handoff_sdc: timing {mode} at {corner} with sta in {folder}", flush=True)
-                session, warnings = run_session(handoff, args.design, mode, corner, pdk_root, Path(folder))
+                session, warnings = run_session(handoff, args.design, mode, corner, Path(folder))
                 warned += warnings
                 signoff = read_signoff(args.signoff / "timing" / mode / CORNERS[corner] / "sta.tsv")
                 ours, theirs = worst_by_group(session), worst_by_group(signoff)

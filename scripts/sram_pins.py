@@ -2,23 +2,14 @@
 """SRAM pin slews and loads"""
 
 import argparse
-import os
 import re
-import subprocess
 import sys
 import tempfile
 from pathlib import Path
 
-CORNERS = {"slow": "ss_100C_1v60", "typical": "tt_025C_1v80", "fast": "ff_n40C_1v95"}
-SRAMS = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
+from handoff_sta import CORNERS, read_views, run_sta, sram_libraries
 
 SESSION = """\
-read_liberty {cells}
-{srams}
-read_verilog {netlist}
-link_design {design}
-read_spef {spef}
-read_sdc {sdc}
 set scene [sta::cmd_scene]
 set out [open {table} w]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~sky130_sram*" *]] {{
@@ -32,7 +23,6 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~sky130_sram*" *]
   }}
 }}
 close $out
-puts "sram_pins: session done"
 """
 
 
@@ -54,9 +44,7 @@ def main():
     parser.add_argument("--table", type=Path, help="write the table here")
     args = parser.parse_args()
 
-    pdk_root = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
-    libraries = {sram: pdk_root / "sky130A/libs.ref/sky130_sram_macros/lib" / f"{sram}_TT_1p8V_25C.lib" for sram in SRAMS}
-    ranges = {table_range(path) for path in libraries.values()}
+    ranges = {table_range(path) for path in sram_libraries().values()}
     if len(ranges) != 1:
         sys.exit("sram_pins: the macros' tables differ")
     slew_low, slew_high, load_low, load_high = ranges.pop()
@@ -65,20 +53,11 @@ def main():
     lines = ["corner\tpin\tkind\tpins\tworst\tunit\tworst_pin\tbeyond_table"]
     handoff = args.handoff.resolve()
     with tempfile.TemporaryDirectory(prefix="sram_pins_") as folder:
-        for corner, name in CORNERS.items():
+        for corner in CORNERS:
             table = Path(folder) / f"{corner}.tsv"
-            script = Path(folder) / f"{corner}.tcl"
-            script.write_text(SESSION.format(
-                cells=pdk_root / "sky130A/libs.ref/sky130_fd_sc_hd/lib" / f"sky130_fd_sc_hd__{name}.lib",
-                srams="\n".join(f"read_liberty {path}" for path in libraries.values()),
-                netlist=handoff / "final.v", design=args.design, spef=handoff / f"{args.design}_{corner}.spef",
-                sdc=handoff / f"{args.design}_func_{corner}.sdc", table=table))
+            body = read_views(handoff, args.design, "func", corner) + SESSION.format(table=table)
             print(f"sram_pins: {corner}: sta in {folder}", flush=True)
-            result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(script)], cwd=folder,
-                                    capture_output=True, text=True, timeout=1800)
-            if result.returncode or "sram_pins: session done" not in result.stdout:
-                print(result.stdout[-3000:], result.stderr[-3000:])
-                sys.exit(f"sram_pins: {corner}: sta session failed")
+            run_sta(f"sram_pins: {corner}", corner, body, Path(folder))
             worst = {}
             for number, line in enumerate(table.read_text().splitlines(), 1):
                 fields = line.split("\t")
