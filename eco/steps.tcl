@@ -22,6 +22,10 @@ proc load_round {} {
   read_parasitics
   set_parasitics
   set_dont_use {*probe* *lpflow* *_0 *sdf* *sedf* *edf* *dlx* *dlr* *dlclkp* *clkdlybuf*}
+  # Keep the clkbuf cells for the clock network
+  # Release-3's sizing gave three data buffers a clkbuf cell. The repairs leave clock nets alone, so the
+  # tree's own clkbuf cells stay as they are.
+  set_dont_use *clkbuf*
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 }
 
