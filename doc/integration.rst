@@ -428,6 +428,17 @@ following figures are estimates:
 to ``build/sram_pins/`` with ``scripts/sram_pins.py``, which times the
 hand-off files in a stock ``sta`` session.
 
+The same script holds every SRAM input that switches, the clock pins
+included, to 0.15 ns at ss in both modes, and fails with the names of the
+pins over it (``--slew-limit`` sets another limit). An input that the
+mode's constants hold at 0 or 1 is left out of the limit and listed with
+the cell that drives it. Release 1.1 has 92 such inputs: the port 1 chip
+selects, the port 1 addresses of the record and burst memories, the write
+masks, the fit windows' write enables and 12 data bits. It misses the
+limit at 299 of the 313 switching inputs in each mode of both revisions,
+up to 0.663 ns (base) and 0.668 ns (ECO) at an address pin of the first
+record memory.
+
 Open items
 ----------
 

@@ -59,7 +59,14 @@ The project's files were not changed.
    * - ``scripts/sram_pins.py``
      - a hand-off folder without its SPEF files
      - ``cannot read file .../petrolia_dfs_slow.spef``, ``sram_pins: slow: sta session failed``, exit 1
- written from the globally placed database
+   * - ``scripts/sram_pins.py``, slew limit
+     - release-3's base hand-off folder, whose switching SRAM inputs reach 0.663 ns at ss
+     - ``sram_pins: FAIL: 598 switching SRAM inputs over 0.15 ns at the slow corner (func 299, shift 299)``, exit 1
+   * - ``scripts/sram_pins.py``
+     - copies of that folder without ``petrolia_dfs_shift_slow.sdc``, and with ``final.v`` cut off after 200 kB
+     - ``.../petrolia_dfs_shift_slow.sdc not found``, and ``Error: 171 .../final.v line 13307, syntax error``, ``sram_pins: func slow: sta session failed (1)``, exit 1 each
+
+The scan flush ran on a netlist written from the globally placed database
 of trial-3 and on the placed database of trial-7 (8 chains, 7,424 flops,
 longest 1,050), and passed both in about 5.5 minutes of Icarus simulation. The reset simulation passed on the RTL and on
 the synthesized netlist of trial-2.

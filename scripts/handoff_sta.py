@@ -23,10 +23,15 @@ def sram_libraries():
 def read_views(handoff, design, mode, corner):
     """Session lines that load one mode and corner of a hand-off folder"""
     cells = pdk_root() / "sky130A/libs.ref/sky130_fd_sc_hd/lib" / f"sky130_fd_sc_hd__{CORNERS[corner]}.lib"
-    lines = [f"read_liberty {cells}"]
-    lines += [f"read_liberty {path}" for path in sram_libraries().values()]
-    lines += [f"read_verilog {handoff / 'final.v'}", f"link_design {design}",
-              f"read_spef {handoff / f'{design}_{corner}.spef'}", f"read_sdc {handoff / f'{design}_{mode}_{corner}.sdc'}"]
+    netlist = handoff / "final.v"
+    spef = handoff / f"{design}_{corner}.spef"
+    sdc = handoff / f"{design}_{mode}_{corner}.sdc"
+    libraries = [cells, *sram_libraries().values()]
+    for path in [*libraries, netlist, spef, sdc]:
+        if not path.exists():
+            sys.exit(f"{path} not found")
+    lines = [f"read_liberty {path}" for path in libraries]
+    lines += [f"read_verilog {netlist}", f"link_design {design}", f"read_spef {spef}", f"read_sdc {sdc}"]
     return "\n".join(lines) + "\n"
 
 

@@ -225,6 +225,11 @@ Open:
   flow works on these slews; they fell with the new clock trees and repairs.
   The loads on the SRAM outputs (up to 27.1 fF) lie inside the tables. DRC
   density was not checked.
+- Release 1.1 fails the SRAM pin check. The check holds every switching
+  SRAM input, the clock pins included, to the slew limit that the
+  integration notes give (section Figures that rest on the SRAMs' views),
+  and 299 of the 313 switching inputs miss it at ss in each mode of both
+  revisions. The miss stands in `signoff/pending`.
 - Two of the 20 control mutants survive, each a lost reset
   (`u_lane1.u_frequency.partial_valid` and the output flop of
   `u_regs.u_reg_reset_sync`). Both flops load a value that is held reset at
@@ -291,7 +296,8 @@ hand-off, a four-state simulation of the final netlist in which no output is
 unknown after reset, a shift through every scan chain of the final netlist,
 the SRAM power figures from the sign-off's power report, and the hand-off
 SDC timed in a stock `sta` against the sign-off's port-path slacks. It also
-reports the slews and loads at the SRAM pins. The flow itself
+reports the slews and loads at the SRAM pins and holds the switching SRAM
+inputs to a slew limit at ss. The flow itself
 writes the clock-tree table and checks clock-pin slew at the typical corner on
 the routed, extracted database (`flow/clock_check.tcl`), so that a miss shows
 before sign-off, and `scripts/eco_changes.py` counts the ECO rounds' changed
