@@ -439,6 +439,62 @@ limit at 299 of the 313 switching inputs in each mode of both revisions,
 up to 0.663 ns (base) and 0.668 ns (ECO) at an address pin of the first
 record memory.
 
+The script also records, at each corner in functional mode, the worst setup
+and hold slack of the paths into the SRAM inputs (the clock pins aside) and
+out of the SRAM outputs. Release 1.1 gives these figures, which are
+estimates like every SRAM figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Corner
+     - Setup into (ns)
+     - Setup out of (ns)
+     - Hold into (ns)
+     - Hold out of (ns)
+   * - Base
+     - ss
+     - 0.539
+     - 3.274
+     - 0.604
+     - 6.453
+   * - Base
+     - tt
+     - 6.439
+     - 4.449
+     - 0.263
+     - 6.594
+   * - Base
+     - ff
+     - 8.760
+     - 4.888
+     - 0.164
+     - 6.665
+   * - ECO
+     - ss
+     - 0.298
+     - 3.013
+     - 0.604
+     - 6.193
+   * - ECO
+     - tt
+     - 5.915
+     - 4.188
+     - 0.263
+     - 6.334
+   * - ECO
+     - ff
+     - 8.238
+     - 4.627
+     - 0.164
+     - 6.405
+
+The worst setup path into the SRAMs at ss ends at an address pin, of the
+third record memory in the base revision and of the second burst memory in
+the ECO revision. The worst hold path into them ends at a port 1 address
+pin of the second fit window at every corner.
+
 Open items
 ----------
 

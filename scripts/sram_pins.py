@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""SRAM pin slews and loads"""
+"""SRAM pin slews, loads and timing"""
 
 import argparse
+import math
 import re
 import sys
 import tempfile
@@ -109,7 +110,7 @@ def main():
     with tempfile.TemporaryDirectory(prefix="sram_pins_") as name:
         folder = Path(name)
 
-        # Slews and loads against the macros' tables in functional mode at every corner
+        # Slews and loads against the macros' tables, and timing, in functional mode at every corner
         for corner in CORNERS:
             pins = run_session(handoff, args.design, "func", corner, folder)
             if corner == "slow":
@@ -120,6 +121,20 @@ def main():
                 for group, count, worst, where, beyond in worst_rows(chosen, "value", max, lambda value: value > limit):
                     rows.append((group, f"func\t{corner}\t{group}\t{kind}\t{count}\t{worst:.4f}\t{unit}\t{where}\t{beyond}"))
             lines += [line for group, line in sorted(rows)]
+
+            # Time the paths into the data and control inputs and out of the outputs, where constrained
+            timed = [pin for pin in pins if not pin["clock"]]
+            for side in ("setup", "hold"):
+                constrained = [pin for pin in timed if not math.isinf(pin[side])]
+                for group, count, worst, where, negative in worst_rows(constrained, side, min, lambda slack: slack < 0):
+                    lines.append(f"func\t{corner}\t{group}\t{side}\t{count}\t{worst:.4f}\tns\t{where}\t{negative}")
+                for kind, direction in (("input", "into"), ("output", "out of")):
+                    chosen = [pin for pin in constrained if pin["kind"] == kind]
+                    if not chosen:
+                        sys.exit(f"sram_pins: func {corner}: no constrained {side} path {direction} the SRAMs")
+                    worst = min(chosen, key=lambda pin: pin[side])
+                    print(f"sram_pins: func {corner}: worst {side} slack {direction} the SRAMs {worst[side]:.4f} ns "
+                          f"at {worst['name']}, {len(chosen)} pins timed")
 
         # Judge the slew at every switching input, clock pins included, at the slow corner in both modes
         judged["shift"] = run_session(handoff, args.design, "shift", "slow", folder)
