@@ -65,6 +65,9 @@ The project's files were not changed.
    * - ``scripts/sram_pins.py``
      - copies of that folder without ``petrolia_dfs_shift_slow.sdc``, and with ``final.v`` cut off after 200 kB
      - ``.../petrolia_dfs_shift_slow.sdc not found``, and ``Error: 171 .../final.v line 13307, syntax error``, ``sram_pins: func slow: sta session failed (1)``, exit 1 each
+   * - ``scripts/clock_goals.py``
+     - release-3's clock table, in the text format that the flow wrote before the table had a header, and a copy of a new table with one value changed to ``-0.2x1``
+     - ``header has no column corner, figure, object, parasitics, value``, and ``clock_tree_8_repair.txt:15: value '-0.2x1' is not a number``, exit 1 each
 
 The scan flush ran on a netlist written from the globally placed database
 of trial-3 and on the placed database of trial-7 (8 chains, 7,424 flops,

@@ -312,7 +312,9 @@ The clock-tree runs cts-1 to cts-8 stopped after the clock-tree stage and
 are listed in their record, as are the routed-repair runs rt-1 to rt-5 on a
 copy of trial-11, rt-6 to rt-8 on trial-12, and the two ECO rounds on a copy of trial-11. cts-b1
 and tree-a also stopped after the clock-tree stage, and the record "Clock trees from the registers
-up" lists them. The records below give the cause and the fix of each.
+up" lists them. Run mend-1 checked changes to shared code on release-3's
+databases and hand-off files without a build. The records below give the
+cause and the fix of each.
 
 .. toctree::
 
@@ -331,4 +333,5 @@ up" lists them. The records below give the cause and the fix of each.
    routed_repair_restart
    trial_clock_rebuild
    release_1_1
+   mend_1
    own_checks

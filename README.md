@@ -236,14 +236,12 @@ Open:
   the first clock edge inside a reset, so only a reset shorter than one
   clock period, which the specification does not allow, could show them.
   No test was added for them.
-- Code left to mend: `flow/repair_routed.tcl`'s halving of a slow leaf
-  repeats the median cut of its own `split_sinks` and of
-  `flow/buffer_trees.tcl`'s `split_pins`; `scripts/clock_goals.py` keeps its
-  own copy of the clock table's format, which `flow/clock_check.tcl` writes;
-  `scripts/handoff_sdc.py` and `scripts/sram_pins.py` each hold their own
-  corner map, SRAM list and `sta` session runner; the ECO's sizing
-  (`eco/steps.tcl`) does not bar `clkbuf` cells as the base flow's repairs
-  do, and gave three data buffers a `clkbuf` in release-3.
+- Since release 1.1 the routed repair, the clock goals and the hand-off
+  scripts use shared code, and run mend-1 showed that they give release-3's
+  results on its databases and hand-off files. The ECO rounds now bar
+  `clkbuf` cells, which changes three of release-3's 40 ECO cells (`buf_2`
+  and `buf_4` in place of `clkbuf_2` and `clkbuf_4`). Neither revision has
+  been built again with these changes.
 - What the sign-off reports as left out: the rtl check rests on 20,000
   random cycles for 89 of 23,452 compare points in each revision,
   equivalence is compared with `scan_en` and `scan_mode` low and without
