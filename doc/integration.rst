@@ -428,6 +428,73 @@ following figures are estimates:
 to ``build/sram_pins/`` with ``scripts/sram_pins.py``, which times the
 hand-off files in a stock ``sta`` session.
 
+The same script holds every SRAM input that switches, the clock pins
+included, to 0.15 ns at ss in both modes, and fails with the names of the
+pins over it (``--slew-limit`` sets another limit). An input that the
+mode's constants hold at 0 or 1 is left out of the limit and listed with
+the cell that drives it. Release 1.1 has 92 such inputs: the port 1 chip
+selects, the port 1 addresses of the record and burst memories, the write
+masks, the fit windows' write enables and 12 data bits. It misses the
+limit at 299 of the 313 switching inputs in each mode of both revisions,
+up to 0.663 ns (base) and 0.668 ns (ECO) at an address pin of the first
+record memory.
+
+The script also records, at each corner in functional mode, the worst setup
+and hold slack of the paths into the SRAM inputs (the clock pins aside) and
+out of the SRAM outputs. Release 1.1 gives these figures, which are
+estimates like every SRAM figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Corner
+     - Setup into (ns)
+     - Setup out of (ns)
+     - Hold into (ns)
+     - Hold out of (ns)
+   * - Base
+     - ss
+     - 0.539
+     - 3.274
+     - 0.604
+     - 6.453
+   * - Base
+     - tt
+     - 6.439
+     - 4.449
+     - 0.263
+     - 6.594
+   * - Base
+     - ff
+     - 8.760
+     - 4.888
+     - 0.164
+     - 6.665
+   * - ECO
+     - ss
+     - 0.298
+     - 3.013
+     - 0.604
+     - 6.193
+   * - ECO
+     - tt
+     - 5.915
+     - 4.188
+     - 0.263
+     - 6.334
+   * - ECO
+     - ff
+     - 8.238
+     - 4.627
+     - 0.164
+     - 6.405
+
+The worst setup path into the SRAMs at ss ends at an address pin, of the
+third record memory in the base revision and of the second burst memory in
+the ECO revision. The worst hold path into them ends at a port 1 address
+pin of the second fit window at every corner.
+
 Open items
 ----------
 

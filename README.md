@@ -225,20 +225,23 @@ Open:
   flow works on these slews; they fell with the new clock trees and repairs.
   The loads on the SRAM outputs (up to 27.1 fF) lie inside the tables. DRC
   density was not checked.
+- Release 1.1 fails the SRAM pin check. The check holds every switching
+  SRAM input, the clock pins included, to the slew limit that the
+  integration notes give (section Figures that rest on the SRAMs' views),
+  and 299 of the 313 switching inputs miss it at ss in each mode of both
+  revisions. The miss stands in `signoff/pending`.
 - Two of the 20 control mutants survive, each a lost reset
   (`u_lane1.u_frequency.partial_valid` and the output flop of
   `u_regs.u_reg_reset_sync`). Both flops load a value that is held reset at
   the first clock edge inside a reset, so only a reset shorter than one
   clock period, which the specification does not allow, could show them.
   No test was added for them.
-- Code left to mend: `flow/repair_routed.tcl`'s halving of a slow leaf
-  repeats the median cut of its own `split_sinks` and of
-  `flow/buffer_trees.tcl`'s `split_pins`; `scripts/clock_goals.py` keeps its
-  own copy of the clock table's format, which `flow/clock_check.tcl` writes;
-  `scripts/handoff_sdc.py` and `scripts/sram_pins.py` each hold their own
-  corner map, SRAM list and `sta` session runner; the ECO's sizing
-  (`eco/steps.tcl`) does not bar `clkbuf` cells as the base flow's repairs
-  do, and gave three data buffers a `clkbuf` in release-3.
+- Since release 1.1 the routed repair, the clock goals and the hand-off
+  scripts use shared code, and run mend-1 showed that they give release-3's
+  results on its databases and hand-off files. The ECO rounds now bar
+  `clkbuf` cells, which changes three of release-3's 40 ECO cells (`buf_2`
+  and `buf_4` in place of `clkbuf_2` and `clkbuf_4`). Neither revision has
+  been built again with these changes.
 - What the sign-off reports as left out: the rtl check rests on 20,000
   random cycles for 89 of 23,452 compare points in each revision,
   equivalence is compared with `scan_en` and `scan_mode` low and without
@@ -291,7 +294,8 @@ hand-off, a four-state simulation of the final netlist in which no output is
 unknown after reset, a shift through every scan chain of the final netlist,
 the SRAM power figures from the sign-off's power report, and the hand-off
 SDC timed in a stock `sta` against the sign-off's port-path slacks. It also
-reports the slews and loads at the SRAM pins. The flow itself
+reports the slews and loads at the SRAM pins and holds the switching SRAM
+inputs to a slew limit at ss. The flow itself
 writes the clock-tree table and checks clock-pin slew at the typical corner on
 the routed, extracted database (`flow/clock_check.tcl`), so that a miss shows
 before sign-off, and `scripts/eco_changes.py` counts the ECO rounds' changed
