@@ -39,8 +39,10 @@ set_false_path -hold -from [all_registers -clock clk_dfs] -to $reg_ends
 
 # Asynchronous resets
 # Both resets are timed against clk_reg at the pins, but each reaches clk_dfs only through a reset
-# synchronizer or a two-flop synchronizer, so into clk_dfs they are crossings with the same bound.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_dfs_n rst_reg_n}] -to $dfs_ends
+# synchronizer or a two-flop synchronizer, so into clk_dfs they are crossings. The bound counts from the
+# clk_reg edge, as the ports' 9 ns do, so that the path inside the block gets 12.5 ns less the register
+# clock's mean arrival, to which the port budgets are referred.
+set_max_delay 21.5 -ignore_clock_latency -from [get_ports {rst_dfs_n rst_reg_n}] -to $dfs_ends
 set_false_path -hold -from [get_ports {rst_dfs_n rst_reg_n}] -to $dfs_ends
 
 # Scan ports

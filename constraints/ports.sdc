@@ -18,6 +18,9 @@ set_timing_derate -late 1.05 -net_delay
 # Widen the SRAMs' derate to 10%, because they have only a typical view.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+# Widen their setup and hold times by the same 10%, which the timer applies as a late and an early check derate
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

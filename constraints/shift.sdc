@@ -5,8 +5,6 @@
 create_clock -name clk_dfs -period 50.0 [get_ports clk_dfs]
 create_clock -name clk_reg -period 50.0 [get_ports clk_reg]
 
-# Select the scan path into every flop
-set_case_analysis 1 [get_ports scan_en]
 # Hold the synchronized resets inactive, as the tester does throughout scan
 set_case_analysis 1 [get_ports scan_mode]
 
