@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it. A second reading of the plan added five
 cases (S1 to S5). The clock trees of release 1.1 were read the same way, by
 a reviewer who got only the requirements and the specification, and added
-six cases (C1 to C6). Each row gives the failing case, the fix that the
+six cases (C1 to C6). The constraints of release 1.1 were read against the
+requirements and the timing plan by another reviewer who had no part in
+them. One case was known before that reading (K1), and the reviewer added six
+(K2 to K7), each shown in stock ``sta`` on release-3's base revision. Each row gives the failing case, the fix that the
 specification carries, and the test or run that covers it. Testbench runs are
 named by their ``+test`` plusarg.
 
@@ -133,3 +136,38 @@ named by their ``+test`` plusarg.
      - Port 1 of the record and burst macros is tied off, yet its ``clk1`` gets a pin buffer, five buffers that serve no function.
      - No change. ``clk1`` is connected in the RTL's SRAM wrappers, and the RTL and the netlist's function stay as they are in release 1.1.
      - Listed as open in the README.
+   * - K1
+     - high
+     - The crossing bound from the ``clk_dfs`` registers ended at the clock ``clk_reg``, so it also caught the path from the last flop of every ``clk_dfs`` chain to its ``scan_out`` pin, which is timed against ``clk_reg``. It outranked the 20 ns ``scan_out`` bound in both modes, which held ``scan_out[7]`` to 3.12 ns from its flop (+0.058 ns in release 1.1's base revision), and its hold exception removed the hold check of those seven ``scan_out`` pins in shift mode.
+     - The crossing bounds apply in functional mode only, where the clocks are asynchronous, and end at the registers and clock gate enables of the other clock, never at a clock. Shift mode has no exception between the clocks.
+     - The port-bindings check of ``make signoff`` on both revisions, in both modes at every corner, which fails on release-3's hand-off (run constraints-1).
+   * - K2
+     - high
+     - A bound that ends at the other clock's registers misses the enables of the 19 ``clk_dfs`` clock gates that ``clk_reg`` registers drive, since the timer does not count a clock gate as a register. Those paths were timed as synchronous, 4.9 ns short at the slow corner.
+     - The bounds end at the enable pins of the other clock's gates as well as at its registers.
+     - Run constraints-1: at the slow corner every one of the 332 paths from ``clk_reg`` to ``clk_dfs`` and the 41 the other way is bound by a path delay.
+   * - K3
+     - medium
+     - Timed as the in-phase clocks that they are, shift mode checks hold on the functional crossings. On release-3 nine synchronizer inputs fail at the fast corner, by up to 0.197 ns, although their value is of no use during shift.
+     - No change to the constraints. Both clocks come from the tester in phase, so the paths are timed, and the shift-hold stage repairs them with delay cells on the synchronizer inputs, which the 12.5 ns crossing bound of functional mode allows for.
+     - Hold in shift mode in the sign-off of both revisions.
+   * - K4
+     - medium
+     - With the reset bounds in functional mode only, shift mode times the reset ports into ``clk_dfs`` as in-phase paths. On release-3 the removal check at the ``clk_dfs`` reset synchronizer fails by 0.54 ns at the fast corner. The tester holds both resets during shift.
+     - As K3. The paths are timed and repaired, because a crossing bound belongs only where the clocks are asynchronous.
+     - Hold and removal in shift mode in the sign-off of both revisions.
+   * - K5
+     - medium
+     - The reset ports' 12.5 ns bound into ``clk_dfs`` counted from the ``clk_reg`` edge, so it held the 9 ns outside the block and the 2.67 ns mean arrival of ``clk_reg`` to which the port budgets are referred, and left 0.83 ns inside. ``rst_reg_n`` to its ``clk_dfs`` synchronizer met it by 0.339 ns.
+     - The bound is 21.5 ns from the ``clk_reg`` edge, so that the path inside the block gets 12.5 ns less the mean arrival, as the other crossings do.
+     - The port-bindings check, which expects the reset ports' worst path into ``clk_dfs`` to be bound by 21.5 ns.
+   * - K6
+     - low
+     - ``scan_en`` was held by case analysis in both modes, so no path from it was timed, although the scan ports are timed in shift mode.
+     - Shift mode no longer holds ``scan_en``. The scan and functional data inputs of the flops carry no condition on it, so every other path of shift mode is timed as before.
+     - The port-bindings check, which expects a setup and a hold check on ``scan_en`` in shift mode.
+   * - K7
+     - low
+     - The SRAMs' 10% derate covered their read delay only. Their setup and hold times are timing checks, which the derate of cell delays does not reach (setup 0.103 ns and hold 0.056 ns at ``addr0`` as released, 0.113 and 0.062 ns with the derate).
+     - The constraints derate the macros' checks by 1.10, late for setup and early for hold.
+     - Sign-off timing of both revisions, and the SRAM timing table of ``scripts/sram_pins.py``.

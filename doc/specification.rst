@@ -510,6 +510,29 @@ otherwise fill them and global routing would overflow at their mouths. No pin
 is placed beside a macro, since a pin there faces a macro's side and can't
 reach its register. The event output registers are placed at the east edge.
 
+Every SRAM input is driven from a cell beside its pin: a ``buf_4`` for a data
+or control input that switches, a ``clkbuf_16`` for a clock pin and a tie
+cell of its own for a constant pin. The macros' tables end at an input slew
+of 0.04 ns, and a pin that faces the core's edge would otherwise be driven
+from the core across the channel, 400 to 500 um away (0.77 ns at the slow
+corner in release 1.1). So the channel keeps rows where macro inputs face
+it, 14 um deep (``MACRO_POCKET_DEPTH``) along a north or south face, over
+the channel's length so that their rails join the core's rails at its end,
+and over the channel's width along a west or east face, where a met4 strap
+crosses them. These pockets stand under soft blockages, which keep global placement out.
+The placement stage puts the pin cells on the free sites nearest to their
+pins, fixed, before global placement. A pin cell in the core's rows is fixed
+too, but a tie cell there is left to the legalizer, which keeps the
+one-site padding of tie cells. Each legalization first moves a cell that
+stands on a macro or in a channel or pocket to the nearest row of the core,
+and runs with a hard blockage over every pocket, which it takes off again,
+because a hard blockage left there fails the fixed cells in it. The antenna
+repair may put diodes in the pockets, and the final fill fills them. The
+nets from the pin cells to the pins are kept from every repair until global
+route, where the antenna repair needs them. The floorplan check of ``make
+signoff`` holds every switching SRAM input but the clocks to a driver of its
+own within 20 um, and admits no other cell to the channels and pockets.
+
 The power grid has met1 rails, met4 straps and met5 straps. met5 crosses the
 macros, whose obstructions end at met4, and joins each macro's met4 supply
 pins. The grid is fed where the chip's grid meets the block, at the ends of
@@ -572,20 +595,31 @@ parallel-prefix adders, since a ripple adder of 20 bits takes far more than a
 stage at the slow corner. The SDC writes the base period as 13.0208 ns,
 which lies just below the exact 13.020833 ns. Hold is closed at the fast
 corner (ff, 1.95 V, -40 C). The SRAM macros have only a typical view, so
-they carry a 10% derate. Crossings between ``clk_reg`` and ``clk_dfs`` go
-through synchronizers or held words, and are bounded by a maximum delay with
-the hold check removed.
+they carry a 10% derate on their read delay and on their setup and hold
+times. Crossings between ``clk_reg`` and ``clk_dfs`` go through
+synchronizers or held words. In functional mode, where the clocks are
+asynchronous, each crossing is bounded to 12.5 ns with the hold check
+removed. The bound runs from the registers of one clock to the registers and
+clock gate enables of the other, never to a clock, so that no port path takes
+it.
 
 Both resets are timed against ``clk_reg`` at the pins. Into ``clk_dfs`` they
-reach only a reset synchronizer or a two-flop synchronizer, so those paths
-are bounded like the other crossings. In functional mode ``scan_en`` is held
-low, so ``scan_in`` reaches no register and ``scan_out`` carries no data.
-Both are bounded there to one ``clk_reg`` period, only so that the ends of
-the chains stay constrained, and have no hold check. In shift mode both clocks run at 50 ns in phase,
-and the scan ports are timed against ``clk_reg`` with their hold checks. The
-flow repairs hold in shift mode in a session of its own after the clock tree,
-because only that mode times ``scan_in`` into the first flop of each
-``clk_dfs`` chain.
+reach only a reset synchronizer or a two-flop synchronizer, so in functional
+mode those paths are crossings too. Their bound is 21.5 ns from the
+``clk_reg`` edge, the port's 9 ns outside and 12.5 ns inside, less the mean
+arrival to which the port budgets are referred. In functional mode
+``scan_en`` is held low, so ``scan_in`` reaches no register and ``scan_out``
+carries no data. Both are bounded there to one ``clk_reg`` period from the
+clock edge, only so that the ends of the chains stay constrained, and have
+no hold check. In shift mode both clocks run at 50 ns in phase and every
+path between them is timed, hold included, with no exception. The scan ports
+and ``scan_en`` are timed against ``clk_reg`` with their hold checks, and
+``scan_mode`` is held high as the tester holds it. The flow repairs hold in
+shift mode in a session of its own after the clock tree, because only that
+mode times ``scan_in`` into the first flop of each ``clk_dfs`` chain and the
+in-phase crossings. The port-bindings check of ``make signoff`` reports the
+constraint that binds each port group's worst path in both modes at every
+corner, and fails where a path is bound other than this section says.
 
 RTL freeze
 ----------

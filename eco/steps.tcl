@@ -207,7 +207,7 @@ proc legalize_changed {} {
     lappend locked $inst
   }
   puts "ECO: [llength $locked] cells locked for legalization"
-  detailed_placement
+  legalize
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
 }

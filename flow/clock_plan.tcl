@@ -14,13 +14,6 @@ proc buffered_root {net} {
   }
 }
 
-proc net_driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
-}
-
 # Move each clock gate to the median of the clock pins that it drives, so that its net spans its registers
 # alone; the gate's inputs are a single enable and the clock.
 proc place_clock_gates {} {

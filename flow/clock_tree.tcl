@@ -390,27 +390,21 @@ proc sink_pins {port} {
   return $found
 }
 
-# Put a buffer beside every SRAM clock pin, left unfed; returns the buffers' inputs with their locations
+# Take the buffer beside every SRAM clock pin off the clock net, left unfed; returns the buffers' inputs with
+# their locations
 proc macro_pin_buffers {} {
   set inputs {}
   foreach inst [instances_of sky130_sram_*] {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] ni {clk0 clk1} || [$iterm getNet] eq "NULL"} continue
+      set buffer [net_driver_inst [$iterm getNet]]
+      if {$buffer eq "" || ![string match *clkbuf* [[$buffer getMaster] getName]]} {
+        fail "[$inst getName]/[[$iterm getMTerm] getName] has no clock buffer beside it"
+      }
+      set input [$buffer findITerm A]
+      $input disconnect
       lassign [$iterm getAvgXY] found x y
-      set name clock_[regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]_[[$iterm getMTerm] getName]
-      set block [ord::get_db_block]
-      # Four pins face the core's edge, where no cell can stand, so their buffers stand 400 um away: with
-      # clkbuf_8 those pins saw 194 ps at the typical corner in trial-16.
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block ${name}_net]
-      $output setSigType CLOCK
-      $iterm disconnect
-      $iterm connect $output
-      [$buffer findITerm X] connect $output
-      incr ::clock_tree_buffers
-      lappend inputs [list [$buffer findITerm A] $x $y]
+      lappend inputs [list $input $x $y]
     }
   }
   puts "Clock tree: [llength $inputs] SRAM clock pins behind buffers of their own"

@@ -73,6 +73,76 @@ proc instances_of {pattern} {
   return $found
 }
 
+# Legalize, after moving every movable cell that stands on a macro, in a hard channel or in a pocket of rows
+# beside the SRAM inputs to the nearest row outside them
+# The pockets are the nearest rows to much of each macro, and are kept for the cells that serve the SRAM pins.
+proc legalize {} {
+  set block [ord::get_db_block]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set box [$inst getBBox]; lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} { set box [$blockage getBBox]; lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+  }
+  set rows {}
+  set pockets {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[regexp {_(pocket_\d+)$} [$row getName] -> pocket]} {
+      if {[dict exists $pockets $pocket]} {
+        lassign [dict get $pockets $pocket] x1 y1 x2 y2
+        dict set pockets $pocket [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+          [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+      } else {
+        dict set pockets $pocket [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      continue
+    }
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax]]
+  }
+  lappend keepouts {*}[dict values $pockets]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inside 0
+    foreach keepout $keepouts {
+      lassign $keepout x1 y1 x2 y2
+      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { set inside 1; break }
+    }
+    if {!$inside} continue
+    set width [$box getDX]
+    set best 1e18
+    foreach row $rows {
+      lassign $row row_x1 row_y row_x2
+      set new_x [expr {max($row_x1, min([$box xMin], $row_x2 - $width))}]
+      set distance [expr {abs($new_x - [$box xMin]) + abs($row_y - [$box yMin])}]
+      if {$distance < $best} { set best $distance; set target [list $new_x $row_y] }
+    }
+    $inst setLocation {*}$target
+    incr moved
+  }
+  if {$moved} { puts "Legalize: $moved cells moved off macros, hard channels and pockets" }
+
+  # Keep the legalizer out of the pockets while it runs
+  # A hard blockage left over a pocket would fail the cells fixed in it, and its soft one binds global
+  # placement only.
+  set guards [lmap box [dict values $pockets] { odb::dbBlockage_create $block {*}$box }]
+  detailed_placement
+  foreach guard $guards { odb::dbBlockage_destroy $guard }
+}
+
+# Instance that drives a net, or empty
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
 proc save_stage {name} {
   global results
   write_db $results/$name.odb

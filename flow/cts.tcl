@@ -55,13 +55,13 @@ estimate_parasitics -placement
 # long nets again. It runs here on placement parasitics, because on global-route parasitics it had not
 # finished after 17 minutes.
 repair_design -slew_margin 50 -cap_margin 20
-detailed_placement
+legalize
 estimate_parasitics -placement
 report_worst_slack -max
 
 # Place each clock gate among the registers that it drives
 place_clock_gates
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # Build the register trees
@@ -74,7 +74,7 @@ build_clock_tree clk_dfs $::env(CTS_LEAF_SIZE) $leaf_span $::env(CTS_TREE_DEPTH)
 build_clock_tree clk_reg $::env(CTS_LEAF_SIZE) $leaf_span 0 {}
 puts "Clock tree: $::clock_tree_buffers buffers"
 set_propagated_clock [all_clocks]
-detailed_placement
+legalize
 estimate_parasitics -placement
 report_clock_arrivals
 
@@ -84,10 +84,10 @@ report_clock_arrivals
 # Before the balance, 93 of the 115 gates were over the limit on their nearest taps (trial-17), and 30
 # after it (trial-16's tree stage).
 proc buffer_gates {} {
-  detailed_placement
+  legalize
   estimate_parasitics -placement
   puts "Clock tree: [buffer_slow_gates $::env(CTS_GATE_SLEW) clock_gate_buffer] clock gates over $::env(CTS_GATE_SLEW) ns driven from a buffer beside them"
-  detailed_placement
+  legalize
   estimate_parasitics -placement
 }
 
@@ -98,7 +98,7 @@ balance_clock_sinks clk_dfs $::env(CTS_BALANCE_TOLERANCE) 0.75 0.5e-9 2
 # With two rounds, trial-16 left the clk_reg registers outside the gated port word 0.6 ns early.
 balance_clock_sinks clk_reg $::env(CTS_BALANCE_TOLERANCE) 0.75 0.5e-9 $::env(CTS_BALANCE_ROUNDS)
 balance_macro_sinks clk_dfs $::env(MACRO_CLOCK_OFFSET) 0.05e-9 4
-detailed_placement
+legalize
 estimate_parasitics -placement
 report_clock_arrivals
 
@@ -111,7 +111,7 @@ buffer_gates
 # left the clk_reg port registers outside the port word 0.447 ns early.
 balance_port_leaves clk_dfs $::env(PORT_LEAF_LIMIT) 4
 balance_port_leaves clk_reg $::env(PORT_LEAF_LIMIT) 4
-detailed_placement
+legalize
 estimate_parasitics -placement
 report_clock_skew
 report_clock_arrivals
@@ -130,13 +130,13 @@ report_worst_slack -min
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -verbose
 remove_rebuffer_chains 3
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
+legalize
 check_placement -verbose
 
 # Report with scan_en held as in sign-off

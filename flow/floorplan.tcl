@@ -294,6 +294,99 @@ foreach blockage [$block getBlockages] {
   }
 }
 puts "Floorplan: $cut rows cut under hard channels"
+
+# Give back rows under the hard channels beside the SRAM inputs that face the core's edge
+# Each such pin is driven from a cell beside it. Along a north or south face the rows run the length of
+# the channel, so that their rails join the core's rails at its end, and stand as deep as the pocket depth.
+# Along a west or east face they fill the channel's width, which holds a met4 strap, from the first to the
+# last pin and a margin.
+set depth $::env(MACRO_POCKET_DEPTH)
+set halo 2
+set margin 15
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [um [$site getHeight]]
+set pitch [$site getWidth]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set pockets 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set area [$blockage getBBox]
+  lassign [list [um [$area xMin]] [um [$area yMin]] [um [$area xMax]] [um [$area yMax]]] area_x1 area_y1 area_x2 area_y2
+
+  # Find the macro faces beside the channel that carry inputs
+  set faces {}
+  set along {}
+  set beside {}
+  foreach inst $macros {
+    lassign [box_of $inst] macro_x1 macro_y1 macro_x2 macro_y2
+    if {$macro_x2 > $area_x1 && $macro_x1 < $area_x2} { lappend beside [list $macro_y1 $macro_y2] }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} continue
+      lassign [$iterm getAvgXY] found x y
+      set x [um $x]
+      set y [um $y]
+      if {abs($y - $macro_y2) < 1 && $area_y1 <= $macro_y2 + 1 && $area_y2 > $macro_y2 && $x > $area_x1 && $x < $area_x2} {
+        dict set faces north 1
+      } elseif {abs($y - $macro_y1) < 1 && $area_y2 >= $macro_y1 - 1 && $area_y1 < $macro_y1 && $x > $area_x1 && $x < $area_x2} {
+        dict set faces south 1
+      } elseif {abs($x - $macro_x1) < 1 && $area_x2 >= $macro_x1 - 1 && $area_x1 < $macro_x1 && $y > $area_y1 && $y < $area_y2} {
+        dict set faces west 1
+        dict lappend along west $y
+      } elseif {abs($x - $macro_x2) < 1 && $area_x1 <= $macro_x2 + 1 && $area_x2 > $macro_x2 && $y > $area_y1 && $y < $area_y2} {
+        dict set faces east 1
+        dict lappend along east $y
+      }
+    }
+  }
+  if {[dict size $faces] > 1} { fail "channel at $area_x1 $area_y1 has inputs on more than one face" }
+  if {![dict size $faces]} continue
+  set face [lindex [dict keys $faces] 0]
+  switch $face {
+    north {
+      set bottom [expr {[tcl::mathfunc::max {*}[lmap item $beside { lindex $item 1 }]] + $halo}]
+      set pocket [list $area_x1 $bottom $area_x2 [expr {$bottom + $depth}]]
+    }
+    south {
+      set top [expr {[tcl::mathfunc::min {*}[lmap item $beside { lindex $item 0 }]] - $halo}]
+      set pocket [list $area_x1 [expr {$top - $depth}] $area_x2 $top]
+    }
+    west - east {
+      set low [expr {max([tcl::mathfunc::min {*}[dict get $along $face]] - $margin, $area_y1)}]
+      set high [expr {min([tcl::mathfunc::max {*}[dict get $along $face]] + $margin, $area_y2)}]
+      set pocket [expr {$face eq "west" ? [list $area_x1 $low [expr {$area_x2 - $halo}] $high] : [list [expr {$area_x1 + $halo}] $low $area_x2 $high]}]
+    }
+  }
+  lassign $pocket x1 y1 x2 y2
+
+  # Add rows on the core's row and site grids, alternating as the rows beside them
+  set first [expr {int(ceil(($y1 - $core_bottom) / $row_height - 1e-6))}]
+  set last [expr {int(floor(($y2 - $core_bottom) / $row_height + 1e-6)) - 1}]
+  set start [expr {[$core xMin] + int(ceil(([dbu $x1] - [$core xMin]) / double($pitch))) * $pitch}]
+  set sites [expr {([dbu $x2] - $start) / $pitch}]
+  for {set index $first} {$index <= $last} {incr index} {
+    odb::dbRow_create $block ROW_${index}_pocket_$pockets $site $start [expr {[$core yMin] + $index * [$site getHeight]}] \
+      [expr {$index % 2 ? "MX" : "R0"}] HORIZONTAL $sites $pitch
+  }
+
+  # Take the pocket out of the hard blockage and put it under a soft one
+  # The legalizer finds no row under a hard blockage, and failed the fixed cells that stand in one.
+  set pocket_x1 $start
+  set pocket_y1 [expr {[$core yMin] + $first * [$site getHeight]}]
+  set pocket_x2 [expr {$start + $sites * $pitch}]
+  set pocket_y2 [expr {[$core yMin] + ($last + 1) * [$site getHeight]}]
+  lassign [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] hard_x1 hard_y1 hard_x2 hard_y2
+  odb::dbBlockage_destroy $blockage
+  foreach piece [list [list $hard_x1 $hard_y1 $hard_x2 $pocket_y1] [list $hard_x1 $pocket_y2 $hard_x2 $hard_y2] \
+                      [list $hard_x1 $pocket_y1 $pocket_x1 $pocket_y2] [list $pocket_x2 $pocket_y1 $hard_x2 $pocket_y2]] {
+    lassign $piece left bottom right top
+    if {$right > $left && $top > $bottom} { odb::dbBlockage_create $block $left $bottom $right $top }
+  }
+  [odb::dbBlockage_create $block $pocket_x1 $pocket_y1 $pocket_x2 $pocket_y2] setSoft
+  puts [format "Floorplan: pocket %d on the %s faces, %.2f to %.2f by %.2f to %.2f um, %d rows" $pockets $face \
+    $x1 $x2 $y1 $y2 [expr {$last - $first + 1}]]
+  incr pockets
+}
+
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
 

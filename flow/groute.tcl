@@ -65,13 +65,23 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 # Repair slew again where the timing repair resized or moved drivers, with margins for the antenna
 # diodes and detours still to come, since this is the last electrical repair of the flow
 repair_design -slew_margin 30 -cap_margin 20
-detailed_placement
+legalize
 check_placement -verbose
 
 # Route again
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $::env(SCRATCH_DIR)/7_congestion.rpt
 estimate_parasitics -global_routing
+
+# Release the nets from the SRAM pin cells to their pins, kept from the repairs until now, so that the antenna
+# repair can put a diode on them
+set released 0
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] || ![regexp {^sram_(input|tie)_} [$net getName]]} continue
+  $net setDoNotTouch 0
+  incr released
+}
+puts "Global route: $released SRAM pin nets released"
 
 # Repair antennas with a margin for the router's detours
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30

@@ -3,8 +3,19 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] buffer_trees.tcl]
+source [file join [file dirname [info script]] sram_drivers.tcl]
 
 read_db $results/4_pdn.odb
+
+# Drive every SRAM input from a buffer or tie cell beside its pin
+# Release 1.1 drove them from up to 500 um away, which gave its SRAM inputs up to 0.77 ns of slew at the
+# slow corner against tables that end at 0.04 ns. The cells are made before the timing views are read,
+# since the timer left tie cells made later without a constant value and their pins unconstrained.
+macro_rows 40
+drive_macro_inputs sky130_fd_sc_hd__buf_4
+tie_macro_inputs
+buffer_macro_clocks sky130_fd_sc_hd__clkbuf_16
+
 read_timing
 set ::env(CLK_DFS_PERIOD) $::env(CLK_DFS_TARGET)
 read_constraints $::env(FUNC_SDC)
@@ -26,6 +37,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Global placement
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+release_macro_ties
 
 # Stitch scan chains by location
 stitch_scan_chains $::env(SCAN_CHAINS) $results/scan_chains.json
@@ -63,12 +75,12 @@ write_db $::env(SCRATCH_DIR)/5_2_repaired.odb
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -verbose
 
 # Detailed placement
-detailed_placement
+legalize
 
 # Repair again what legalization moved, then legalize the repairs
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS)
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -182,7 +182,7 @@ foreach inst [$block getInsts] {
 if {[llength $changed]} {
   set_placement_padding -instances [lmap inst $changed { sta::find_instance [$inst getName] }] -left 1 -right 1
 }
-detailed_placement
+legalize
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 puts "Routed repair: [llength $changed] cells added, resized or moved"

@@ -34,6 +34,8 @@ MACRO_SPACING     = 60
 MACRO_TOP_GRID    = 6.9
 MACRO_TOP_OFFSET  = 0.8
 PIN_MARGIN        = 20
+# Depth of the rows beside SRAM inputs that face the core's edge (um)
+MACRO_POCKET_DEPTH = 14
 
 # Power grid
 RAIL_WIDTH        = 0.48

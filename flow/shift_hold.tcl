@@ -16,7 +16,7 @@ report_worst_slack -min
 # shift mode times between in-phase clocks
 # Functional mode holds scan_en low, so scan_in is a false path there and gets no repair from the other stages.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -min

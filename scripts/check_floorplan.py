@@ -57,6 +57,25 @@ def covered(inner, boxes, tolerance=0.01):
                for b in boxes)
 
 
+def subtract(box, cut):
+    """The parts of a box outside a cut"""
+    x1, y1, x2, y2 = box
+    c1, d1, c2, d2 = cut
+    if c1 >= x2 or c2 <= x1 or d1 >= y2 or d2 <= y1:
+        return [box]
+    parts = [(x1, y1, x2, d1), (x1, d2, x2, y2), (x1, max(y1, d1), c1, min(y2, d2)), (c2, max(y1, d1), x2, min(y2, d2))]
+    return [part for part in parts if part[2] > part[0] and part[3] > part[1]]
+
+
+def covered_together(inner, boxes, tolerance=0.01):
+    """True when the boxes together hold the inner box."""
+    left = [inner]
+    for box in boxes:
+        grown = (box[0] - tolerance, box[1] - tolerance, box[2] + tolerance, box[3] + tolerance)
+        left = [part for piece in left for part in subtract(piece, grown)]
+    return not left
+
+
 def find_macros(block):
     fit, records, bursts = {}, [], []
     for inst in sorted(block.getInsts(), key=lambda inst: inst.getName()):
@@ -136,21 +155,31 @@ def check_macros(check, block, settings, dbu, core):
             gap = boxes[right][0] - boxes[left][2]
             check.expect(gap >= spacing - 0.01, f"{left} to {right} channel {gap:.2f} um (at least {spacing})")
 
-    # Keep-outs
+    # Keep-outs: hard channels, whose pockets of rows beside the SRAM inputs stand under soft blockages
     hard = [box_um(b.getBBox(), dbu) for b in block.getBlockages() if not b.isSoft()]
     soft = [box_um(b.getBBox(), dbu) for b in block.getBlockages() if b.isSoft()]
+    pockets = {}
+    for row in block.getRows():
+        match = re.search(r"_pocket_(\d+)$", row.getName())
+        if match:
+            box = box_um(row.getBBox(), dbu)
+            old = pockets.get(match.group(1), box)
+            pockets[match.group(1)] = (min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3]))
+    pocket_boxes = list(pockets.values())
+    check.expect(all(covered(pocket, soft) for pocket in pocket_boxes), f"{len(pocket_boxes)} pockets of rows, each under a soft blockage")
+    channel = hard + pocket_boxes
     for label, _, _ in north:
         box = boxes[label]
-        check.expect(covered((box[0], box[3], box[2], core_top), hard), f"{label} outer channel under a hard blockage")
+        check.expect(covered_together((box[0], box[3], box[2], core_top), channel), f"{label} outer channel under a hard blockage or pocket")
     for label, _, _ in south:
         box = boxes[label]
-        check.expect(covered((box[0], core_bottom, box[2], box[1]), hard), f"{label} outer channel under a hard blockage")
+        check.expect(covered_together((box[0], core_bottom, box[2], box[1]), channel), f"{label} outer channel under a hard blockage or pocket")
     for row, edge in ((north, core_top), (south, core_bottom)):
         west, east = boxes[row[0][0]], boxes[row[-1][0]]
         y1, y2 = (west[1], edge) if edge == core_top else (edge, west[3])
-        check.expect(covered((core_left, y1, west[0], y2), hard), f"{row[0][0]} row end under a hard blockage")
+        check.expect(covered_together((core_left, y1, west[0], y2), channel), f"{row[0][0]} row end under a hard blockage or pocket")
         y1, y2 = (east[1], edge) if edge == core_top else (edge, east[3])
-        check.expect(covered((east[2], y1, core_right, y2), hard), f"{row[-1][0]} row end under a hard blockage")
+        check.expect(covered_together((east[2], y1, core_right, y2), channel), f"{row[-1][0]} row end under a hard blockage or pocket")
         for (left, _, _), (right, _, _) in zip(row, row[1:]):
             a, b = boxes[left], boxes[right]
             if b[0] - a[2] > 4 * spacing:
@@ -158,18 +187,57 @@ def check_macros(check, block, settings, dbu, core):
             inner = (a[2], max(a[1], b[1]), b[0], min(a[3], b[3]))
             check.expect(covered(inner, soft), f"{left} to {right} channel under a soft blockage")
 
-    intruders = 0
+    # Only the cells that drive an SRAM input may stand in a hard channel, in the rows of its pockets
+    intruders = []
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or master.getType() == "CORE_WELLTAP":
+        if master.isBlock() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER") or drives_sram(inst):
             continue
         x1, y1, x2, y2 = box_um(inst.getBBox(), dbu)
-        for b in hard:
+        for b in channel:
             if x1 < b[2] - 0.01 and x2 > b[0] + 0.01 and y1 < b[3] - 0.01 and y2 > b[1] + 0.01:
-                intruders += 1
+                intruders.append(plain(inst.getName()))
                 break
-    check.expect(intruders == 0, f"{intruders} cells inside hard channels")
+    check.expect(not intruders, f"{len(intruders)} cells other than SRAM pin drivers inside hard channels and pockets {intruders[:5]}")
     return boxes
+
+
+def drives_sram(inst):
+    """True when every load of the cell's outputs is an SRAM input"""
+    loads = [load for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet()
+             for load in iterm.getNet().getITerms() if load.getInst() != inst]
+    return bool(loads) and all(load.getInst().getMaster().isBlock() for load in loads)
+
+
+def check_sram_drivers(check, block, dbu, reach):
+    """Every switching SRAM input but the clocks is driven from a cell of its own beside it"""
+    print("SRAM input drivers")
+    far = []
+    shared = []
+    count = 0
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        for iterm in inst.getITerms():
+            mterm = iterm.getMTerm()
+            if mterm.getIoType() != "INPUT" or iterm.getSigType() in ("POWER", "GROUND") or not iterm.getNet():
+                continue
+            if mterm.getName() in ("clk0", "clk1"):
+                continue
+            drivers = [other for other in iterm.getNet().getITerms() if other.isOutputSignal()]
+            if len(drivers) != 1 or "conb" in drivers[0].getInst().getMaster().getName():
+                continue
+            count += 1
+            name = f"{plain(inst.getName())}/{mterm.getName()}"
+            if len(iterm.getNet().getITerms()) != 2:
+                shared.append(name)
+            found, x, y = iterm.getAvgXY()
+            found, driver_x, driver_y = drivers[0].getAvgXY()
+            if (abs(x - driver_x) + abs(y - driver_y)) / dbu > reach:
+                far.append(name)
+    check.expect(count > 0, f"{count} switching SRAM inputs found")
+    check.expect(not shared, f"{len(shared)} SRAM inputs share their driver {shared[:3]}")
+    check.expect(not far, f"{len(far)} SRAM inputs driven from more than {reach} um away {far[:3]}")
 
 
 def check_pins(check, block, dbu, die, boxes):
@@ -344,6 +412,7 @@ def main():
         check_pins(check, block, dbu, die, boxes)
     check_scan(check, block, args.chains, pathlib.Path(args.chains).parent / "synchronizers.txt", int(settings["SCAN_CHAINS"]))
     check_layers(check, block, settings)
+    check_sram_drivers(check, block, dbu, 20)
 
     print(f"check_floorplan: {check.failures} failed")
     sys.exit(1 if check.failures else 0)

@@ -88,6 +88,12 @@ foreach port [get_ports scan_out*] {{
     puts $out [join [list port [get_full_name $port] $delay $found - $slack - -] \\t]
   }}
 }}
+foreach {{launch capture}} {{clk_reg clk_dfs clk_dfs clk_reg}} {{
+  set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+  set kinds [dict create]
+  foreach end $ends {{ dict incr kinds [kind $end] }}
+  dict for {{found count}} $kinds {{ puts $out [join [list crossing $launch>$capture max $found - $count - -] \\t] }}
+}}
 close $out
 close $excerpt
 """
@@ -104,7 +110,7 @@ def session(handoff, design, mode, corner, folder):
     rows = []
     for number, line in enumerate(table.read_text().splitlines(), 1):
         fields = line.split("\t")
-        if len(fields) != 8 or fields[0] not in ("group", "port") or fields[2] not in ("max", "min"):
+        if len(fields) != 8 or fields[0] not in ("group", "port", "crossing") or fields[2] not in ("max", "min"):
             sys.exit(f"port_bindings: {table}:{number}: unparsed line")
         rows.append(fields)
     kept = []
@@ -115,7 +121,8 @@ def session(handoff, design, mode, corner, folder):
 
 
 def judge(mode, corner, rows):
-    """Faults of one session: a path bound other than the plan says, or a scan_out pin without a check"""
+    """Faults of one session: a port path bound other than the plan says, a scan_out pin without a check, or a
+    path between the clocks bound other than its mode says"""
     faults = []
     for kind, name, delay, found, bound, slack, start, end in rows:
         if kind == "group":
@@ -124,8 +131,12 @@ def judge(mode, corner, rows):
                 faults.append(f"{mode} {corner} {name} {delay}: worst path ends in {found}, expected {'/'.join(sorted(allowed))}")
             elif found == "path_delay" and bound != BOUNDS[name]:
                 faults.append(f"{mode} {corner} {name} {delay}: bound by a path delay of {bound} ns, expected {BOUNDS[name]}")
-        elif mode == "shift" and found != "output_delay":
+        elif kind == "port" and mode == "shift" and found != "output_delay":
             faults.append(f"{mode} {corner} {name} {delay}: no output check ({found})")
+        elif kind == "crossing" and mode == "func" and found != "path_delay":
+            faults.append(f"{mode} {corner} {name}: {slack} paths between the clocks end in {found}, not in a path delay")
+        elif kind == "crossing" and mode == "shift" and found == "path_delay":
+            faults.append(f"{mode} {corner} {name}: {slack} paths between the clocks bound by a path delay")
     return faults
 
 
@@ -157,6 +168,8 @@ def main():
     (args.out / "bindings.rpt").write_text("\n".join(excerpts) + "\n")
     for line in lines[1:]:
         fields = line.split("\t")
+        if fields[2] == "crossing":
+            print(f"port_bindings: {fields[0]} {fields[1]} {fields[3]}: {fields[7]} paths end in {fields[5]}")
         if fields[2] == "group":
             slack = fields[7] if fields[7] == "-" else f"{float(fields[7]):.3f}"
             print("port_bindings: " + " ".join(fields[:2] + fields[3:7] + [slack]))

@@ -1,0 +1,193 @@
+# SRAM pin drivers
+
+# Rows near the SRAMs, and the fixed cells that stand in them, as spans of sites by row origin
+proc macro_rows {reach} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {round($reach * $units)}]
+  set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+  set near {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach macro $macros {
+      if {[$box xMax] < [$macro xMin] - $reach || [$box xMin] > [$macro xMax] + $reach} continue
+      if {[$box yMax] < [$macro yMin] - $reach || [$box yMin] > [$macro yMax] + $reach} continue
+      lappend near [list [$box yMin] [$box xMin] [$box xMax] [$row getSpacing] [$row getOrient] [string match *_pocket_* [$row getName]]]
+      break
+    }
+  }
+  set ::macro_rows $near
+  set ::outside_pockets {}
+  set ::macro_row_spans {}
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend ::macro_row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Place a cell on the free sites nearest to a pin, a site clear of its fixed neighbours, and fix it there
+proc place_beside {inst iterm} {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set best ""
+  set score 1e18
+  foreach row $::macro_rows {
+    lassign $row row_y row_x1 row_x2 pitch orient pocket
+    set row_distance [expr {abs($row_y + $height / 2 - $pin_y)}]
+    if {$row_distance >= $score} continue
+    set spans [expr {[dict exists $::macro_row_spans $row_y] ? [dict get $::macro_row_spans $row_y] : {}}]
+    set wanted [expr {$row_x1 + round(($pin_x - $width / 2 - $row_x1) / double($pitch)) * $pitch}]
+    set wanted [expr {max($row_x1 + $pitch, min($wanted, $row_x2 - $width - $pitch))}]
+    for {set step 0} {$step <= 2 * ($row_x2 - $row_x1) / $pitch} {incr step} {
+      set x [expr {$wanted + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $pitch}]
+      set cost [expr {$row_distance + abs($x + $width / 2 - $pin_x)}]
+      if {$cost >= $score} {
+        if {$step > 1} break
+        continue
+      }
+      if {$x < $row_x1 + $pitch || $x + $width > $row_x2 - $pitch} continue
+      set free 1
+      foreach span $spans {
+        lassign $span left right
+        if {$x - $pitch < $right && $x + $width + $pitch > $left} { set free 0; break }
+      }
+      if {!$free} continue
+      set score $cost
+      set best [list $x $row_y $orient $pocket]
+    }
+  }
+  if {$best eq ""} { fail "no free site near [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  lassign $best x y orient pocket
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  dict lappend ::macro_row_spans $y [list $x [expr {$x + $width}]]
+  if {!$pocket} { lappend ::outside_pockets $inst }
+  return [expr {$score / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Connect a cell's supply pins, which global connection skips on a cell that may not be touched
+proc connect_supplies {inst} {
+  set block [ord::get_db_block]
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {$name in {VPWR VPB}} { $iterm connect [$block findNet VDD] }
+    if {$name in {VGND VNB}} { $iterm connect [$block findNet VSS] }
+  }
+}
+
+# Name of a cell that serves one SRAM pin
+proc macro_pin_name {prefix iterm} {
+  set pin [string map {[ _ ] {}} [[$iterm getMTerm] getName]]
+  return ${prefix}_[regsub -all {[^A-Za-z0-9_]+} [[$iterm getInst] getName] _]_$pin
+}
+
+proc is_tie {inst} { string match *conb* [[$inst getMaster] getName] }
+
+# SRAM data and control inputs: every switching pin but the clocks
+proc macro_inputs {} {
+  set iterms {}
+  foreach inst [instances_of sky130_sram_*] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
+      if {[[$iterm getMTerm] getName] in {clk0 clk1} || [$iterm getNet] eq "NULL"} continue
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+# Drive every switching SRAM input from a buffer beside it
+proc drive_macro_inputs {master} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  set count 0
+  set farthest 0.0
+  foreach iterm [macro_inputs] {
+    set net [$iterm getNet]
+    set driver [net_driver_inst $net]
+    if {$driver ne "" && [is_tie $driver]} continue
+    set name [macro_pin_name sram_input $iterm]
+    set buffer [odb::dbInst_create $block $cell $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $iterm connect $output
+    set farthest [expr {max($farthest, [place_beside $buffer $iterm])}]
+    # Keep the net to the pin, but not the buffer: a load that may not be touched stops the repair from
+    # buffering the long net in front of it.
+    $output setDoNotTouch 1
+    incr count
+  }
+  puts [format "SRAM inputs: %d driven from %s beside their pins, at most %.1f um away" $count $master $farthest]
+}
+
+# Give every tied SRAM input a tie cell of its own beside it, which the tie repair leaves alone
+proc tie_macro_inputs {} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+  set count 0
+  set farthest 0.0
+  foreach iterm [macro_inputs] {
+    set net [$iterm getNet]
+    set driver [net_driver_inst $net]
+    if {$driver eq "" || ![is_tie $driver]} continue
+    set output [lindex [lmap pin [$driver getITerms] { expr {[$pin getNet] eq $net ? [[$pin getMTerm] getName] : [continue]} }] 0]
+    set name [macro_pin_name sram_tie $iterm]
+    set tie [odb::dbInst_create $block $cell $name]
+    set own [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    [$tie findITerm $output] connect $own
+    $iterm connect $own
+    set outputs [lmap pin [$driver getITerms] { expr {[$pin isOutputSignal] && [$pin getNet] ne "NULL" ? [$pin getNet] : [continue]} }]
+    set loads [tcl::mathop::+ {*}[lmap other $outputs { expr {[llength [$other getITerms]] - 1} }]]
+    if {!$loads} {
+      odb::dbInst_destroy $driver
+      foreach other $outputs { odb::dbNet_destroy $other }
+    }
+    set farthest [expr {max($farthest, [place_beside $tie $iterm])}]
+    connect_supplies $tie
+    $tie setDoNotTouch 1
+    $own setDoNotTouch 1
+    incr count
+  }
+  puts [format "SRAM inputs: %d tied from a tie cell beside them, at most %.1f um away" $count $farthest]
+}
+
+# Drive every SRAM clock pin from a clock buffer beside it, named as the clock tree's balance expects
+proc buffer_macro_clocks {master} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  set count 0
+  set farthest 0.0
+  foreach inst [instances_of sky130_sram_*] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {clk0 clk1} || [$iterm getNet] eq "NULL"} continue
+      set name clock_[regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]_[[$iterm getMTerm] getName]
+      set buffer [odb::dbInst_create $block $cell $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $output
+      [$buffer findITerm X] connect $output
+      set farthest [expr {max($farthest, [place_beside $buffer $iterm])}]
+      incr count
+    }
+  }
+  puts [format "SRAM clocks: %d pins driven from %s beside them, at most %.1f um away" $count $master $farthest]
+}
+
+# Let the legalizer move the SRAM tie cells that stand in the core's rows, so that it keeps their padding
+proc release_macro_ties {} {
+  set count 0
+  foreach inst $::outside_pockets {
+    if {![is_tie $inst]} continue
+    $inst setPlacementStatus PLACED
+    incr count
+  }
+  puts "SRAM pins: $count tie cells in the core's rows left to the legalizer"
+}
