@@ -231,7 +231,7 @@ proc build_htree {port net region level depth} {
 
 # Chain of clock delay cells from a net, nearest to a delay at the slow corner; returns its last net
 # The cells give about 0.85 ns (clkdlybuf4s50), 0.52 ns (clkdlybuf4s25) and 0.37 ns (clkdlybuf4s15) there.
-proc delay_chain {net delay location} {
+proc delay_chain {net delay location {last ""}} {
   set best {0 0 0}
   set error $delay
   for {set long 0} {$long <= 2} {incr long} {
@@ -245,6 +245,7 @@ proc delay_chain {net delay location} {
   lassign $best long middle short
   set cells [concat [lrepeat $long sky130_fd_sc_hd__clkdlybuf4s50_1] [lrepeat $middle sky130_fd_sc_hd__clkdlybuf4s25_1] \
     [lrepeat $short sky130_fd_sc_hd__clkdlybuf4s15_1]]
+  if {$last ne ""} { lappend cells $last }
   foreach master $cells { set net [clock_buffer $master clock_delay_[incr ::clock_delay_count] $location $net] }
   return $net
 }
@@ -428,7 +429,8 @@ proc balance_macro_sinks {port offset tolerance rounds} {
       }
       set error [expr {[slow_arrival_of $port $pin] - $mean - $offset}]
       lappend errors $error
-      if {abs($error) <= $tolerance} continue
+      # Build every chain in the first round, so that each ends in its clkbuf_16
+      if {abs($error) <= $tolerance && $round > 1} continue
 
       # Find the chain's delay, then take it off
       set input [$buffer findITerm A]
@@ -464,8 +466,11 @@ proc balance_macro_sinks {port offset tolerance rounds} {
       if {[$input getNet] ne "NULL"} { $input disconnect }
       $input connect $tap
 
-      # Build it again
-      set net [delay_chain $tap $wanted [list $x $y]]
+      # Build it again, ending in a clkbuf_16 that drives the net to the pin buffer
+      # The legalizer takes the chain to the core's rows, up to 500 um from a pin that faces the core's edge,
+      # and in the first build of release 1.2 a delay cell at the end of that net left four pins 0.36 to
+      # 0.51 ns late after routing, though on time at the clock tree stage.
+      set net [delay_chain $tap [expr {$wanted - 0.2e-9}] [list $x $y] sky130_fd_sc_hd__clkbuf_16]
       if {$net ne $tap} {
         $input disconnect
         $input connect $net
