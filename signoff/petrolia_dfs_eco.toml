@@ -55,8 +55,8 @@ reason = "scan chains are stitched by the flow after global placement"
 scheme = "reset"
 from = ["rst_dfs_n"]
 to = ["u_reset_dfs.*"]
-modes = ["func"]
-reason = "the clk_dfs reset port, asserted asynchronously and released through its own synchronizer"
+modes = ["func", "shift"]
+reason = "the clk_dfs reset port, asserted asynchronously and released through its own synchronizer; the tester holds it in scan shift"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -99,3 +99,10 @@ from = ["u_*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out carries the tail flop of a chain, which only scan shift reads; in functional mode it carries no data"
+
+[[crossing]]
+scheme = "other"
+from = ["u_*"]
+to = ["scan_out"]
+modes = ["shift"]
+reason = "in scan shift the tester runs clk_dfs and clk_reg in phase from one source, and the tail flop of each clk_dfs chain reaches its scan_out pin, which is timed against clk_reg with its hold check"
