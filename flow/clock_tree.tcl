@@ -469,7 +469,8 @@ proc balance_macro_sinks {port offset tolerance rounds} {
       # Build it again, ending in a clkbuf_16 that drives the net to the pin buffer
       # The legalizer takes the chain to the core's rows, up to 500 um from a pin that faces the core's edge,
       # and in the first build of release 1.2 a delay cell at the end of that net left four pins 0.36 to
-      # 0.51 ns late after routing, though on time at the clock tree stage.
+      # 0.51 ns late after routing, though on time at the clock tree stage. The buffer's own 0.2 ns or so comes
+      # off the chain, and the next round takes up the rest.
       set net [delay_chain $tap [expr {$wanted - 0.2e-9}] [list $x $y] sky130_fd_sc_hd__clkbuf_16]
       if {$net ne $tap} {
         $input disconnect
