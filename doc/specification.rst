@@ -421,7 +421,7 @@ buffers and the SRAM pin buffers from 64 taps.
    * - Leaf
      - At most 28 clock pins within 260 um (width plus height), driven by a ``clkbuf_16``, or a ``clkbuf_8`` for eight pins or fewer.
    * - SRAM pin
-     - A ``clkbuf_16`` beside each ``clk0`` and ``clk1``. Four of the pins face the core's edge, where no cell may stand, so their buffers stand about 400 um away, beyond the macro.
+     - A ``clkbuf_16`` beside each ``clk0`` and ``clk1``, placed with the other SRAM pin cells at placement, in a pocket of the channel where the pin faces the core's edge (section Floorplan).
 
 The tree is then balanced at the slow corner on placement parasitics. For
 each sink of the taps the mean arrival of its registers is taken, and the
@@ -437,7 +437,9 @@ leaves through two levels of branches; its sinks are balanced the same way
 in up to four rounds. The chain in front of each SRAM pin buffer is then set
 so that the pin leads the register mean by 0.3 ns at the slow corner, in up
 to four rounds; a pin that is late with no chain is fed from an earlier
-branch within 600 um. The gates' clock pins are checked for slew once more,
+branch within 600 um. Each chain ends in a ``clkbuf_16``, which drives the
+net to the pin buffer, up to 500 um long where the pin faces the core's
+edge. The gates' clock pins are checked for slew once more,
 since these steps move some gates. Last, the port registers of each clock
 are brought within 0.4 ns of its mean, as the port budgets assume, in up to
 four rounds: an early leaf gets a ``clkbuf_2`` in front of its buffer, and a
@@ -694,6 +696,22 @@ frozen design is the base revision that ``make`` builds from commit
 ``b1400ad`` (run release-3), and the ECO rounds start from its routed
 database with their scripts unchanged. Release 1.0.1's frozen design is
 that of run release-2, built from commit ``5ebf167``.
+
+Release 1.2 changes the constraints and the base flow again, for two faults
+found when release 1.1 was read as an integrating team would read it
+(design review, rows K1 to K7). The crossing bounds had caught the
+``scan_out`` port paths and removed their hold checks in shift mode, so the
+constraints now time what the timing plan says. The SRAM inputs were driven
+from up to 740 um away at up to 0.77 ns at the slow corner, so the
+floorplan keeps pockets of rows in the channels and every SRAM input is
+driven from a cell beside its pin (section Floorplan). The RTL, the
+netlist's function, the outline, the macros' places and the pin order stay
+as they are. The netlist freeze moves to the new base database once one
+``make signoff`` from a clean checkout passes both revisions of release 1.2.
+Until then the frozen design stays release-3's. The first build of release
+1.2 (run release-4, commit ``1956cc7``) met the SRAM input limit, but four
+SRAM clock pins arrived late and the ECO revision missed setup, so the
+freeze did not move on it.
 
 ECO revision
 ------------

@@ -68,6 +68,15 @@ The project's files were not changed.
    * - ``scripts/clock_goals.py``
      - release-3's clock table, in the text format that the flow wrote before the table had a header, and a copy of a new table with one value changed to ``-0.2x1``
      - ``header has no column corner, figure, object, parasitics, value``, and ``clock_tree_8_repair.txt:15: value '-0.2x1' is not a number``, exit 1 each
+   * - ``scripts/port_bindings.py``
+     - release-3's base hand-off folder, whose constraints let the crossing bound catch the ``scan_out`` paths (run constraints-1)
+     - ``FAIL: func slow scan_out max: bound by a path delay of 12.50 ns, expected 20.00``, ``FAIL: shift fast scan_out[7] min: no output check (-)``, ``port_bindings: FAIL: 6 sessions, 66 faults``, exit 1
+   * - ``scripts/check_floorplan.py``, SRAM input drivers
+     - release-3's placed database, whose SRAM inputs are driven from the core
+     - ``FAIL 60 SRAM inputs share their driver``, ``FAIL 293 SRAM inputs driven from more than 20 um away``, ``check_floorplan: 2 failed``, exit 1
+   * - ``scripts/check_floorplan.py``, channels and pockets
+     - a placed database of trial-18 from before the legalizer was kept out of the pockets
+     - ``FAIL 2 cells other than SRAM pin drivers inside hard channels and pockets ['wire3716', 'load_slew6279']``, exit 1
 
 The scan flush ran on a netlist written from the globally placed database
 of trial-3 and on the placed database of trial-7 (8 chains, 7,424 flops,

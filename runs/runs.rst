@@ -307,8 +307,50 @@ Area is the synthesized standard-cell area.
      - 0 router, 0 DRC
      - 70,199, 40 changed
      - 0.588
+   * - trial-18
+     - SRAM pin cells and pockets of commit ``1956cc7`` built in stages, eight attempts stopped at the stage named in its record; the last to global route
+     - -0.276 ns (global route)
+     - -2.47 ns
+     - +0.244 ns (global route)
+     - +0.033 ns (global route, ff)
+     - 0
+     - not routed
+     - 70,199
+     - 0.588
+   * - release-4, base
+     - GDS and sign-off from a clean checkout of ``1956cc7``, one ``make signoff``; SIGNOFF FAIL (crossings, shift mode)
+     - -0.389 ns (extracted, flow)
+     - -1.129 ns
+     - +0.126 ns (sign-off)
+     - +0.034 ns (sign-off, ff)
+     - 0
+     - 0 DRC
+     - 70,199
+     - 0.588
+   * - release-4, ECO
+     - ECO rounds in the same run
+     - -0.226 ns (extracted, after round 2)
+     - not recorded
+     - not run
+     - +0.050 ns (extracted, ff)
+     - 0
+     - not recorded
+     - 70,199, 75 changed
+     - 0.588
+   * - trial-19
+     - clock tree stage and after of the flow after ``1956cc7``, each SRAM clock chain ending in a ``clkbuf_16``, on trial-18's placement
+     - -0.394 ns (extracted, flow)
+     - not recorded
+     - not recorded
+     - +0.050 ns (extracted, ff)
+     - 0
+     - not recorded
+     - 70,199
+     - 0.588
 
-The clock-tree runs cts-1 to cts-8 stopped after the clock-tree stage and
+Run constraints-1 read release-3's hand-off views in stock ``sta`` to show
+the constraint cases of release 1.1 and how the new constraints bind, with
+no build. The clock-tree runs cts-1 to cts-8 stopped after the clock-tree stage and
 are listed in their record, as are the routed-repair runs rt-1 to rt-5 on a
 copy of trial-11, rt-6 to rt-8 on trial-12, and the two ECO rounds on a copy of trial-11. cts-b1
 and tree-a also stopped after the clock-tree stage, and the record "Clock trees from the registers
@@ -334,4 +376,7 @@ cause and the fix of each.
    trial_clock_rebuild
    release_1_1
    mend_1
+   constraints_1
+   trial_sram_pins
+   release_4
    own_checks

@@ -17,6 +17,67 @@ rows, the pulse record and burst entry memories to the east, lane 0 and
 lane 1 in the upper and lower halves of the band between them, and the
 signal wiring on met1 to met5 (fill cells left out).
 
+## Work toward release 1.2
+
+Release 1.1 (commit `b1400ad`, below) is the signed-off release. Release 1.2
+is built from main and is not yet declared. Main keeps release 1.1's RTL,
+the synthesized netlist's function, the outline, the macros' places and the
+pin order, and changes the constraints and the flow from the floorplan on:
+
+- The constraints time what the specification's timing plan says. The
+  crossing bounds apply in functional mode only and end at the registers and
+  clock gate enables of the other clock, so they no longer catch the
+  `scan_out` port paths. Shift mode times the in-phase clocks with no
+  exception, `scan_en` included. The reset ports' crossing bound counts from
+  the `clk_reg` edge (21.5 ns), and the SRAMs' 10% derate reaches their
+  setup and hold times. A fresh reading of the constraints found these cases,
+  rows K1 to K7 of the design review, and `scripts/port_bindings.py` (run by
+  `make signoff`) reports the constraint that binds each port group's worst
+  path in both modes at every corner and fails where it is not the plan's.
+- Every SRAM input is driven from a cell beside its pin: a `buf_4`, a
+  `clkbuf_16` at a clock pin, or a tie cell of its own. The hard channels
+  keep rows where macro inputs face them, and the legalizer is kept out of
+  them (specification, section Floorplan). `scripts/sram_pins.py` fails
+  above 0.15 ns at ss on any switching SRAM input, and the floorplan check
+  holds each such input to a driver of its own within 20 um.
+- The code left to mend is mended (routed repair, clock table format, the
+  hand-off scripts' shared `sta` runner) and the ECO's sizing bars `clkbuf`
+  cells (run mend-1).
+
+Run release-4 built both revisions from a clean checkout of `1956cc7` and
+was judged by `make signoff` ([first build of release 1.2](runs/release_4.rst)).
+Release 1.2 was not declared on it:
+
+| Goal | Release 1.1 (release-3, `b1400ad`) | release-4 (`1956cc7`) | Status |
+|---|---|---|---|
+| Every switching SRAM input, clock pins included, at most 0.15 ns at ss on the extracted base | 0.766 ns (`csb1`), 0.663 ns at an address pin | 0.094 ns (`addr1`), clock pins 0.090 ns | met (base) |
+| Each port group bound as the timing plan says, `scan_out` hold checked in shift mode | `scan_out` bound by the 12.5 ns crossing bound, no hold check at 7 pins | port-bindings passes, 6 sessions, `scan_out` hold +0.889 ns at ff | met (base) |
+| SRAM clock pins at their planned lead (0.3 ns at ss) within 0.15 ns | -0.403 to -0.233 ns | -0.399 to +0.206 ns | missed |
+| ECO setup at 12.5 ns at ss at least +0.100 ns in both modes | +0.064 ns | -0.226 ns after 75 changes | missed |
+| `clk_dfs` spread within 1.0 ns at ss | 0.866 ns | 0.977 ns | met |
+| `clkbuf` cells at most 801, hold delay cells at most 484 (base) | 791 and 287 | 764 and 340 | met |
+
+The base revision's sign-off failed one of its 29 checks, crossings: shift
+mode now times the two clocks together, and the sign-off configuration
+listed the reset port's synchronizer and the `scan_out` paths for
+functional mode only. Both entries now cover shift mode, and the crossings
+check passes with them on release-4's base. Its other checks passed (setup
+at 13.0208 ns +0.126 ns, hold +0.034 ns).
+
+The SRAM clock lead was lost after routing at the four pins that face the
+core's edge: the delay cells in front of their buffers stand in the core's
+rows up to 500 um away and drove the long net themselves. Each chain now
+ends in a `clkbuf_16` (flow after `1956cc7`). Run trial-19 built that from
+release-4's placement through the routed repair: every SRAM clock pin within
+-0.432 to -0.176 ns of the register mean at ss (plan -0.3 ns), and within
+the plan at tt and ff, with a `clk_dfs` spread of 1.003 ns at ss against
+the goal's 1.0 ns; its ECO rounds and sign-off were not run. The
+ECO revision's worst paths are the grouper's mean divider, launched 0.66 ns
+later than it is captured, and the address inputs of the third record macro
+behind their new pin buffers; setup at 12.5 ns was -0.389 ns before the ECO
+rounds, against -0.008 ns in release-3. The integration notes still
+describe release 1.1.
+
 ## Release 1.1
 
 Release 1.1 is commit `b1400ad`. It keeps the RTL, the synthesized
@@ -187,19 +248,30 @@ Closed:
 
 Open:
 
-- The ECO revision's setup margin at 12.5 ns is +0.064 ns in both modes, short of
-  release 1.1's goal of +0.100 ns. The worst path in both modes is the
-  `scan_out[7]` budget (from the last flop of chain 7, in the grouper's
-  divider, to the north pin field), whose slack does not depend on the
-  `clk_dfs` period and which the ECO's sizing does not reach. The worst
-  register-to-register path has +0.153 ns. trial-16 and release-3 missed
-  this goal, and it is listed as missed with its cause.
+- Release 1.1's ECO revision has +0.064 ns of setup at 12.5 ns in both modes,
+  short of release 1.1's goal of +0.100 ns. Its worst path, the `scan_out[7]`
+  budget, was held to 3.12 ns by a crossing bound that should not have
+  applied to it (design review row K1); under main's constraints that path
+  has its 20 ns bound. The goal's third attempt, release-4 on the corrected
+  constraints, missed it by more (-0.226 ns, see above).
+- Release 1.2 is not declared: in release-4 four SRAM clock pins lost their
+  lead after routing, and the ECO revision missed setup at 12.5 ns (see
+  Work toward release 1.2). The flow change for the first was judged on a
+  development build only.
+- Shift mode now checks hold between the two clocks and at the reset ports,
+  although the tester holds the resets and the synchronizers' values do not
+  matter during shift (design review rows K3 and K4). The shift-hold stage
+  repairs these paths with delay cells.
+- The integration notes give a mean `clk_reg` latency of 2.064 ns at ss for
+  release 1.1, while the reference register that the constraints pick in a
+  stock `sta` arrives at 2.668 ns. This was seen in the constraint review and
+  not looked into.
 - That builds repeat was shown for release 1.0.1's flow (repeat-1: every
   database from the clock tree stage on equal to release-2's at 8 threads).
-  Release 1.1's flow has not been built twice. Its placement stage is
-  unchanged, and release-3's clock tree table equals that of a development
-  build on trial-14's placement at 6 threads, but no byte-for-byte
-  comparison was made.
+  Release 1.1's flow has not been built twice. For main's flow, release-4's
+  databases from synthesis to global route equal byte for byte those of the
+  development build trial-18, built from the same inputs at 8 threads;
+  routing and the later stages have not been built twice.
 - The placed database does not repeat exactly. repeat-1 and release-2
   differ in the orientation of one buffer (`wire6303`, S against FS), as
   release-1 and trial-13 did. In OpenROAD's public source,
@@ -219,17 +291,16 @@ Open:
 - `scan_out` is unknown in functional mode until a pattern has been shifted.
 - Figures that touch an SRAM are estimates. The macros' only view is
   typical, and its tables cover input slews of 0.00125 to 0.04 ns, while
-  the SRAM inputs see up to 0.766 ns at ss (a port 1 chip select; release
-  1.0.1: 0.991 ns at a write enable), 0.489 ns at tt and 0.350 ns at ff, so
-  every SRAM setup, hold and access time is extrapolated. No step of the
-  flow works on these slews; they fell with the new clock trees and repairs.
+  release 1.1's SRAM inputs see up to 0.766 ns at ss (a port 1 chip select;
+  release 1.0.1: 0.991 ns at a write enable), 0.489 ns at tt and 0.350 ns
+  at ff, so every SRAM setup, hold and access time is extrapolated. Main's
+  flow drives them from beside their pins, at most 0.094 ns at ss and
+  0.058 ns at tt in release-4, still beyond the tables' last point.
   The loads on the SRAM outputs (up to 27.1 fF) lie inside the tables. DRC
   density was not checked.
-- Release 1.1 fails the SRAM pin check. The check holds every switching
-  SRAM input, the clock pins included, to the slew limit that the
-  integration notes give (section Figures that rest on the SRAMs' views),
-  and 299 of the 313 switching inputs miss it at ss in each mode of both
-  revisions. The miss stands in `signoff/pending`.
+- Release 1.1 fails the SRAM pin check, which holds every switching SRAM
+  input, the clock pins included, to 0.15 ns at ss: 299 of its 313 switching
+  inputs miss it in each mode of both revisions. Release-4's base passes it.
 - Two of the 20 control mutants survive, each a lost reset
   (`u_lane1.u_frequency.partial_valid` and the output flop of
   `u_regs.u_reg_reset_sync`). Both flops load a value that is held reset at
@@ -240,8 +311,8 @@ Open:
   scripts use shared code, and run mend-1 showed that they give release-3's
   results on its databases and hand-off files. The ECO rounds now bar
   `clkbuf` cells, which changes three of release-3's 40 ECO cells (`buf_2`
-  and `buf_4` in place of `clkbuf_2` and `clkbuf_4`). Neither revision has
-  been built again with these changes.
+  and `buf_4` in place of `clkbuf_2` and `clkbuf_4`). Release-4 built both
+  revisions with these changes.
 - What the sign-off reports as left out: the rtl check rests on 20,000
   random cycles for 89 of 23,452 compare points in each revision,
   equivalence is compared with `scan_en` and `scan_mode` low and without
@@ -276,7 +347,7 @@ Other targets:
 | `make eco`, `eco-report`, `eco-changes`, `handoff-eco` | the timing ECO rounds of the 80 MHz revision on a copy of the frozen routed database, in `build/petrolia_dfs_eco/`, their timing, change count and hand-off |
 | `make signoff` | both revisions and their hand-off views, then `signoff run` and the own checks on each (`scripts/signoff.sh`); about 3 hours from a clean checkout with `make -j3`, about 35 minutes a revision of it in sign-off and the own checks; `REVISIONS=base` or `eco` judges one; with both, it ends with the clock and hold figures of each revision against release 1.0.1 (`scripts/clock_goals.py`) |
 | `make report` | placed timing at 12.5 ns and 13.0208 ns |
-| `make check-floorplan` | utilization, outline, macros, channels, pin sides, chains and layers |
+| `make check-floorplan` | utilization, outline, macros, channels and their pockets, pin sides, chains, layers and the SRAM input drivers |
 | `make power-sources` | `signoff/power_sources.toml` from the power grid stage |
 | `make xcheck`, `make xcheck-synth` | four-state reset simulation of the RTL or the synthesized netlist |
 | `make scan-flush` | shift through every chain of the placed netlist |
@@ -292,10 +363,12 @@ what `signoff` does not measure: the feed points of the IR-drop analysis
 against the grid, the floorplan and scan targets, the pin order for
 hand-off, a four-state simulation of the final netlist in which no output is
 unknown after reset, a shift through every scan chain of the final netlist,
-the SRAM power figures from the sign-off's power report, and the hand-off
-SDC timed in a stock `sta` against the sign-off's port-path slacks. It also
-reports the slews and loads at the SRAM pins and holds the switching SRAM
-inputs to a slew limit at ss. The flow itself
+the SRAM power figures from the sign-off's power report, the hand-off
+SDC timed in a stock `sta` against the sign-off's port-path slacks, and the
+constraint that binds each port group's worst path in both modes at every
+corner (`scripts/port_bindings.py`). It also reports the slews and loads at
+the SRAM pins and the timing into and out of them, and holds the switching
+SRAM inputs to 0.15 ns at ss. The flow itself
 writes the clock-tree table and checks clock-pin slew at the typical corner on
 the routed, extracted database (`flow/clock_check.tcl`), so that a miss shows
 before sign-off, and `scripts/eco_changes.py` counts the ECO rounds' changed
@@ -310,7 +383,7 @@ run once on a bad input and failed ([own checks](runs/own_checks.rst)).
 | `tests/` | generated cases and the reset simulation bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `Makefile` | Yosys, OpenROAD and KLayout scripts, one a stage |
-| `scripts/` | the steps of `make ci` and `make signoff`, and the floorplan, pin order, feed point, SRAM power, hand-off SDC, SRAM pin, reset, scan and scan-stitch checks |
+| `scripts/` | the steps of `make ci` and `make signoff`, and the floorplan, pin order, feed point, SRAM power, hand-off SDC, port binding, SRAM pin, reset, scan and scan-stitch checks |
 | `signoff/` | sign-off configuration, the specification's limits, feed points and open items |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table, records and layout pictures |
