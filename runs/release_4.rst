@@ -108,9 +108,11 @@ because until now shift mode bounded them as crossings. Both entries now
 cover shift mode too, the second as scheme ``other`` with its reason, and
 ``signoff run --only crossings`` on release-4's base revision passes with
 them (after ``1956cc7``). Setup at 13.0208 ns is +0.126 ns, hold +0.034 ns,
-and power 110.62 mW on the workload at tt. The own checks on the base
+and power 110.62 mW on the workload at tt. Every own check on the base
 revision passed: macro power, pin order, hand-off SDC, port bindings, SRAM
-pins and four-state reset.
+pins, four-state reset, scan flush, feed points and floorplan. The ECO
+revision's sign-off was still running when this record was written and was
+not read.
 
 Repeatability
 -------------

@@ -62,7 +62,8 @@ mode now times the two clocks together, and the sign-off configuration
 listed the reset port's synchronizer and the `scan_out` paths for
 functional mode only. Both entries now cover shift mode, and the crossings
 check passes with them on release-4's base. Its other checks passed (setup
-at 13.0208 ns +0.126 ns, hold +0.034 ns).
+at 13.0208 ns +0.126 ns, hold +0.034 ns), as did every own check of the base
+revision. The ECO revision's sign-off was not read.
 
 The SRAM clock lead was lost after routing at the four pins that face the
 core's edge: the delay cells in front of their buffers stand in the core's
