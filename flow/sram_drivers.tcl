@@ -166,7 +166,7 @@ proc buffer_macro_clocks {master} {
   foreach inst [instances_of sky130_sram_*] {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] ni {clk0 clk1} || [$iterm getNet] eq "NULL"} continue
-      set name clock_[regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]_[[$iterm getMTerm] getName]
+      set name [macro_pin_name clock $iterm]
       set buffer [odb::dbInst_create $block $cell $name]
       set output [odb::dbNet_create $block ${name}_net]
       $output setSigType CLOCK
