@@ -22,6 +22,12 @@ release 1.2 was not declared on it.
    * - Sign-off of the ECO revision
      - not waited for (see below)
 
+.. figure:: images/release4_base_routed.png
+
+   The routed base revision of run release-4 (``flow/image.py``, fill left
+   out). The pin cells stand along the macro faces, those that face the
+   core's edge in the pockets of the hatched channels.
+
 Results
 -------
 

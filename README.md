@@ -77,7 +77,8 @@ ECO revision's worst paths are the grouper's mean divider, launched 0.66 ns
 later than it is captured, and the address inputs of the third record macro
 behind their new pin buffers; setup at 12.5 ns was -0.389 ns before the ECO
 rounds, against -0.008 ns in release-3. The integration notes still
-describe release 1.1.
+describe release 1.1. The ECO setup miss stands in `signoff/pending`, since
+main has not been built again since release-4.
 
 ## Release 1.1
 
