@@ -21,7 +21,11 @@ proc load_round {} {
   read_constraints $::env(FUNC_SDC)
   read_parasitics
   set_parasitics
-  set_dont_use {*probe* *lpflow* *_0 *sdf* *sedf* *edf* *dlx* *dlr* *dlclkp* *clkdlybuf*}
+  set_dont_use {*probe* *lpflow* *_0 *sedf* *edf* *dlx* *dlr* *dlclkp* *clkdlybuf*}
+  # The sizing may size the scan flops, which the base stages keep at the size that scan insertion gave
+  # On release-4's ECO the two failing paths started at a sdfxtp_1 with 0.51 ns of output slew at the slow
+  # corner; with the scan flops open to sizing, round 2's estimate on round 1's database went from -0.226 to
+  # +0.098 ns.
   # Keep the clkbuf cells for the clock network
   # Release-3's sizing gave three data buffers a clkbuf cell. The repairs leave clock nets alone, so the
   # tree's own clkbuf cells stay as they are.

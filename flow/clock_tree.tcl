@@ -63,6 +63,25 @@ proc buffer_slow_gates {limit prefix} {
   return $count
 }
 
+# Drive the leaves of each clock gate whose output is over limit (ns) at the typical corner from a
+# clkbuf_16 beside the gate; returns the number of buffers added
+# A gate may drive up to six leaves over twice the leaf span itself. On trial-19's tree 20 gates were over
+# 0.3 ns there (up to 0.75 ns at the slow corner), and their registers were the latest of the tree.
+proc buffer_slow_gate_outputs {limit} {
+  set slow [lmap gate [instances_of *dlclkp*] {
+    expr {[pin_slew [sta::find_pin "[$gate getName]/GCLK"] typical] > $limit ? $gate : [continue]}
+  }]
+  foreach gate $slow {
+    set output [$gate findITerm GCLK]
+    set gated [$output getNet]
+    set leaves [lmap load [$gated getITerms] { expr {[$load isInputSignal] ? [list $load 0 0] : [continue]} }]
+    lassign [$output getAvgXY] found x y
+    set prefix clock_[regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]
+    move_pins $leaves [clock_buffer sky130_fd_sc_hd__clkbuf_16 ${prefix}_root [list $x $y] $gated]
+  }
+  return [llength $slow]
+}
+
 proc move_pins {items net} {
   foreach item $items {
     set iterm [lindex $item 0]

@@ -76,6 +76,9 @@ puts "Clock tree: $::clock_tree_buffers buffers"
 set_propagated_clock [all_clocks]
 legalize
 estimate_parasitics -placement
+puts "Clock tree: [buffer_slow_gate_outputs $::env(CTS_GATE_OUTPUT_SLEW)] clock gates over $::env(CTS_GATE_OUTPUT_SLEW) ns at their output drive their leaves through a buffer"
+legalize
+estimate_parasitics -placement
 report_clock_arrivals
 
 # Drive the clock gates left on long tap nets after the balance from a buffer beside them, and balance

@@ -65,6 +65,9 @@ MACRO_CLOCK_OFFSET    ?= -0.3e-9
 PORT_LEAF_LIMIT       ?= 0.4e-9
 # Clock gate pins over this slew at the typical corner on placement parasitics get a buffer beside them (ns)
 CTS_GATE_SLEW         ?= 0.1
+# Clock gates whose output is over this slew at the typical corner on placement parasitics drive their
+# leaves through a buffer beside them (ns)
+CTS_GATE_OUTPUT_SLEW  ?= 0.3
 CLOCK_SLEW_LIMIT      ?= 0.15
 
 # Routing layers
