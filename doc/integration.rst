@@ -10,9 +10,9 @@ routed database, with the same outline, pins and pin order.
 
 This page gives what you need to place, power, time and test the block at
 the chip level. The ports and registers themselves are described in
-Petrolia-DFS interface. The figures come from run release-3, which built
-and signed off both revisions of release 1.1 from a clean checkout of
-commit ``b1400ad``. Where only one figure is given, it holds for both.
+Petrolia-DFS interface. The figures come from run release-5, which built
+and signed off both revisions of release 1.2 from a clean checkout of
+commit ``1c432c8``. Where only one figure is given, it holds for both.
 Figures that rest on the SRAMs' views are marked as estimates, for the
 reasons given at the end of this page.
 
@@ -123,7 +123,7 @@ Clocks
 
 Both clock ports enter buffered trees that were built inside the block. The
 insertion delay is the mean clock arrival at the block's registers, measured
-from the pin with extracted parasitics (release-3, base revision).
+from the pin with extracted parasitics (release-5, base revision).
 
 .. list-table::
    :header-rows: 1
@@ -135,20 +135,21 @@ from the pin with extracted parasitics (release-3, base revision).
      - ff
    * - ``clk_dfs``
      - 13.0208 ns base, 12.5 ns ECO
-     - 3.436 ns
-     - 1.912 ns
-     - 1.256 ns
+     - 3.381 ns
+     - 1.889 ns
+     - 1.242 ns
    * - ``clk_reg``
      - 20 ns
-     - 2.530 ns
-     - 1.387 ns
-     - 0.917 ns
+     - 2.484 ns
+     - 1.360 ns
+     - 0.901 ns
 
-The two clocks are asynchronous. Every path between them is bounded to
-12.5 ns, and the block handles the crossing itself. In scan shift mode both
-clock ports run at 50 ns. At the slow corner the ``clk_dfs`` registers are
-clocked from 2.972 to 3.838 ns after the pin, and the registers on port
-paths lie within 0.289 ns of the mean arrival (``clk_reg``: 0.354 ns).
+The two clocks are asynchronous. In functional mode every path between
+their registers is bounded to 12.5 ns, and the block handles the crossing
+itself. In scan shift mode both clock ports run at 50 ns in phase, and the
+paths between them are timed as paths of one clock, hold included. At the slow corner the ``clk_dfs`` registers are
+clocked from 2.828 to 3.777 ns after the pin, and the registers on port
+paths lie within 0.279 ns of the mean arrival (``clk_reg``: 0.315 ns).
 
 Resets
 ------
@@ -200,11 +201,12 @@ clock arrival at a reference register next to the mean is added to each
 input delay and taken from each output delay, late for ``-max`` and early
 for ``-min``, and every file lists its reference registers and their
 arrivals in its header. A file therefore holds only for the corner and
-layout that it names. The ``scan_out`` ports are the exception. Their worst
-paths are bounded by ``set_max_delay -ignore_clock_latency`` (in functional
-mode all eight, in shift mode ``scan_out[1]`` to ``[7]``, which cross from
-``clk_dfs``), and on such a path the timer leaves the reference's latency
-out of the required time, so these ports keep the bare 9.0 ns.
+layout that it names. In functional mode the ``scan_out`` ports are the
+exception. Their paths are bounded by ``set_max_delay -ignore_clock_latency``
+(one ``clk_reg`` period, 20 ns), and on such a path the timer leaves the
+reference's latency out of the required time, so these ports keep the bare
+9.0 ns. In shift mode every ``scan_out`` port is timed like the other north
+ports, setup and hold.
 
 Power
 -----
@@ -220,17 +222,17 @@ are the feed points of the block's IR-drop analysis.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (release-3, base revision, typical corner)
+   * - Figure (release-5, base revision, typical corner)
      - Value
    * - Power on the sustained workload
-     - 110.8 mW (estimate)
+     - 110.9 mW (estimate)
    * - Power of the seven SRAMs, included above
      - 59.6 mW (estimate)
    * - Static IR drop, worst rail
-     - 3.80 mV, 0.211% of the supply (estimate)
+     - 3.79 mV, 0.210% of the supply (estimate)
 
 The ECO revision draws 113.9 mW on the same workload, 60.6 mW of it in the
-SRAMs, with a worst static drop of 3.88 mV (0.216%), all estimates. Its
+SRAMs, with a worst static drop of 3.87 mV (0.215%), all estimates. Its
 clock insertion delays and port-register spread are those of the base
 revision within 1 ps.
 
@@ -248,10 +250,10 @@ power. The macro figures used are these:
      - ECO, analysis (mW)
    * - ``u_lane0.u_fit.u_window.u_macro``
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
-     - 2.961
-     - 7.961
-     - 3.084
-     - 8.084
+     - 2.960
+     - 7.960
+     - 3.083
+     - 8.083
    * - ``u_lane1.u_fit.u_window.u_macro``
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - 2.963
@@ -328,19 +330,23 @@ inactive, and ``scan_en`` selects the scan input of every flop and enables
 every clock gate. A chain is flushed after 1,061 cycles. For capture, lower
 ``scan_en`` and keep ``scan_mode`` high. In functional operation both must be
 held low. Every chain was flushed in simulation of the final netlist of
-each revision in release-3.
+each revision in release-5.
 
 Figures that rest on the SRAMs' views
 -------------------------------------
 
 The SRAM macros have only a typical Liberty view (tt, 1.8 V, 25 C), which
-the block's analysis reads at every corner with a 10% derate. Its delay and
-constraint tables are characterized for input and clock slews of 0.00125 to
-0.04 ns and for output loads of 1.7 to 27.6 fF. The block drives the SRAM
-inputs much more slowly than that. The table gives the worst slew at each
-group of SRAM input pins (release-3, base revision, extracted parasitics,
-the ECO revision's within 0.05 ns of these) and how many pins exceed
-0.04 ns.
+the block's analysis reads at every corner with a 10% derate on their
+delays and on their setup and hold times. The view's delay and constraint
+tables are characterized for input and clock slews of 0.00125 to 0.04 ns
+and for output loads of 1.7 to 27.6 fF.
+
+Every SRAM input that switches is driven from a cell of its own beside the
+pin (a ``buf_4``, or a ``clkbuf_16`` at a clock pin), and every constant
+input from a tie cell of its own. The table gives the worst slew at each
+group of SRAM input pins, constant pins included, on the extracted base revision of release 1.2
+(run release-5), with the number of pins beyond the tables' last point at
+each corner. The ECO revision's slews are the same within 1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -350,99 +356,92 @@ the ECO revision's within 0.05 ns of these) and how many pins exceed
      - ss (ns)
      - tt (ns)
      - ff (ns)
-     - Over 0.04 ns at tt
+     - Over 0.04 ns at ss / tt / ff
    * - Address, port 0 (read and write) (``addr0``)
      - 59
-     - 0.663
-     - 0.400
-     - 0.274
-     - 59
+     - 0.092
+     - 0.056
+     - 0.042
+     - 59 / 59 / 1
    * - Address, port 1 (read) (``addr1``)
      - 59
-     - 0.494
-     - 0.300
-     - 0.219
-     - 19
+     - 0.096
+     - 0.058
+     - 0.043
+     - 16 / 16 / 7
    * - Write data (``din0``)
      - 224
-     - 0.627
-     - 0.380
-     - 0.262
-     - 212
-   * - Write mask (``wmask0``)
-     - 28
-     - 0.172
-     - 0.128
-     - 0.088
-     - 7
+     - 0.092
+     - 0.054
+     - 0.041
+     - 212 / 212 / 1
    * - Write enable (``web0``)
      - 7
-     - 0.728
-     - 0.467
-     - 0.338
-     - 7
+     - 0.102
+     - 0.063
+     - 0.047
+     - 7 / 7 / 2
    * - Chip select, port 0 (``csb0``)
      - 7
-     - 0.527
-     - 0.308
-     - 0.214
-     - 7
+     - 0.088
+     - 0.053
+     - 0.039
+     - 7 / 7 / 0
    * - Chip select, port 1 (``csb1``)
      - 7
-     - 0.766
-     - 0.489
-     - 0.350
-     - 5
+     - 0.090
+     - 0.055
+     - 0.041
+     - 4 / 4 / 1
    * - Clock, port 0 (``clk0``)
      - 7
-     - 0.218
-     - 0.141
-     - 0.101
-     - 7
+     - 0.071
+     - 0.043
+     - 0.032
+     - 7 / 7 / 0
    * - Clock, port 1 (``clk1``)
      - 7
-     - 0.221
-     - 0.141
-     - 0.101
-     - 7
+     - 0.070
+     - 0.043
+     - 0.031
+     - 7 / 7 / 0
 
-The Liberty also sets a 0.04 ns slew limit on the address and mask pins,
-which no cell of the library meets. The flow's copy of the view drops that
-limit so that repair is not stopped by it, and the block holds every pin to
-the constraints' 1.0 ns instead. The slowest input, the port 1 chip select
-of the second burst memory (``u_scorer.g_memory[1]``), reaches 0.766 ns at
-ss, 0.234 ns inside that bound. The SRAM outputs drive at most 27.1 fF,
-inside the tables.
+The write masks are constant and see no slew, and the write enable row's
+0.102 ns at ss is at a constant pin of a fit window. The worst switching
+input is a port 1 address pin of the second fit window at 0.096 ns at ss,
+2.4 times the tables' last point, and 0.058 ns at tt, 1.4 times. At ff 12
+input pins lie beyond the tables, by at most 0.007 ns. The
+SRAM outputs drive at most 27.1 fF, inside the tables.
 
-Every SRAM setup, hold, clock-to-output and pulse-width figure is
-therefore read beyond the edge of its table, where the timer extends the
-table linearly, and at ss and ff also from a view of another corner. The
-following figures are estimates:
+So the following figures are still read beyond the edge of the tables at
+ss and tt, where the timer extends a table linearly, and at ss and ff also
+from a view of another corner. They are estimates:
 
 - every slack and timing-model arc on a path that starts or ends at an SRAM
   pin, at every corner;
 - the SRAMs' share of the power and the power of the workload;
 - the static IR drop, which uses that power.
 
+The extrapolation is now over a slew range of 0.056 ns at ss beyond the
+table (release 1.1: up to 0.73 ns), so the error that it carries is much
+smaller, but its size is not known without views characterized for these
+slews.
+
 ``make signoff`` writes these slews and loads for each revision and corner
 to ``build/sram_pins/`` with ``scripts/sram_pins.py``, which times the
-hand-off files in a stock ``sta`` session.
-
-The same script holds every SRAM input that switches, the clock pins
-included, to 0.15 ns at ss in both modes, and fails with the names of the
-pins over it (``--slew-limit`` sets another limit). An input that the
-mode's constants hold at 0 or 1 is left out of the limit and listed with
-the cell that drives it. Release 1.1 has 92 such inputs: the port 1 chip
-selects, the port 1 addresses of the record and burst memories, the write
-masks, the fit windows' write enables and 12 data bits. It misses the
-limit at 299 of the 313 switching inputs in each mode of both revisions,
-up to 0.663 ns (base) and 0.668 ns (ECO) at an address pin of the first
-record memory.
+hand-off files in a stock ``sta`` session. The same script holds every SRAM
+input that switches, the clock pins included, to 0.15 ns at ss in both
+modes, and fails with the names of the pins over it (``--slew-limit`` sets
+another limit). An input that the mode's constants hold at 0 or 1 is left
+out of the limit and listed with the cell that drives it. Release 1.2 has
+92 such inputs in functional mode: the port 1 chip selects, the port 1
+addresses of the record and burst memories, the write masks, the fit
+windows' write enables and 12 data bits.
 
 The script also records, at each corner in functional mode, the worst setup
 and hold slack of the paths into the SRAM inputs (the clock pins aside) and
-out of the SRAM outputs. Release 1.1 gives these figures, which are
-estimates like every SRAM figure:
+out of the SRAM outputs, at the base revision's 13.0208 ns and the ECO
+revision's 12.5 ns:
 
 .. list-table::
    :header-rows: 1
@@ -455,45 +454,46 @@ estimates like every SRAM figure:
      - Hold out of (ns)
    * - Base
      - ss
-     - 0.539
-     - 3.274
-     - 0.604
-     - 6.453
+     - 0.407
+     - 3.337
+     - 0.902
+     - 6.598
    * - Base
      - tt
-     - 6.439
-     - 4.449
-     - 0.263
-     - 6.594
+     - 6.314
+     - 4.442
+     - 0.428
+     - 6.656
    * - Base
      - ff
-     - 8.760
-     - 4.888
-     - 0.164
-     - 6.665
+     - 8.653
+     - 4.859
+     - 0.264
+     - 6.710
    * - ECO
      - ss
-     - 0.298
-     - 3.013
-     - 0.604
-     - 6.193
+     - 0.270
+     - 3.077
+     - 0.903
+     - 6.338
    * - ECO
      - tt
-     - 5.915
-     - 4.188
-     - 0.263
-     - 6.334
+     - 5.806
+     - 4.181
+     - 0.429
+     - 6.396
    * - ECO
      - ff
-     - 8.238
-     - 4.627
-     - 0.164
-     - 6.405
+     - 8.124
+     - 4.599
+     - 0.265
+     - 6.450
 
-The worst setup path into the SRAMs at ss ends at an address pin, of the
-third record memory in the base revision and of the second burst memory in
-the ECO revision. The worst hold path into them ends at a port 1 address
-pin of the second fit window at every corner.
+The worst setup path into the SRAMs at ss ends at an address pin of the
+third record memory (``u_writer.g_memory[2]``, ``addr0[0]``) in the base
+revision, where it is the worst setup path of the revision, and at an
+address pin of the second burst memory in the ECO revision. The worst hold path into them ends
+at a write data pin of the first burst memory at every corner.
 
 Open items
 ----------

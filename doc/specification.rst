@@ -417,7 +417,7 @@ buffers and the SRAM pin buffers from 64 taps.
    * - Tap
      - Each clock gate, each SRAM pin buffer and each tap's group of ungated leaves (behind one ``clkbuf_16``) hangs on the nearest tap.
    * - Gate
-     - Each clock gate is placed at the median of its registers. It drives its leaves directly when they are at most six within 520 um. A larger domain gets a ``clkbuf_16`` beside the gate and a level of ``clkbuf_16`` branches.
+     - Each clock gate is placed at the median of its registers. It drives its leaves directly when they are at most six within 520 um. A larger domain gets a ``clkbuf_16`` beside the gate and a level of ``clkbuf_16`` branches. Once the trees are built, a gate that drives its leaves with over 0.3 ns at the typical corner on placement parasitics drives them through a ``clkbuf_16`` beside it.
    * - Leaf
      - At most 28 clock pins within 260 um (width plus height), driven by a ``clkbuf_16``, or a ``clkbuf_8`` for eight pins or fewer.
    * - SRAM pin
@@ -444,8 +444,10 @@ since these steps move some gates. Last, the port registers of each clock
 are brought within 0.4 ns of its mean, as the port budgets assume, in up to
 four rounds: an early leaf gets a ``clkbuf_2`` in front of its buffer, and a
 late gated domain is fed from an earlier branch. The base flow's data
-repairs never use ``clkbuf`` cells, which are kept for the clock trees; the
-ECO rounds' sizing does not bar them. The setup repair after the tree works to
+repairs and the ECO rounds' sizing never use ``clkbuf`` cells, which are
+kept for the clock trees. From global route on, and in the ECO rounds, the
+repairs may size the scan flops; placement and the tree stage keep them at
+the size that scan insertion gave. The setup repair after the tree works to
 a margin of 0.3 ns on placement parasitics, so that the ECO revision starts
 with slack at 12.5 ns. On the routed database, the repair stage splits every
 leaf whose register pins exceed 130 ps at the typical corner, into halves
@@ -706,12 +708,18 @@ from up to 740 um away at up to 0.77 ns at the slow corner, so the
 floorplan keeps pockets of rows in the channels and every SRAM input is
 driven from a cell beside its pin (section Floorplan). The RTL, the
 netlist's function, the outline, the macros' places and the pin order stay
-as they are. The netlist freeze moves to the new base database once one
-``make signoff`` from a clean checkout passes both revisions of release 1.2.
-Until then the frozen design stays release-3's. The first build of release
-1.2 (run release-4, commit ``1956cc7``) met the SRAM input limit, but four
-SRAM clock pins arrived late and the ECO revision missed setup, so the
-freeze did not move on it.
+as they are. The first build of release 1.2 (run release-4, commit
+``1956cc7``) met the SRAM input limit, but four SRAM clock pins arrived late
+and the ECO revision missed setup, so the freeze did not move on it. The
+flow then ended each SRAM clock chain in a ``clkbuf_16``, buffered the
+slowest clock gate outputs and let the late repairs and the ECO rounds size
+the scan flops (section Clock trees). One ``make signoff`` from a clean
+checkout of commit ``1c432c8`` (run release-5) passed both revisions, so
+the netlist freeze has moved: the frozen design is the base revision that
+``make`` builds from commit ``1c432c8``, and the ECO rounds start from its
+routed database. Their scripts changed only to size the scan flops. Release
+1.1's frozen design is that of run release-3, built from commit
+``b1400ad``.
 
 ECO revision
 ------------

@@ -347,6 +347,60 @@ Area is the synthesized standard-cell area.
      - not recorded
      - 70,199
      - 0.588
+   * - trial-20a
+     - global route of the flow with the clock gate output buffers, scan flops barred from sizing, on trial-19's placement (synthesis and placement byte-equal)
+     - -0.368 ns
+     - -2.53 ns
+     - +0.153 ns
+     - +0.047 ns (global route, ff)
+     - 0
+     - not routed
+     - 70,199
+     - 0.588
+   * - trial-20b
+     - global route as trial-20a with the scan flops sized from global route on (``1c432c8`` but for comments)
+     - -0.245 ns
+     - -1.60 ns
+     - +0.276 ns
+     - +0.028 ns (global route, ff)
+     - 0
+     - not routed
+     - 70,199
+     - 0.588
+   * - release-5, base
+     - GDS and sign-off from a clean checkout of ``1c432c8``, one ``make signoff``; SIGNOFF PASS, every own check passing (release 1.2)
+     - -0.114 ns (extracted, flow)
+     - -0.114 ns
+     - +0.407 ns (sign-off)
+     - +0.051 ns (sign-off, ff)
+     - 0
+     - 0 DRC
+     - 70,199
+     - 0.588
+   * - release-5, ECO
+     - ECO rounds in the same run; SIGNOFF PASS, every own check passing (release 1.2)
+     - +0.062 ns (sign-off)
+     - 0
+     - not applicable
+     - +0.051 ns (sign-off, ff)
+     - 0
+     - 0 DRC
+     - 70,199, 56 changed
+     - 0.588
+   * - repeat-2
+     - base revision of ``1c432c8`` built again at 8 threads beside release-5's ECO rounds and sign-off; every database equal to release-5's but the placed one (one flop mirrored)
+     - as release-5
+     - as release-5
+     - not run
+     - not run
+     - 0
+     - not run
+     - 70,199
+     - 0.588
+
+Run eco-sdf repeated release-4's ECO round 2 on its round 1 database with
+the scan flops open to sizing and stopped before routing (record "Clock gate
+outputs and scan flop sizing").
 
 Run constraints-1 read release-3's hand-off views in stock ``sta`` to show
 the constraint cases of release 1.1 and how the new constraints bind, with
@@ -379,4 +433,6 @@ cause and the fix of each.
    constraints_1
    trial_sram_pins
    release_4
+   trial_gate_outputs
+   release_1_2
    own_checks

@@ -9,19 +9,19 @@ a scorer raises a detect event when enough consistent bursts fall within a
 12 s window. The block is one flat sky130hd design with seven SRAM macros,
 to be closed at 76.8 MHz and then raised to 80 MHz by timing ECO rounds.
 
-![Routed layout of the ECO revision, run release-3](runs/images/release3_eco_routed.png)
+![Routed layout of the ECO revision, run release-5](runs/images/release5_eco_routed.png)
 
-The picture is the routed ECO revision of run release-3 (commit `b1400ad`,
+The picture is the routed ECO revision of run release-5 (commit `1c432c8`,
 drawn by `flow/image.py`): the fit windows at the west ends of both macro
 rows, the pulse record and burst entry memories to the east, lane 0 and
-lane 1 in the upper and lower halves of the band between them, and the
-signal wiring on met1 to met5 (fill cells left out).
+lane 1 in the upper and lower halves of the band between them, the SRAM pin
+cells along the macro faces, and the signal wiring on met1 to met5 (fill
+cells left out).
 
-## Work toward release 1.2
+## Release 1.2
 
-Release 1.1 (commit `b1400ad`, below) is the signed-off release. Release 1.2
-is built from main and is not yet declared. Main keeps release 1.1's RTL,
-the synthesized netlist's function, the outline, the macros' places and the
+Release 1.2 is commit `1c432c8`. It keeps release 1.1's RTL, the
+synthesized netlist's function, the outline, the macros' places and the
 pin order, and changes the constraints and the flow from the floorplan on:
 
 - The constraints time what the specification's timing plan says. The
@@ -31,54 +31,113 @@ pin order, and changes the constraints and the flow from the floorplan on:
   exception, `scan_en` included. The reset ports' crossing bound counts from
   the `clk_reg` edge (21.5 ns), and the SRAMs' 10% derate reaches their
   setup and hold times. A fresh reading of the constraints found these cases,
-  rows K1 to K7 of the design review, and `scripts/port_bindings.py` (run by
-  `make signoff`) reports the constraint that binds each port group's worst
-  path in both modes at every corner and fails where it is not the plan's.
+  rows K1 to K7 of the design review ([constraints-1](runs/constraints_1.rst)),
+  and `scripts/port_bindings.py` (run by `make signoff`) reports the
+  constraint that binds each port group's worst path in both modes at every
+  corner and fails where it is not the plan's.
 - Every SRAM input is driven from a cell beside its pin: a `buf_4`, a
   `clkbuf_16` at a clock pin, or a tie cell of its own. The hard channels
-  keep rows where macro inputs face them, and the legalizer is kept out of
-  them (specification, section Floorplan). `scripts/sram_pins.py` fails
-  above 0.15 ns at ss on any switching SRAM input, and the floorplan check
-  holds each such input to a driver of its own within 20 um.
-- The code left to mend is mended (routed repair, clock table format, the
-  hand-off scripts' shared `sta` runner) and the ECO's sizing bars `clkbuf`
-  cells (run mend-1).
+  keep pockets of rows where macro inputs face them, and the legalizer is
+  kept out of them (specification, section Floorplan). `scripts/sram_pins.py`
+  fails above 0.15 ns at ss on any switching SRAM input, and the floorplan
+  check holds each such input to a driver of its own within 20 um
+  ([SRAM pin cells](runs/trial_sram_pins.rst)).
+- Each SRAM clock chain ends in a `clkbuf_16`, a clock gate that drives its
+  leaves with over 0.3 ns at tt does so through a `clkbuf_16` beside it, and
+  from global route on, and in the ECO rounds, the repairs may size the scan
+  flops ([clock gate outputs and scan flop sizing](runs/trial_gate_outputs.rst)).
+- The code left to mend after release 1.1 is mended (routed repair, clock
+  table format, the hand-off scripts' shared `sta` runner), and the ECO's
+  sizing bars `clkbuf` cells (run mend-1).
 
-Run release-4 built both revisions from a clean checkout of `1956cc7` and
-was judged by `make signoff` ([first build of release 1.2](runs/release_4.rst)).
-Release 1.2 was not declared on it:
+Both revisions are signed off. Run release-5 built both from a clean
+checkout of `1c432c8` with one `make -j3 signoff eco-report
+SIGNOFF_ARGS=--record` (8 threads, 4 in the ECO sessions), with
+`signoff/pending` empty. It ended SIGNOFF PASS for `petrolia_dfs` (base,
+76.8 MHz, 29 checks) and for `petrolia_dfs_eco` (ECO, 80 MHz, 30 checks), with every own check
+passing (`signoff.sh: 20 passed, 0 failed`: the two sign-offs, 9 own checks on the base, 8 on the ECO revision and the clock goals report). The netlist freeze moved to release-5's
+base database (specification, section Netlist freeze). The record
+[release 1.2 build](runs/release_1_2.rst) gives the run, and
+[first build of release 1.2](runs/release_4.rst) the build before it.
 
-| Goal | Release 1.1 (release-3, `b1400ad`) | release-4 (`1956cc7`) | Status |
+The goals of release 1.2 and those of release 1.1, measured on the routed,
+extracted base revision unless the row says otherwise (`scripts/clock_goals.py`,
+`scripts/sram_pins.py` and `scripts/port_bindings.py`, all run by `make signoff`):
+
+| Goal | Release 1.1 (release-3, `b1400ad`) | Release 1.2 (release-5, `1c432c8`) | Status |
 |---|---|---|---|
-| Every switching SRAM input, clock pins included, at most 0.15 ns at ss on the extracted base | 0.766 ns (`csb1`), 0.663 ns at an address pin | 0.094 ns (`addr1`), clock pins 0.090 ns | met (base) |
-| Each port group bound as the timing plan says, `scan_out` hold checked in shift mode | `scan_out` bound by the 12.5 ns crossing bound, no hold check at 7 pins | port-bindings passes, 6 sessions, `scan_out` hold +0.889 ns at ff | met (base) |
-| SRAM clock pins at their planned lead (0.3 ns at ss) within 0.15 ns | -0.403 to -0.233 ns | -0.399 to +0.206 ns | missed |
-| ECO setup at 12.5 ns at ss at least +0.100 ns in both modes | +0.064 ns | -0.226 ns after 75 changes | missed |
-| `clk_dfs` spread within 1.0 ns at ss | 0.866 ns | 0.977 ns | met |
-| `clkbuf` cells at most 801, hold delay cells at most 484 (base) | 791 and 287 | 764 and 340 | met |
+| Every switching SRAM input, clock pins included, at most 0.15 ns at ss, both revisions | 0.766 ns (`csb1`), 0.663 ns at an address pin; 299 of 313 inputs over | base 0.096 ns (`addr1`), clock pins 0.071 ns; ECO the same within 1 ps | met |
+| Each port group bound as the timing plan says, `scan_out` hold checked in shift mode, both revisions | `scan_out` bound by the 12.5 ns crossing bound, no hold check at 7 pins | port bindings pass in 6 sessions a revision; `scan_out` hold in shift +0.894 ns at ff, `scan_out[7]` +6.523 ns against its 20 ns bound (base) | met |
+| SRAM setup and hold, into and out of the macros, recorded at every corner | setup into +0.539, +6.439, +8.760 ns at ss, tt, ff; hold into +0.604, +0.263, +0.164 ns | setup into +0.407, +6.314, +8.653 ns; hold into +0.902, +0.428, +0.264 ns (integration notes, both revisions) | recorded |
+| `clk_dfs` register arrivals at ss within 1.0 ns, mean no later than release 1.0.1's (4.269 ns) | 2.972 to 3.838 ns (0.866 ns), mean 3.436 ns | 2.828 to 3.777 ns (0.950 ns), mean 3.381 ns | met |
+| At most 801 `clkbuf` cells, and 484 hold delay cells base, 481 ECO | 791 and 287 base, 794 and 287 ECO | 792 and 281 base, 792 and 281 ECO | met |
+| Clock network power and total power at tt below release 1.0.1's (17.07 and 114.66 mW base, 17.76 and 117.90 mW ECO) | 13.67 and 110.81 mW base, 14.22 and 113.89 mW ECO | 13.70 and 110.85 mW base, 14.25 and 113.94 mW ECO | met |
+| SRAM clock pins at their planned lead (0.3 ns at ss, scaled by the mean latency at tt and ff) within 0.15 ns | -0.403 to -0.233 ns at ss | -0.442 to -0.134 ns at ss (`u_scorer.g_memory[0]`'s `clk0` 0.166 ns from the plan), -0.240 to -0.069 ns at tt (plan -0.168 ns), -0.154 to -0.045 ns at ff (plan -0.110 ns) | missed |
+| ECO setup at 12.5 ns at ss at least +0.100 ns in both modes, changes within 4% | +0.064 ns (the `scan_out[7]` budget, under the crossing bound of finding K1), 40 cells (0.05%) | +0.062 ns in functional mode (a CORDIC stage's adder in lane 1), +21.827 ns in shift mode, 56 cells (0.06%) | missed |
+| Every check of `make signoff` passing for both revisions, with the own checks | SIGNOFF PASS on both, 8 and 7 own checks | SIGNOFF PASS on both, 9 and 8 own checks | met |
 
-The base revision's sign-off failed one of its 29 checks, crossings: shift
-mode now times the two clocks together, and the sign-off configuration
-listed the reset port's synchronizer and the `scan_out` paths for
-functional mode only. Both entries now cover shift mode, and the crossings
-check passes with them on release-4's base. Its other checks passed (setup
-at 13.0208 ns +0.126 ns, hold +0.034 ns), as did every own check of the base
-revision. The ECO revision's sign-off was not read.
+The SRAM clock lead misses at one pin. `u_scorer.g_memory[0]`'s `clk0`
+leads the register mean by 0.134 ns at ss, 0.166 ns short of the plan
+against a tolerance of 0.15 ns; the other 13 pins lie within -0.442 to
+-0.246 ns. The tree stage's balance had left this pin at -0.161 ns after its
+four rounds, and routing moved it 0.027 ns later. Release-4 missed the same
+goal on four pins that faced the core's edge, for a cause that is now
+mended, so release-5 is this goal's second miss in release 1.2.
 
-The SRAM clock lead was lost after routing at the four pins that face the
-core's edge: the delay cells in front of their buffers stand in the core's
-rows up to 500 um away and drove the long net themselves. Each chain now
-ends in a `clkbuf_16` (flow after `1956cc7`). Run trial-19 built that from
-release-4's placement through the routed repair: every SRAM clock pin within
--0.432 to -0.176 ns of the register mean at ss (plan -0.3 ns), and within
-the plan at tt and ff, with a `clk_dfs` spread of 1.003 ns at ss against
-the goal's 1.0 ns; its ECO rounds and sign-off were not run. The
-ECO revision's worst paths are the grouper's mean divider, launched 0.66 ns
-later than it is captured, and the address inputs of the third record macro
-behind their new pin buffers; setup at 12.5 ns was -0.389 ns before the ECO
-rounds, against -0.008 ns in release-3. The integration notes still
-describe release 1.1. The ECO setup miss stands in `signoff/pending`, since
-main has not been built again since release-4.
+The ECO setup goal was judged on the corrected constraints a third time.
+Release-4's attempt ended at -0.281 ns (extracted), on the grouper's mean
+divider behind a `sdfxtp_1` that no step could size and a clock gate with
+0.86 ns of output slew. Release-5's rounds end at +0.062 ns, and the worst
+path is now a CORDIC stage's adder in lane 1 (10.5 ns of logic, most of its
+cells at size 4, launched 0.366 ns later than it is captured), where the
+rounds' sizing stopped. It is listed as missed, with +0.064 ns (release-3,
+on the old constraints) and +0.062 ns (release-5) its best figures.
+
+The table gives every target of the specification with the figure that
+runs release-3 and release-5 measured (sign-off, extracted parasitics,
+ss 1.60 V 100 C for setup, every corner for hold), base and ECO.
+
+| Target | Specification | Release 1.1 (release-3, `b1400ad`), base; ECO | Release 1.2 (release-5, `1c432c8`), base; ECO | Status |
+|---|---|---|---|---|
+| `clk_dfs` setup | 13.0208 ns base, 12.5 ns ECO, 0.38 ns uncertainty, 5% OCV | base +0.512 ns register to register, +0.058 ns worst (the `scan_out[7]` budget); ECO +0.153 ns and +0.064 ns | base +0.576 ns register to register, +0.407 ns worst (an address pin of the third record memory); ECO ECO +0.062 ns, register to register (a CORDIC stage in lane 1) | met |
+| `clk_reg` setup | 20 ns (50 MHz), asynchronous to `clk_dfs` | +5.688 ns at a `clk_reg` register; the same | +7.004 ns at a `clk_reg` register; the same | met |
+| Hold | 50 ps uncertainty, at ss, tt and ff | +0.185, +0.087, +0.037 ns; +0.184, +0.087, +0.036 ns | +0.288, +0.087, +0.051 ns; +0.292, +0.089, +0.051 ns | met |
+| Modes | functional, and scan shift at 20 MHz, judged at every corner | shift setup +0.058 ns and +0.064 ns (under the crossing bound), hold as functional, no hold check at 7 `scan_out` pins | shift setup +21.827 ns (both clocks at 50 ns, no exception), hold +0.051 ns at ff, `scan_out` hold +0.894 ns; the same in the ECO revision | met |
+| West edge, `seg*` inputs | 5.0 ns input delay | setup +4.269 ns, hold +0.272 ns; +3.748 ns, +0.273 ns | setup +4.148 ns, hold +0.239 ns; +3.628 ns, +0.239 ns | met |
+| East edge, `evt_*` outputs | 5.6 ns output delay | setup +3.893 ns, hold +0.445 ns; +3.372 ns, +0.445 ns | setup +3.885 ns, hold +0.354 ns; +3.366 ns, +0.354 ns | met |
+| North edge, `reg_*`, `rst_*`, `scan_*` | 9 ns input and output delay against `clk_reg`, `scan_out` within one `clk_reg` period in functional mode | setup +0.058 ns (`scan_out[7]`, crossing bound), +0.339 ns (`rst_reg_n`), +7.595 ns (`reg_*`); hold +0.136 ns; ECO the same but +0.064 ns | setup +6.523 ns (`scan_out[7]`, 20 ns bound), +6.477 ns (`rst_dfs_n`), +4.427 ns (`scan_*` inputs), +7.651 ns (`reg_*`); hold +0.116 ns; ECO the same | met |
+| Port-register skew | within 500 ps of the mean arrival (`clk_reg` 600 ps) | 0.289 ns (`clk_dfs`), 0.354 ns (`clk_reg`); the same | 0.279 ns, 0.315 ns; 0.280 ns, 0.315 ns | met |
+| Clock-pin slew | at most 150 ps at tt | 128.7 ps; the same | 130.1 ps; 130.1 ps | met |
+| Port buffers | a buffer at every switching port | 0 ports meet logic without a buffer | the same | met |
+| Slew, capacitance, fanout | 1.0 ns (constraints) and the Liberty limits | no miss; SRAM inputs up to 0.766 ns at ss | no miss; switching SRAM inputs at most 0.096 ns at ss (base), the same (ECO) | met |
+| Throughput | one sample a cycle a lane | 2.000 a cycle, 153.6 and 160 Msps | the same | met |
+| Pulse latency | fixed, at most 24 cycles, the same in both revisions | 20 cycles, spread 0 | the same | met |
+| Size | 37,000 cells estimated, about 71,000 planned, at most 74,000; `CORDIC_ITERATIONS` 10 to 14 | 10 iterations, 70,035 logic cells, 87,769 placed with taps and fill | 10 iterations, 70,035 logic cells, 86,377 placed with taps and fill | met |
+| Outline | rectangle 1.6:1, long side east to west, 45% starting utilization | 2,861.52 x 1,788.45 um, 1.6:1, 49.7% final | the same outline, 49.7% final | met |
+| Layers | met1 to met5, power grid on met4 and met5 | as specified | as specified | met |
+| Routing, DRC, LVS, antennas | no violation | 0 router violations, 0 DRC markers, LVS clean, no antenna violation | the same in both revisions | met |
+| Static IR drop | 3% a rail, 5 mW a macro | 0.211% (3.80 mV); 0.216% (3.88 mV), estimates | 0.210% (3.79 mV); 0.215% (3.87 mV), estimates | met |
+| Power | recorded | 110.8 mW on the workload at tt, 13.7 mW in the clock network, 59.6 mW in the SRAMs; 113.9, 14.2 and 60.6 mW (estimates) | 110.9, 13.7 and 59.6 mW; 113.9, 14.3 and 60.6 mW (estimates) | recorded |
+| Scan and clock gating | full scan, clock gating throughout | 8 chains, 7,502 flops, flushed on the final netlist | the same, flushed on both final netlists | met |
+| ECO change count | at most 4% of the frozen standard cells, all rounds | 40 of 87,769 (0.05%), all resized | 56 of 86,377 (0.06%): 48 resized, 8 added, none moved or removed | met |
+| Frozen function, macros, pins, outline | unchanged by the ECO | 0 changes each, final netlist equal to the frozen netlist and RTL | 0 changes each (logic, pins, pin order, outline) | met |
+| RTL against netlists | equivalence and the bench on the netlists | pass | pass | met |
+| Coverage and mutants | 90% of lines and branches; 85% of mutants, 70% in control | 97.8% and 97.2%; 100% and 90% | the same RTL and figures | met |
+| Hand-off constraints | plain SDC that a stock timer reads with the hand-off files | 3,167 port-path endpoints and 78 port-group slacks equal to sign-off within 1 ps in stock OpenSTA, both revisions | plain SDC for 2 modes and 3 corners, 48,920 port-path endpoints (shift mode now times every port) and 78 port-group slacks equal to sign-off within 1 ps in stock OpenSTA, both revisions | met |
+| Sign-off | SIGNOFF PASS at every target, own checks passing | SIGNOFF PASS, 8 and 7 own checks | SIGNOFF PASS, 9 and 8 own checks | met |
+
+Timing on paths that touch an SRAM, and the power and IR-drop figures, are
+estimates, because the macros' only view is typical and the block drives
+their inputs beyond its tables, by much less than before (see Open below,
+and the integration notes, section Figures that rest on the SRAMs' views).
+
+Builds repeat at a fixed thread count. Run repeat-2 built release 1.2's
+base revision a second time from the same inputs at 8 threads. Every
+database equals release-5's byte for byte from synthesis to the final
+routed database, except the placed database, where one flop is mirrored
+the other way (an `optimize_mirroring` tie); the clock tree stage mirrors
+again, and every later database is equal. The ECO rounds were not built
+twice, and GDS files differ in their date records.
 
 ## Release 1.1
 
@@ -97,6 +156,9 @@ from the pass's unrouted database on DRT-1231, and the flow's clock check
 counts clock pins only, with its stop on. A reviewer read the new clock plan
 against the requirements, and the six cases found are rows C1 to C6 of the
 design review.
+
+Release 1.2 supersedes it. To build release 1.1, check out `b1400ad` and
+run `make signoff` there.
 
 Both revisions are signed off. Run release-3 built both from a clean
 checkout of `b1400ad` with one `make -j3 signoff eco-report
@@ -136,44 +198,8 @@ IR drop 0.211% (0.215%). The setup goal at 12.5 ns is the one miss: after
 the ECO the worst path in both modes is the `scan_out[7]` budget, a port path
 that the clock period does not move and that the ECO's sizing did not reach.
 
-The table gives every target of the specification with the figure that run
-release-3 measured (sign-off, extracted parasitics, ss 1.60 V 100 C for
-setup, every corner for hold). Both columns come from commit `b1400ad`;
-release 1.0.1's figures for the same targets are in its record.
-
-| Target | Specification | Base, 76.8 MHz (release-3, `b1400ad`) | ECO, 80 MHz (release-3, `b1400ad`) | Status |
-|---|---|---|---|---|
-| `clk_dfs` setup | 13.0208 ns base, 12.5 ns ECO, 0.38 ns uncertainty, 5% OCV | +0.512 ns register to register, +0.058 ns worst (the `scan_out[7]` budget) | +0.153 ns register to register (grouper), +0.064 ns worst (the `scan_out[7]` budget) | met |
-| `clk_reg` setup | 20 ns (50 MHz), asynchronous to `clk_dfs` | +5.688 ns, worst at a `clk_reg` register | +5.688 ns | met |
-| Hold | 50 ps uncertainty, at ss, tt and ff | +0.185, +0.087, +0.037 ns | +0.184, +0.087, +0.036 ns | met |
-| Modes | functional, and scan shift at 20 MHz, judged at every corner | shift setup +0.058 ns, hold as functional | shift setup +0.064 ns, hold as functional | met |
-| West edge, `seg*` inputs | 5.0 ns input delay | setup +4.269 ns, hold +0.272 ns | setup +3.748 ns, hold +0.273 ns | met |
-| East edge, `evt_*` outputs | 5.6 ns output delay | setup +3.893 ns, hold +0.445 ns | setup +3.372 ns, hold +0.445 ns | met |
-| North edge, `reg_*`, `rst_*`, `scan_*` | 9 ns input and output delay against `clk_reg` | setup +0.058 ns (`scan_out[7]`), +0.339 ns (`rst_reg_n`), +7.595 ns (`reg_*`); hold +0.136 ns | setup +0.064 ns, +0.339 ns, +7.595 ns; hold +0.136 ns | met |
-| Port-register skew | within 500 ps of the mean arrival (`clk_reg` 600 ps) | 0.289 ns (`clk_dfs`), 0.354 ns (`clk_reg`) | 0.289 ns, 0.354 ns | met |
-| Clock-pin slew | at most 150 ps at tt | 128.7 ps | 128.7 ps | met |
-| Port buffers | a buffer at every switching port | 0 ports meet logic without a buffer | the same | met |
-| Slew, capacitance, fanout | 1.0 ns (constraints) and the Liberty limits | no miss; sign-off names 0.663 ns at an SRAM address pin, and the SRAM pin report finds 0.766 ns at a port 1 chip select (`csb1`) at ss | no miss; sign-off names 0.668 ns at an SRAM address pin | met |
-| Throughput | one sample a cycle a lane | 2.000 a cycle, 153.6 Msps | 2.000 a cycle, 160 Msps | met |
-| Pulse latency | fixed, at most 24 cycles, the same in both revisions | 20 cycles, spread 0 | 20 cycles, spread 0 | met |
-| Size | 37,000 cells estimated, about 71,000 planned, at most 74,000; `CORDIC_ITERATIONS` 10 to 14 | 10 iterations, 70,035 logic cells, 87,769 placed with taps and fill | 70,035 logic cells, 87,769 placed | met |
-| Outline | rectangle 1.6:1, long side east to west, 45% starting utilization | 2,861.52 x 1,788.45 um, 1.6:1, 49.7% final | unchanged (frozen check) | met |
-| Layers | met1 to met5, power grid on met4 and met5 | as specified | as specified | met |
-| Routing, DRC, LVS, antennas | no violation | 0 router violations, 0 DRC markers, LVS clean, no antenna violation | the same | met |
-| Static IR drop | 3% a rail, 5 mW a macro | 0.211% (3.80 mV), estimate | 0.216% (3.88 mV), estimate | met |
-| Power | recorded | 110.8 mW on the workload at tt, 13.7 mW of it in the clock network, 59.6 mW in the SRAMs (estimate) | 113.9 mW, 14.2 mW in the clock network, 60.6 mW in the SRAMs (estimate) | recorded |
-| Scan and clock gating | full scan, clock gating throughout | 8 chains, 7,502 flops, flushed on the final netlist | flushed on the final netlist | met |
-| ECO change count | at most 4% of the frozen standard cells, all rounds | | 40 of 87,769 (0.05%): 40 resized, none added or removed; sign-off counts 17 moved | met |
-| Frozen function, macros, pins, outline | unchanged by the ECO | | 0 changes each, final netlist equal to the frozen netlist and RTL | met |
-| RTL against netlists | equivalence and the bench on the netlists | pass | pass | met |
-| Coverage and mutants | 90% of lines and branches; 85% of mutants, 70% in control | 97.8% and 97.2%; 100% and 90% | the same RTL | met |
-| Hand-off constraints | plain SDC that a stock timer reads with the hand-off files | plain SDC for 2 modes and 3 corners, 3,167 port-path endpoints and 78 port-group slacks equal to sign-off within 1 ps in stock OpenSTA | the same, 3,167 endpoints and 78 port-group slacks within 1 ps | met |
-| Sign-off | SIGNOFF PASS at every target, own checks passing | SIGNOFF PASS, 8 of 8 own checks pass | SIGNOFF PASS, 7 of 7 own checks pass | met |
-
-Timing on paths that touch an SRAM, and the power and IR-drop figures, are
-estimates, because the macros' only view is typical and the block drives
-their inputs far beyond its tables (see Open below, and the integration
-notes, section Figures that rest on the SRAMs' views).
+Release 1.1's figure for every target of the specification stands beside
+release 1.2's in the table above.
 
 ## Release 1.0.1
 
@@ -204,12 +230,13 @@ with the sign-off report as their reason (the constant registers that failed
 the rtl check, and the lag product's stages at 12.5 ns), as the
 specification's RTL freeze section records. The netlist is frozen: the
 frozen design is the base revision that `make` builds from the flow and RTL
-of commit `b1400ad` (release-3, release 1.1), and the ECO rounds start from
-its routed database, `build/petrolia_dfs/final.odb`. Release 1.0.1's frozen
-design was release-2's, built from `5ebf167`. The base flow changed after
-each freeze only for a reason recorded in the specification's netlist
-freeze section: a placement crash, a routed-repair retry that left router
-violations, and release 1.1's clock trees.
+of commit `1c432c8` (release-5, release 1.2), and the ECO rounds start from
+its routed database, `build/petrolia_dfs/final.odb`. Release 1.1's frozen
+design was release-3's, built from `b1400ad`, and release 1.0.1's was
+release-2's, built from `5ebf167`. The base flow changed after each freeze
+only for a reason recorded in the specification's netlist freeze section: a
+placement crash, a routed-repair retry that left router violations, release
+1.1's clock trees, and release 1.2's constraints and SRAM pin cells.
 
 Closed:
 
@@ -218,108 +245,101 @@ Closed:
   the RTL and on the synthesized and final netlists, with a throughput of 2.0
   and a fixed latency of 20 cycles.
 - Mutants and coverage, both in CI. The rtl check passes.
-- Release 1.1: one `make signoff` from a clean checkout of `b1400ad` built
-  and judged both revisions (run release-3), once the stale pending row was
-  removed. The base revision at 76.8 MHz is signed off with every check
-  passing; the flow builds both clock trees itself and finishes on the
-  routed database with a repair stage (`flow/repair_routed.tcl`) that splits
-  clock leaves over the slew limit, buffers clock gates over it, resizes the
-  drivers of slew misses and repairs hold at every corner in both modes.
+- Release 1.2: one `make signoff` from a clean checkout of `1c432c8` built
+  and judged both revisions (run release-5). The base revision at 76.8 MHz
+  is signed off with every check passing. The constraints bind as the
+  timing plan says, every switching SRAM input is within 0.15 ns at ss in
+  both revisions, and the flow builds both clock trees itself and finishes
+  on the routed database with a repair stage (`flow/repair_routed.tcl`).
 - The 80 MHz ECO revision: two rounds in `eco/` on a copy of the frozen
-  database (delay cells relieved on the worst paths, then sizing), signed off
-  with 40 changed cells.
+  database (delay cells relieved on the worst paths, then sizing), signed
+  off with 56 changed cells.
 - The own checks on the final layout of each revision: pin order, four-state
-  reset simulation, scan flush, SRAM power and the hand-off SDC, with the
-  feed points and floorplan on the base, and the SRAM pin report.
-- Release 1.1's clock goals but one (see the goals table): the `clk_dfs`
-  arrival spread, the clock buffer and hold delay cell counts, clock and
-  total power, and the SRAM clock pins' lead. The flow's clock check counts
-  the clock pins of registers, gates and SRAMs only, its stop is on, and
-  release-3 passed it without help (worst 141 ps at the typical corner).
-- The routed repair routes each pass in a session of its own and, on
-  DRT-1231, starts again from the pass's unrouted database, as the ECO
-  rounds do (run repair-1; release-3 met no DRT-1231).
+  reset simulation, scan flush, SRAM power, the hand-off SDC, the port
+  bindings and the SRAM pins, with the feed points and floorplan on the base.
+- Release 1.2's goals and release 1.1's goals but two (see the goals
+  table). The flow's clock check counts the clock pins of registers, gates
+  and SRAMs only, its stop is on, and release-5 passed it without help.
 - The hand-off SDC of both revisions, read by a stock `sta` outside the
   checkout with the hand-off netlist, the kit's Liberty and the hand-off
   SPEF, gives the sign-off's slack at every port-path endpoint within 1 ps
   at every corner and in both modes (`scripts/handoff_sdc.py`, run by
   `make signoff`).
-- Release 1.0.1: commit `5ebf167`, run release-2. Release 1.0: commit
-  `3656600`, run release-1; its placement stage can abort, so it needs
-  release 1.0.1's fix to build reliably.
+- The mean `clk_reg` latency in the integration notes against the
+  reference register of the hand-off SDC, seen in the constraint review:
+  release 1.1's commit carried release 1.0.1's figure (2.064 ns), and the
+  reference's 2.668 ns is its late arrival with the 5% late derate. Without
+  the derate it is 2.540 ns (2.668/1.05, and 2.414/0.95 from the early
+  arrival) against release-3's mean of 2.530 ns. In release-5 the reference
+  `u_port.port_address[1]_reg` arrives at 2.575 ns late and 2.330 ns early,
+  2.452 ns without derate, against a mean of 2.484 ns. These figures were
+  read from the hand-off SDC headers and the sign-off report, not timed
+  again.
+- Release 1.1: commit `b1400ad`, run release-3. Release 1.0.1: commit
+  `5ebf167`, run release-2. Release 1.0: commit `3656600`, run release-1;
+  its placement stage can abort, so it needs release 1.0.1's fix to build
+  reliably.
 
 Open:
 
-- Release 1.1's ECO revision has +0.064 ns of setup at 12.5 ns in both modes,
-  short of release 1.1's goal of +0.100 ns. Its worst path, the `scan_out[7]`
-  budget, was held to 3.12 ns by a crossing bound that should not have
-  applied to it (design review row K1); under main's constraints that path
-  has its 20 ns bound. The goal's third attempt, release-4 on the corrected
-  constraints, missed it by more (-0.226 ns, see above).
-- Release 1.2 is not declared: in release-4 four SRAM clock pins lost their
-  lead after routing, and the ECO revision missed setup at 12.5 ns (see
-  Work toward release 1.2). The flow change for the first was judged on a
-  development build only.
+- Two goals of release 1.1 are missed in release 1.2 (see the goals
+  table): the ECO setup margin at 12.5 ns (+0.062 ns against +0.100 ns,
+  after three attempts) and the SRAM clock lead at one pin (0.166 ns from
+  the plan against 0.15 ns, the second miss in release 1.2's builds).
 - Shift mode now checks hold between the two clocks and at the reset ports,
   although the tester holds the resets and the synchronizers' values do not
   matter during shift (design review rows K3 and K4). The shift-hold stage
   repairs these paths with delay cells.
-- The integration notes give a mean `clk_reg` latency of 2.064 ns at ss for
-  release 1.1, while the reference register that the constraints pick in a
-  stock `sta` arrives at 2.668 ns. This was seen in the constraint review and
-  not looked into.
-- That builds repeat was shown for release 1.0.1's flow (repeat-1: every
-  database from the clock tree stage on equal to release-2's at 8 threads).
-  Release 1.1's flow has not been built twice. For main's flow, release-4's
-  databases from synthesis to global route equal byte for byte those of the
-  development build trial-18, built from the same inputs at 8 threads;
-  routing and the later stages have not been built twice.
-- The placed database does not repeat exactly. repeat-1 and release-2
-  differ in the orientation of one buffer (`wire6303`, S against FS), as
-  release-1 and trial-13 did. In OpenROAD's public source,
-  `optimize_mirroring` orders its candidates through a hash map keyed by
-  net addresses and an unstable sort, so ties follow the heap of the
-  session. The clock tree stage mirrors again, and every later stage
-  repeats. The flow was not changed for it.
+- The placed database does not repeat exactly: release-5 and repeat-2
+  differ in the orientation of one flop (`u_scorer.new_width[5]_reg`, FN
+  against N), and repeat-1 and release-2 differed in one buffer's. In
+  OpenROAD's public source, `optimize_mirroring` orders its candidates
+  through a hash map keyed by net addresses and an unstable sort, so ties
+  follow the heap of the session. The clock tree stage mirrors again, and
+  every later stage repeats. The flow was not changed for it. The ECO
+  rounds have not been built twice from the same inputs.
 - The GDS writer puts the date into the GDS header records, so two builds'
   GDS files differ in those bytes.
-- The sign-off's count of excepted endpoints is 1,508 in release-3 against
-  1,510 in release-2, with the same 14 exceptions; the cause of the
-  difference was not looked into.
+- The sign-off's count of excepted endpoints is 772 in release-5's base
+  against 1,508 in release-3 (13 exceptions against 14), since the crossing
+  bounds now end at registers and gate enables and shift mode has none. The
+  count was not broken down further.
 - Port 1 of the record and burst macros is tied off, yet its `clk1` is
   clocked through a pin buffer (five buffers), because the RTL's SRAM
   wrappers connect it (design review case C6).
 - The `p16` half of each fit window word is written but never read.
 - `scan_out` is unknown in functional mode until a pattern has been shifted.
 - Figures that touch an SRAM are estimates. The macros' only view is
-  typical, and its tables cover input slews of 0.00125 to 0.04 ns, while
-  release 1.1's SRAM inputs see up to 0.766 ns at ss (a port 1 chip select;
-  release 1.0.1: 0.991 ns at a write enable), 0.489 ns at tt and 0.350 ns
-  at ff, so every SRAM setup, hold and access time is extrapolated. Main's
-  flow drives them from beside their pins, at most 0.094 ns at ss and
-  0.058 ns at tt in release-4, still beyond the tables' last point.
-  The loads on the SRAM outputs (up to 27.1 fF) lie inside the tables. DRC
+  typical, and its tables cover input slews of 0.00125 to 0.04 ns. Release
+  1.2 drives the switching SRAM inputs at up to 0.096 ns at ss and 0.058 ns
+  at tt (release 1.1: 0.766 and 0.489 ns), still beyond the tables' last
+  point, so every SRAM setup, hold and access time is extrapolated. The
+  loads on the SRAM outputs (up to 27.1 fF) lie inside the tables. DRC
   density was not checked.
 - Release 1.1 fails the SRAM pin check, which holds every switching SRAM
   input, the clock pins included, to 0.15 ns at ss: 299 of its 313 switching
-  inputs miss it in each mode of both revisions. Release-4's base passes it.
+  inputs miss it in each mode of both revisions.
 - Two of the 20 control mutants survive, each a lost reset
   (`u_lane1.u_frequency.partial_valid` and the output flop of
   `u_regs.u_reg_reset_sync`). Both flops load a value that is held reset at
   the first clock edge inside a reset, so only a reset shorter than one
   clock period, which the specification does not allow, could show them.
   No test was added for them.
-- Since release 1.1 the routed repair, the clock goals and the hand-off
-  scripts use shared code, and run mend-1 showed that they give release-3's
-  results on its databases and hand-off files. The ECO rounds now bar
-  `clkbuf` cells, which changes three of release-3's 40 ECO cells (`buf_2`
-  and `buf_4` in place of `clkbuf_2` and `clkbuf_4`). Release-4 built both
-  revisions with these changes.
+- Code left to mend, for the next flow change: the SRAM pin cells
+  (`drive_macro_inputs`, `tie_macro_inputs`, `buffer_macro_clocks`) and
+  `clock_buffer` each repeat "make a cell, give it a net of its own, move
+  the pin onto it"; `scripts/check_floorplan.py` keeps `covered` beside
+  `covered_together`, and its `subtract` repeats the blockage split that
+  `flow/floorplan.tcl` makes; the pocket boxes are derived from the row
+  names both in `legalize` and in the floorplan check.
+- The ECO's `remove_fillers` also strips the pocket fill, and its
+  legalization could then use pocket sites. This was not observed.
 - What the sign-off reports as left out: the rtl check rests on 20,000
   random cycles for 89 of 23,452 compare points in each revision,
   equivalence is compared with `scan_en` and `scan_mode` low and without
   `scan_out`, the SRAMs are black boxes in LVS, glitch power is left out,
-  and the shift mode was not searched for crossings.
+  and the crossing search takes `scan_en` and the scan inputs as 0, so
+  paths along the scan chains are not searched.
 
 ## Using the repository
 
