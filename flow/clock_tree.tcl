@@ -71,15 +71,18 @@ proc buffer_slow_gate_outputs {limit} {
   set slow [lmap gate [instances_of *dlclkp*] {
     expr {[pin_slew [sta::find_pin "[$gate getName]/GCLK"] typical] > $limit ? $gate : [continue]}
   }]
-  foreach gate $slow {
-    set output [$gate findITerm GCLK]
-    set gated [$output getNet]
-    set leaves [lmap load [$gated getITerms] { expr {[$load isInputSignal] ? [list $load 0 0] : [continue]} }]
-    lassign [$output getAvgXY] found x y
-    set prefix clock_[regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]
-    move_pins $leaves [clock_buffer sky130_fd_sc_hd__clkbuf_16 ${prefix}_root [list $x $y] $gated]
-  }
+  foreach gate $slow { drive_from_root $gate }
   return [llength $slow]
+}
+
+# Move every load of a clock gate's output onto a clkbuf_16 beside the gate
+proc drive_from_root {gate} {
+  set output [$gate findITerm GCLK]
+  set gated [$output getNet]
+  set loads [lmap load [$gated getITerms] { expr {[$load isInputSignal] ? [list $load 0 0] : [continue]} }]
+  lassign [$output getAvgXY] found x y
+  set prefix clock_[regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]
+  move_pins $loads [clock_buffer sky130_fd_sc_hd__clkbuf_16 ${prefix}_root [list $x $y] $gated]
 }
 
 proc move_pins {items net} {
@@ -149,11 +152,7 @@ proc build_clock_tree {port size span depth extra} {
     set prefix clock_[regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]
     set levels [build_branches $gated [build_leaves $gated $size $span $prefix] 6 [expr {2 * $span}] sky130_fd_sc_hd__clkbuf_16 ${prefix}_branch]
     # Let a buffer beside the gate drive the branches, since the gate alone gave them over 1 ns of slew
-    if {$levels} {
-      set branches [lmap load [$gated getITerms] { expr {[$load isInputSignal] ? [list $load 0 0] : [continue]} }]
-      lassign [[$inst findITerm GCLK] getAvgXY] found x y
-      move_pins $branches [clock_buffer sky130_fd_sc_hd__clkbuf_16 ${prefix}_root [list $x $y] $gated]
-    }
+    if {$levels} { drive_from_root $inst }
     lappend sinks [lindex [located [list $iterm]] 0]
   }
 

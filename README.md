@@ -99,7 +99,7 @@ ss 1.60 V 100 C for setup, every corner for hold), base and ECO.
 
 | Target | Specification | Release 1.1 (release-3, `b1400ad`), base; ECO | Release 1.2 (release-5, `1c432c8`), base; ECO | Status |
 |---|---|---|---|---|
-| `clk_dfs` setup | 13.0208 ns base, 12.5 ns ECO, 0.38 ns uncertainty, 5% OCV | base +0.512 ns register to register, +0.058 ns worst (the `scan_out[7]` budget); ECO +0.153 ns and +0.064 ns | base +0.576 ns register to register, +0.407 ns worst (an address pin of the third record memory); ECO ECO +0.062 ns, register to register (a CORDIC stage in lane 1) | met |
+| `clk_dfs` setup | 13.0208 ns base, 12.5 ns ECO, 0.38 ns uncertainty, 5% OCV | base +0.512 ns register to register, +0.058 ns worst (the `scan_out[7]` budget); ECO +0.153 ns and +0.064 ns | base +0.576 ns register to register, +0.407 ns worst (an address pin of the third record memory); ECO +0.062 ns register to register (a CORDIC stage in lane 1) | met |
 | `clk_reg` setup | 20 ns (50 MHz), asynchronous to `clk_dfs` | +5.688 ns at a `clk_reg` register; the same | +7.004 ns at a `clk_reg` register; the same | met |
 | Hold | 50 ps uncertainty, at ss, tt and ff | +0.185, +0.087, +0.037 ns; +0.184, +0.087, +0.036 ns | +0.288, +0.087, +0.051 ns; +0.292, +0.089, +0.051 ns | met |
 | Modes | functional, and scan shift at 20 MHz, judged at every corner | shift setup +0.058 ns and +0.064 ns (under the crossing bound), hold as functional, no hold check at 7 `scan_out` pins | shift setup +21.827 ns (both clocks at 50 ns, no exception), hold +0.051 ns at ff, `scan_out` hold +0.894 ns; the same in the ECO revision | met |
