@@ -18,7 +18,7 @@ proc buffered_root {net} {
 # alone; the gate's inputs are a single enable and the clock.
 proc place_clock_gates {} {
   set moved 0
-  foreach gate [instances_of *dlclkp*] {
+  foreach gate [register_clock_gates] {
     set net [[$gate findITerm GCLK] getNet]
     if {$net eq "NULL"} continue
     set xs {}

@@ -43,12 +43,13 @@ proc pin_slew {pin corner} {
 # Drive each clock gate whose clock pin is over limit (ns) at the typical corner from a clkbuf_16 beside it;
 # returns the number of buffers added
 # A gate hangs on a tap net that can reach 1 mm, which gave its clock pin up to 240 ps at the typical corner.
+# The gates beside the SRAM pins are left out, since each hangs on a clkbuf_16 at the end of its delay chain.
 proc buffer_slow_gates {limit prefix} {
   set block [ord::get_db_block]
   set count 0
   # Measure every gate before changing any net: a changed net loses its estimated parasitics, and in
   # trial-17 two gates sharing a tap net with a buffered gate read under the limit that way.
-  set slow [lmap gate [instances_of *dlclkp*] {
+  set slow [lmap gate [register_clock_gates] {
     expr {[pin_slew [sta::find_pin "[$gate getName]/CLK"] typical] > $limit ? $gate : [continue]}
   }]
   foreach gate $slow {
@@ -68,7 +69,7 @@ proc buffer_slow_gates {limit prefix} {
 # A gate may drive up to six leaves over twice the leaf span itself. On trial-19's tree 20 gates were over
 # 0.3 ns there (up to 0.75 ns at the slow corner), and their registers were the latest of the tree.
 proc buffer_slow_gate_outputs {limit} {
-  set slow [lmap gate [instances_of *dlclkp*] {
+  set slow [lmap gate [register_clock_gates] {
     expr {[pin_slew [sta::find_pin "[$gate getName]/GCLK"] typical] > $limit ? $gate : [continue]}
   }]
   foreach gate $slow { drive_from_root $gate }
@@ -135,7 +136,7 @@ proc build_leaves {net size span prefix} {
 # Every register sits two cells below a tap of an H-tree over the band between the macro rows, a clock
 # gate and a leaf, or for ungated registers a buffer of the tap and a leaf. A gate whose leaves are many
 # or far apart drives them through a buffer and branches, and the balance feeds it from a level higher.
-# The extra sinks (the SRAM pin buffers) hang on the taps directly. A tree of no depth drives its sinks
+# The extra sinks (the clock gates of the SRAM pins) hang on the taps directly. A tree of no depth drives its sinks
 # through branches from the pin buffer.
 proc build_clock_tree {port size span depth extra} {
   set block [ord::get_db_block]
@@ -409,40 +410,37 @@ proc sink_pins {port} {
   return $found
 }
 
-# Take the buffer beside every SRAM clock pin off the clock net, left unfed; returns the buffers' inputs with
-# their locations
-proc macro_pin_buffers {} {
+# Take the clock gate beside every SRAM clock pin off the clock net, left unfed; returns the gates' clock
+# inputs with their locations
+proc macro_pin_gates {} {
+  set block [ord::get_db_block]
   set inputs {}
-  foreach inst [instances_of sky130_sram_*] {
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getName] ni {clk0 clk1} || [$iterm getNet] eq "NULL"} continue
-      set buffer [net_driver_inst [$iterm getNet]]
-      if {$buffer eq "" || ![string match *clkbuf* [[$buffer getMaster] getName]]} {
-        fail "[$inst getName]/[[$iterm getMTerm] getName] has no clock buffer beside it"
-      }
-      set input [$buffer findITerm A]
-      $input disconnect
-      lassign [$iterm getAvgXY] found x y
-      lappend inputs [list $input $x $y]
-    }
+  foreach name [macro_clock_gates] {
+    set input [[$block findInst $name] findITerm CLK]
+    $input disconnect
+    lassign [$input getAvgXY] found x y
+    lappend inputs [list $input $x $y]
   }
-  puts "Clock tree: [llength $inputs] SRAM clock pins behind buffers of their own"
+  if {[llength $inputs] != 2 * [llength [instances_of sky130_sram_*]]} {
+    fail "[llength $inputs] SRAM clock pins have a clock gate beside them, not every pin"
+  }
+  puts "Clock tree: [llength $inputs] SRAM clock pins behind clock gates of their own"
   return $inputs
 }
 
-# Set the delay in front of each SRAM pin buffer so that its pin leads the register mean by the offset at
-# the slow corner, taking the chain off and building it again from the tap in each round
+# Set the delay in front of each SRAM pin's clock gate so that its pin leads the register mean by the offset
+# at the slow corner, taking the chain off and building it again from the tap in each round
 proc balance_macro_sinks {port offset tolerance rounds} {
   set block [ord::get_db_block]
-  set buffers [lmap inst [$block getInsts] { expr {[regexp {^clock_.*_clk[01]$} [$inst getName]] ? $inst : [continue]} }]
+  set gates [lmap name [macro_clock_gates] { $block findInst $name }]
   for {set round 1} {$round <= $rounds} {incr round} {
     lassign [::clock_arrival::measure $port] name pins means
     set mean [dict get $means slow]
     set errors {}
     set changes 0
-    foreach buffer $buffers {
+    foreach gate $gates {
       set pin ""
-      foreach load [[[$buffer findITerm X] getNet] getITerms] {
+      foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[[$load getInst] isBlock]} { set pin $load }
       }
       set error [expr {[slow_arrival_of $port $pin] - $mean - $offset}]
@@ -451,7 +449,7 @@ proc balance_macro_sinks {port offset tolerance rounds} {
       if {abs($error) <= $tolerance && $round > 1} continue
 
       # Find the chain's delay, then take it off
-      set input [$buffer findITerm A]
+      set input [$gate findITerm CLK]
       set end [slow_arrival_of $port $input]
       set cells {}
       set driver [net_driver_inst [$input getNet]]
@@ -484,7 +482,7 @@ proc balance_macro_sinks {port offset tolerance rounds} {
       if {[$input getNet] ne "NULL"} { $input disconnect }
       $input connect $tap
 
-      # Build it again, ending in a clkbuf_16 that drives the net to the pin buffer
+      # Build it again, ending in a clkbuf_16 that drives the net to the pin's clock gate
       # The legalizer takes the chain to the core's rows, up to 500 um from a pin that faces the core's edge,
       # and in the first build of release 1.2 a delay cell at the end of that net left four pins 0.36 to
       # 0.51 ns late after routing, though on time at the clock tree stage. The buffer's own 0.2 ns or so comes

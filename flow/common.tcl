@@ -136,6 +136,25 @@ proc legalize {} {
 }
 
 # Instance that drives a net, or empty
+# Names of the clock gates beside the SRAM clock pins, which the register trees leave alone
+proc macro_clock_gates {} {
+  set names {}
+  foreach inst [instances_of sky130_sram_*] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {clk0 clk1} || [$iterm getNet] eq "NULL"} continue
+      set driver [net_driver_inst [$iterm getNet]]
+      if {$driver ne "" && [string match *dlclkp* [[$driver getMaster] getName]]} { lappend names [$driver getName] }
+    }
+  }
+  return $names
+}
+
+# Clock gates of register banks
+proc register_clock_gates {} {
+  set macro_gates [macro_clock_gates]
+  lmap gate [instances_of *dlclkp*] { expr {[$gate getName] in $macro_gates ? [continue] : $gate} }
+}
+
 proc net_driver_inst {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }

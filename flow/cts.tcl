@@ -32,11 +32,11 @@ report_worst_slack -max
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 
-# Drive each gated clock from the strongest clock gate
+# Drive each gated register bank from the strongest clock gate
 # The wrapper instantiates sdlclkp_1, which gave clock pins behind small gates over 150 ps of slew
-# at the typical corner.
+# at the typical corner. A gate beside an SRAM clock pin drives that pin alone and keeps its size.
 set strong_gate [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-set gates [instances_of sky130_fd_sc_hd__sdlclkp_1]
+set gates [lmap gate [register_clock_gates] { expr {[string match *sdlclkp_1 [[$gate getMaster] getName]] ? $gate : [continue]} }]
 foreach inst $gates { $inst swapMaster $strong_gate }
 puts "Clock gates: [llength $gates] resized to sdlclkp_4"
 estimate_parasitics -placement
@@ -69,7 +69,7 @@ estimate_parasitics -placement
 # from the registers up.
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set leaf_span [expr {round($::env(CTS_LEAF_SPAN) * $micron)}]
-set macro_pins [macro_pin_buffers]
+set macro_pins [macro_pin_gates]
 build_clock_tree clk_dfs $::env(CTS_LEAF_SIZE) $leaf_span $::env(CTS_TREE_DEPTH) $macro_pins
 build_clock_tree clk_reg $::env(CTS_LEAF_SIZE) $leaf_span 0 {}
 puts "Clock tree: $::clock_tree_buffers buffers"

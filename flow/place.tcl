@@ -12,9 +12,9 @@ read_db $results/4_pdn.odb
 # slow corner against tables that end at 0.04 ns. The cells are made before the timing views are read,
 # since the timer left tie cells made later without a constant value and their pins unconstrained.
 macro_rows 40
+place_macro_clock_gates
 drive_macro_inputs sky130_fd_sc_hd__buf_4
 tie_macro_inputs
-buffer_macro_clocks sky130_fd_sc_hd__clkbuf_16
 
 read_timing
 set ::env(CLK_DFS_PERIOD) $::env(CLK_DFS_TARGET)

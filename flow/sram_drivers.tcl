@@ -127,11 +127,17 @@ proc drive_macro_inputs {master} {
 
 # Give every tied SRAM input a tie cell of its own beside it, which the tie repair leaves alone
 proc tie_macro_inputs {} {
+  lassign [tie_pins [macro_inputs]] count farthest
+  puts [format "SRAM inputs: %d tied from a tie cell beside them, at most %.1f um away" $count $farthest]
+}
+
+# Give each tied pin of the list a tie cell of its own beside it; returns the count and the farthest distance
+proc tie_pins {iterms} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
   set count 0
   set farthest 0.0
-  foreach iterm [macro_inputs] {
+  foreach iterm $iterms {
     set net [$iterm getNet]
     set driver [net_driver_inst $net]
     if {$driver eq "" || ![is_tie $driver]} continue
@@ -154,31 +160,32 @@ proc tie_macro_inputs {} {
     $own setDoNotTouch 1
     incr count
   }
-  puts [format "SRAM inputs: %d tied from a tie cell beside them, at most %.1f um away" $count $farthest]
+  return [list $count $farthest]
 }
 
-# Drive every SRAM clock pin from a clock buffer beside it, named as the clock tree's balance expects
-proc buffer_macro_clocks {master} {
-  set block [ord::get_db_block]
-  set cell [[ord::get_db] findMaster $master]
+# Place the clock gate of every SRAM clock pin beside it, and tie its constant inputs there
+# The wrappers gate each port's clock by its accesses, so the gate takes the place of a pin buffer.
+proc place_macro_clock_gates {} {
   set count 0
   set farthest 0.0
+  set tied {}
   foreach inst [instances_of sky130_sram_*] {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] ni {clk0 clk1} || [$iterm getNet] eq "NULL"} continue
-      set name [macro_pin_name clock $iterm]
-      set buffer [odb::dbInst_create $block $cell $name]
-      set output [odb::dbNet_create $block ${name}_net]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $output
-      [$buffer findITerm X] connect $output
-      set farthest [expr {max($farthest, [place_beside $buffer $iterm])}]
+      set net [$iterm getNet]
+      set gate [net_driver_inst $net]
+      if {$gate eq "" || ![string match *dlclkp* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+        fail "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate of its own"
+      }
+      $net setSigType CLOCK
+      set farthest [expr {max($farthest, [place_beside $gate $iterm])}]
+      foreach pin {GATE SCE} { lappend tied [$gate findITerm $pin] }
       incr count
     }
   }
-  puts [format "SRAM clocks: %d pins driven from %s beside them, at most %.1f um away" $count $master $farthest]
+  puts [format "SRAM clocks: %d pins driven from a clock gate beside them, at most %.1f um away" $count $farthest]
+  lassign [tie_pins $tied] count farthest
+  puts [format "SRAM clocks: %d gate inputs tied from a tie cell beside them, at most %.1f um away" $count $farthest]
 }
 
 # Let the legalizer move the SRAM tie cells that stand in the core's rows, so that it keeps their padding

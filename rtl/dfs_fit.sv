@@ -55,14 +55,18 @@ module dfs_fit (
   // Fit window memory
   // The read runs two stages ahead of the write, so the word read for a sample is
   // the one it will overwrite, and the two ports never address one word in a cycle.
-  dfs_sram_256x32 u_window (
+  dfs_sram_256x32 #(
+    .PORT0_READS (1'b0)
+  ) u_window (
     .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .p0_select (in_valid),
     .p0_write  (1'b1),
     .p0_addr   (write_pointer),
     .p0_wdata  ({in_power, in_freq}),
     .p0_rdata  (),
-    .p1_select (1'b1),
+    .p1_select (lookahead_valid),
     .p1_addr   (read_pointer),
     .p1_rdata  (old_word)
   );

@@ -184,12 +184,14 @@ module dfs_record_writer (
 
   for (genvar word = 0; word < 3; word++) begin : g_memory
     dfs_sram_512x32 u_memory (
-      .clk    (clk),
-      .select (memory_select[word]),
-      .write  (write_enable),
-      .addr   (memory_addr),
-      .wdata  (write_record[32 * word +: 32]),
-      .rdata  (memory_rdata[32 * word +: 32])
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .select  (memory_select[word]),
+      .write   (write_enable),
+      .addr    (memory_addr),
+      .wdata   (write_record[32 * word +: 32]),
+      .rdata   (memory_rdata[32 * word +: 32])
     );
   end
 

@@ -236,8 +236,12 @@ module dfs_scorer (
   end
 
   for (genvar word = 0; word < 2; word++) begin : g_memory
-    dfs_sram_256x32 u_memory (
+    dfs_sram_256x32 #(
+      .PORT1_USED (1'b0)
+    ) u_memory (
       .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .p0_select (memory_select[word]),
       .p0_write  (accept),
       .p0_addr   (memory_addr),

@@ -1,6 +1,8 @@
 // Pulse record memory slice
 module dfs_sram_512x32 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        select,
   input  logic        write,
   input  logic [8:0]  addr,
@@ -8,26 +10,64 @@ module dfs_sram_512x32 (
   output logic [31:0] rdata
 );
 
+  logic        macro_clk;
+  logic        idle_clk;
+  logic        read_issued;
+  logic        capture_clk;
   logic [31:0] dout;
   logic [31:0] unused_dout;
 
-  // Tie off the read-only port, keeping its clock pin on the clock so that no macro pin is unclocked
+  // Clock the macro only in the cycles that access it
+  dfs_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (select),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
+  // Keep the read-only port's clock behind a gate that never opens
+  // The timer counts a clock pin tied to a constant as an unclocked register pin, so clk1 stays on the
+  // clock tree and toggles only during scan shift.
+  dfs_clock_gate u_idle_gate (
+    .clk         (clk),
+    .enable      (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (idle_clk)
+  );
+
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (macro_clk),
     .csb0   (~select),
     .web0   (~write),
     .wmask0 (4'hf),
     .addr0  (addr),
     .din0   (wdata),
     .dout0  (dout),
-    .clk1   (clk),
+    .clk1   (idle_clk),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  (unused_dout)
   );
 
+  // Follow each read to the cycle its data returns
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= select & ~write;
+    end
+  end
+
+  dfs_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
   // Capture read data at the pins
-  always_ff @(posedge clk) begin
+  // The macro drives dout after the falling edge, so these registers get half a cycle.
+  always_ff @(posedge capture_clk) begin
     rdata <= dout;
   end
 
