@@ -127,17 +127,11 @@ proc drive_macro_inputs {master} {
 
 # Give every tied SRAM input a tie cell of its own beside it, which the tie repair leaves alone
 proc tie_macro_inputs {} {
-  lassign [tie_pins [macro_inputs]] count farthest
-  puts [format "SRAM inputs: %d tied from a tie cell beside them, at most %.1f um away" $count $farthest]
-}
-
-# Give each tied pin of the list a tie cell of its own beside it; returns the count and the farthest distance
-proc tie_pins {iterms} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
   set count 0
   set farthest 0.0
-  foreach iterm $iterms {
+  foreach iterm [macro_inputs] {
     set net [$iterm getNet]
     set driver [net_driver_inst $net]
     if {$driver eq "" || ![is_tie $driver]} continue
@@ -160,15 +154,14 @@ proc tie_pins {iterms} {
     $own setDoNotTouch 1
     incr count
   }
-  return [list $count $farthest]
+  puts [format "SRAM inputs: %d tied from a tie cell beside them, at most %.1f um away" $count $farthest]
 }
 
-# Place the clock gate of every SRAM clock pin beside it, and tie its constant inputs there
+# Place the clock gate of every SRAM clock pin beside it
 # The wrappers gate each port's clock by its accesses, so the gate takes the place of a pin buffer.
 proc place_macro_clock_gates {} {
   set count 0
   set farthest 0.0
-  set tied {}
   foreach inst [instances_of sky130_sram_*] {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] ni {clk0 clk1} || [$iterm getNet] eq "NULL"} continue
@@ -179,13 +172,10 @@ proc place_macro_clock_gates {} {
       }
       $net setSigType CLOCK
       set farthest [expr {max($farthest, [place_beside $gate $iterm])}]
-      foreach pin {GATE SCE} { lappend tied [$gate findITerm $pin] }
       incr count
     }
   }
   puts [format "SRAM clocks: %d pins driven from a clock gate beside them, at most %.1f um away" $count $farthest]
-  lassign [tie_pins $tied] count farthest
-  puts [format "SRAM clocks: %d gate inputs tied from a tie cell beside them, at most %.1f um away" $count $farthest]
 }
 
 # Let the legalizer move the SRAM tie cells that stand in the core's rows, so that it keeps their padding

@@ -18,6 +18,7 @@ module dfs_sram_256x32 #(
 
   logic        p0_clk;
   logic        p1_clk;
+  logic        port0_read_issued;
   logic [31:0] p0_dout;
   logic [31:0] p1_dout;
 
@@ -29,12 +30,12 @@ module dfs_sram_256x32 #(
     .gated_clk   (p0_clk)
   );
 
-  // An unused port keeps its clock behind a gate that never opens
-  // The timer counts a clock pin tied to a constant as an unclocked register pin, so clk1 stays on the
-  // clock tree and toggles only during scan shift.
+  // Clock an unused port only in the cycle after a port 0 read
+  // The timer counts a clock pin tied to a constant as an unclocked register pin, so clk1 stays clocked,
+  // with csb1 held high, at the rate of the reads.
   dfs_clock_gate u_port1_gate (
     .clk         (clk),
-    .enable      (PORT1_USED ? p1_select : 1'b0),
+    .enable      (PORT1_USED ? p1_select : port0_read_issued),
     .test_enable (scan_en),
     .gated_clk   (p1_clk)
   );
@@ -56,20 +57,19 @@ module dfs_sram_256x32 #(
   // Capture read data at the pins, clocked only in the cycle that a read returns
   // The macro drives dout after the falling edge, so these registers get half a cycle.
   if (PORT0_READS) begin : g_port0_read
-    logic read_issued;
     logic capture_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        read_issued <= 1'b0;
+        port0_read_issued <= 1'b0;
       end else begin
-        read_issued <= p0_select & ~p0_write;
+        port0_read_issued <= p0_select & ~p0_write;
       end
     end
 
     dfs_clock_gate u_capture_gate (
       .clk         (clk),
-      .enable      (read_issued),
+      .enable      (port0_read_issued),
       .test_enable (scan_en),
       .gated_clk   (capture_clk)
     );
@@ -78,7 +78,8 @@ module dfs_sram_256x32 #(
       p0_rdata <= p0_dout;
     end
   end else begin : g_port0_write_only
-    assign p0_rdata = '0;
+    assign port0_read_issued = 1'b0;
+    assign p0_rdata          = '0;
   end
 
   if (PORT1_USED) begin : g_port1_read

@@ -10,40 +10,40 @@ module dfs_sram_512x32 (
   output logic [31:0] rdata
 );
 
-  logic        macro_clk;
-  logic        idle_clk;
+  logic        port0_clk;
+  logic        port1_clk;
   logic        read_issued;
   logic        capture_clk;
   logic [31:0] dout;
   logic [31:0] unused_dout;
 
   // Clock the macro only in the cycles that access it
-  dfs_clock_gate u_port_gate (
+  dfs_clock_gate u_port0_gate (
     .clk         (clk),
     .enable      (select),
     .test_enable (scan_en),
-    .gated_clk   (macro_clk)
+    .gated_clk   (port0_clk)
   );
 
-  // Keep the read-only port's clock behind a gate that never opens
-  // The timer counts a clock pin tied to a constant as an unclocked register pin, so clk1 stays on the
-  // clock tree and toggles only during scan shift.
-  dfs_clock_gate u_idle_gate (
+  // Clock the unused port only in the cycle after a read
+  // The timer counts a clock pin tied to a constant as an unclocked register pin, so clk1 stays clocked,
+  // with csb1 held high, at the rate of the reads.
+  dfs_clock_gate u_port1_gate (
     .clk         (clk),
-    .enable      (1'b0),
+    .enable      (read_issued),
     .test_enable (scan_en),
-    .gated_clk   (idle_clk)
+    .gated_clk   (port1_clk)
   );
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (macro_clk),
+    .clk0   (port0_clk),
     .csb0   (~select),
     .web0   (~write),
     .wmask0 (4'hf),
     .addr0  (addr),
     .din0   (wdata),
     .dout0  (dout),
-    .clk1   (idle_clk),
+    .clk1   (port1_clk),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  (unused_dout)
