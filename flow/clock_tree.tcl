@@ -460,18 +460,21 @@ proc balance_macro_sinks {port offset tolerance rounds} {
       set top [expr {[llength $cells] ? [[lindex $cells end] findITerm A] : $input}]
       set tap [$top getNet]
       set wanted [expr {$end - [slow_arrival_of $port $top] - $error}]
-      # A pin that is late without any delay cells is fed from the branch within reach nearest in time
-      # above it. In the trial on trial-16's placement, 7 pins stayed 0.09 ns late on their taps.
+      # A pin that stays late with only the chain's clkbuf_16 (about 0.2 ns) in front of its gate is fed
+      # from the branch within reach nearest in time above it. In the trial on trial-16's placement, 7 pins
+      # stayed 0.09 ns late on their taps. Release-5's balance left 10 pins up to 0.116 ns late for three
+      # rounds, since it looked for a branch only when the chain needed less than no delay at all.
       lassign [$input getAvgXY] found x y
-      if {$wanted < -$tolerance} {
-        set needed [expr {[slow_arrival_of $port $top] + $wanted}]
+      set buffer_delay 0.2e-9
+      if {$wanted - $buffer_delay < -$tolerance} {
+        set needed [expr {[slow_arrival_of $port $top] + $wanted - $buffer_delay}]
         set reach [expr {600 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
         set score 1e12
         foreach branch [lower_branches $port] {
           lassign $branch net time branch_x branch_y
           if {$time > $needed || abs($branch_x - $x) + abs($branch_y - $y) > $reach} continue
           set cost [expr {($needed - $time) * 1e9 + (abs($branch_x - $x) + abs($branch_y - $y)) / 1e7}]
-          if {$cost < $score} { set score $cost; set tap $net; set wanted [expr {$needed - $time}] }
+          if {$cost < $score} { set score $cost; set tap $net; set wanted [expr {$needed - $time + $buffer_delay}] }
         }
       }
       foreach cell $cells {
@@ -487,7 +490,7 @@ proc balance_macro_sinks {port offset tolerance rounds} {
       # and in the first build of release 1.2 a delay cell at the end of that net left four pins 0.36 to
       # 0.51 ns late after routing, though on time at the clock tree stage. The buffer's own 0.2 ns or so comes
       # off the chain, and the next round takes up the rest.
-      set net [delay_chain $tap [expr {$wanted - 0.2e-9}] [list $x $y] sky130_fd_sc_hd__clkbuf_16]
+      set net [delay_chain $tap [expr {$wanted - $buffer_delay}] [list $x $y] sky130_fd_sc_hd__clkbuf_16]
       if {$net ne $tap} {
         $input disconnect
         $input connect $net
