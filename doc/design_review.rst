@@ -134,8 +134,8 @@ named by their ``+test`` plusarg.
    * - C6
      - low
      - Port 1 of the record and burst macros is tied off, yet its ``clk1`` gets a pin buffer, five buffers that serve no function.
-     - No change. ``clk1`` is connected in the RTL's SRAM wrappers, and the RTL and the netlist's function stay as they are in release 1.1.
-     - Listed as open in the README.
+     - Release 1.3 gates every SRAM clock pin in the wrappers. The unused ``clk1`` is driven by a clock gate beside the pin, in place of the buffer, and is clocked only in the cycle after a read, with ``csb1`` held high. It is not tied, because the timer counts a tied clock pin as an unclocked register pin.
+     - The power goals report of ``make signoff`` (SRAM Liberty power of both revisions) and the clock table's 14 SRAM pins.
    * - K1
      - high
      - The crossing bound from the ``clk_dfs`` registers ended at the clock ``clk_reg``, so it also caught the path from the last flop of every ``clk_dfs`` chain to its ``scan_out`` pin, which is timed against ``clk_reg``. It outranked the 20 ns ``scan_out`` bound in both modes, which held ``scan_out[7]`` to 3.12 ns from its flop (+0.058 ns in release 1.1's base revision), and its hold exception removed the hold check of those seven ``scan_out`` pins in shift mode.

@@ -375,6 +375,40 @@ when the sample reaches the fit. The two ports of a fit window never address
 one word in the same cycle. The ``p16`` half of the word is written with
 every sample, and no unit reads it back.
 
+The macros' Liberty charges the same internal power for every edge of a
+clock pin, whether the port is selected or not (13.81 pJ an edge for the
+512 x 32 macro and 9.59 pJ for the 256 x 32). Each port's clock is therefore
+gated by its accesses in the wrapper:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Gate enable
+   * - ``clk0`` of every macro
+     - The port's select, the complement of ``csb0``
+   * - ``clk1`` of a fit window
+     - The read port's select, which is the valid of the sample two stages
+       ahead of the fit, so that only the reads whose word the fit takes
+       are made
+   * - ``clk1`` of a record or burst macro
+     - The register that follows port 0's reads, so that the pin is clocked
+       in the cycle after each read, with ``csb1`` held high
+   * - Read registers of a port
+     - A register that holds the port's read select of the cycle before,
+       so that the registers are clocked only in the cycle that a read
+       returns
+
+Every gate is a ``dfs_clock_gate`` with ``scan_en`` as its test enable. The
+timer counts a clock pin tied to a constant as an unclocked register pin,
+which the sign-off's constraint check does not allow. The port 1 clock of
+the record and burst macros therefore stays clocked, at the rate of the
+reads, and its gate takes a registered enable, because the pin is on the far
+corner of the macro from the select logic. Between reads the read registers hold the last
+word read, as the macro's model holds ``dout`` until its next read, so every
+unit sees the same read data as with free clocks. The register that follows
+a read to its return is reset, so no read register is clocked during reset.
+
 Clocks, resets and test
 -----------------------
 
@@ -387,10 +421,12 @@ synchronizers sit behind the ``dfs_sync`` wrapper, and each reset release
 behind ``dfs_reset_sync``. The resets and their minimum length are given in
 the interface document.
 
-Every register bank with an enable is clocked through ``dfs_clock_gate``
-(``sky130_fd_sc_hd__sdlclkp``), whose test enable is ``scan_en``. The
-wrapper instantiates the smallest size, and the flow gives every gate the
-largest (``sdlclkp_4``) before the clock tree is built. Scan is
+Every register bank with an enable, and every SRAM clock pin, is clocked
+through ``dfs_clock_gate`` (``sky130_fd_sc_hd__sdlclkp``), whose test
+enable is ``scan_en``. The wrapper instantiates the smallest size. The flow
+gives every gate of a register bank the largest (``sdlclkp_4``) before the
+clock tree is built, and the gate of an SRAM pin keeps the smallest, since it
+drives that pin alone (7 fF). Scan is
 inserted by the flow into eight chains. Time-based settings (``BURST_GAP``,
 ``BURST_TIMEOUT``, ``WINDOW``) are registers in ``clk_dfs`` cycles, because
 the ECO revision cannot change the function. Software writes the 80 MHz
@@ -403,7 +439,7 @@ The flow builds both clock trees itself, from the registers up, in the clock
 tree stage. Every register of ``clk_dfs`` hangs on a leaf buffer, and every
 leaf on its clock gate or, for the ungated registers, on a buffer of its tap.
 An H-tree over the band between the macro rows feeds the gates, those tap
-buffers and the SRAM pin buffers from 64 taps.
+buffers and the gates of the SRAM pins from 64 taps.
 
 .. list-table::
    :header-rows: 1
@@ -415,13 +451,13 @@ buffers and the SRAM pin buffers from 64 taps.
    * - H-tree
      - At the centre of each region one ``clkbuf_16`` for each quarter drives the wire to that quarter's centre. Three levels over the band give 4, 16 and 64 buffers, and the 64 lowest are the taps. Taps left without a sink are removed.
    * - Tap
-     - Each clock gate, each SRAM pin buffer and each tap's group of ungated leaves (behind one ``clkbuf_16``) hangs on the nearest tap.
+     - Each clock gate, each SRAM pin's gate and each tap's group of ungated leaves (behind one ``clkbuf_16``) hangs on the nearest tap.
    * - Gate
      - Each clock gate is placed at the median of its registers. It drives its leaves directly when they are at most six within 520 um. A larger domain gets a ``clkbuf_16`` beside the gate and a level of ``clkbuf_16`` branches. Once the trees are built, a gate that drives its leaves with over 0.3 ns at the typical corner on placement parasitics drives them through a ``clkbuf_16`` beside it.
    * - Leaf
      - At most 28 clock pins within 260 um (width plus height), driven by a ``clkbuf_16``, or a ``clkbuf_8`` for eight pins or fewer.
    * - SRAM pin
-     - A ``clkbuf_16`` beside each ``clk0`` and ``clk1``, placed with the other SRAM pin cells at placement, in a pocket of the channel where the pin faces the core's edge (section Floorplan).
+     - The clock gate of each ``clk0`` and ``clk1``, placed beside the pin with the other SRAM pin cells at placement, in a pocket of the channel where the pin faces the core's edge (section Floorplan).
 
 The tree is then balanced at the slow corner on placement parasitics. For
 each sink of the taps the mean arrival of its registers is taken, and the
@@ -434,12 +470,13 @@ clock gate whose clock pin exceeds 100 ps at the typical corner gets a
 ``clkbuf_16`` beside it, and two more rounds follow. ``clk_reg`` has 85
 registers near the north pin field, and its pin buffer drives its gates and
 leaves through two levels of branches; its sinks are balanced the same way
-in up to four rounds. The chain in front of each SRAM pin buffer is then set
+in up to four rounds. The chain in front of each SRAM pin's gate is then set
 so that the pin leads the register mean by 0.3 ns at the slow corner, in up
 to four rounds; a pin that is late with no chain is fed from an earlier
 branch within 600 um. Each chain ends in a ``clkbuf_16``, which drives the
-net to the pin buffer, up to 500 um long where the pin faces the core's
-edge. The gates' clock pins are checked for slew once more,
+net to the pin's gate, up to 500 um long where the pin faces the core's
+edge. The slew checks that buffer the clock gates leave the SRAM pins' gates
+out, because that ``clkbuf_16`` already drives each of them. The gates' clock pins are checked for slew once more,
 since these steps move some gates. Last, the port registers of each clock
 are brought within 0.4 ns of its mean, as the port budgets assume, in up to
 four rounds: an early leaf gets a ``clkbuf_2`` in front of its buffer, and a
@@ -651,6 +688,18 @@ described under Latency, and the CORDIC now adds its four words through two
 levels of full adders instead of three. The stage count, the latency of 20
 cycles and every result are unchanged. You can find the figures before and
 after in the run record "RTL rebalance after freeze".
+
+A third change came after netlist freeze, for release 1.3, and the power
+report of release 1.2 is its reason. Every SRAM clock pin drew its Liberty
+power on every cycle, accessed or not: 4.26 mW for each record macro and
+2.96 mW for each burst and fit window macro at the typical corner, 18.7 mW
+for the five record and burst macros, which are accessed about once a pulse.
+The SRAM wrappers now gate each port's clock by its accesses and clock the
+read registers only when a read returns (section Memories). The change adds
+clock gates and registers, which the ECO rounds do not make, so the base
+revision was built again from the changed RTL, and the netlist freeze moved
+to it. The testbench is unchanged, and the latency, the throughput and every
+result are the same.
 
 Netlist freeze
 --------------

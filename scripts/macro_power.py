@@ -34,17 +34,21 @@ def main():
 
     # Liberty power of each SRAM instance, plus the figure that the limits add for each macro
     rows = []
+    gates = []
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
         if len(fields) != len(expected):
             fail(f"{table} line {number} has {len(fields)} fields")
-        if fields[1] not in macro_mw:
+        if fields[1] not in macro_mw and "__sdlclkp_" not in fields[1]:
             continue
         try:
-            liberty_mw = float(fields[5]) * 1e3
+            total_mw = float(fields[5]) * 1e3
         except ValueError:
             fail(f"{table} line {number}: total {fields[5]!r} is not a number")
-        rows.append((fields[0], fields[1], liberty_mw, macro_mw[fields[1]]))
+        if fields[1] in macro_mw:
+            rows.append((fields[0], fields[1], total_mw, macro_mw[fields[1]]))
+        else:
+            gates.append((fields[0], total_mw))
     if len(rows) != args.macros:
         fail(f"{len(rows)} SRAM instances in {table}, {args.macros} expected")
 
@@ -54,6 +58,18 @@ def main():
         print(f"{instance:48} {cell:36} {liberty_mw:10.4f} {added_mw:9.3f} {liberty_mw + added_mw:9.3f}")
     total = sum(liberty_mw + added_mw for _, _, liberty_mw, added_mw in rows)
     print(f"macro_power: {len(rows)} SRAMs, {total:.3f} mW in all")
+
+    # Clock gates inside each SRAM wrapper, which gate the macro's ports and its read registers
+    print(f"{'wrapper':48} {'clock gates':>11} {'mW':>9}")
+    gate_total = 0.0
+    for instance, _, _, _ in sorted(rows):
+        wrapper = instance.rsplit(".", 1)[0] + "."
+        inside = [mw for name, mw in gates if name.startswith(wrapper)]
+        if not inside:
+            fail(f"no clock gate inside {wrapper[:-1]}")
+        gate_total += sum(inside)
+        print(f"{wrapper[:-1]:48} {len(inside):11d} {sum(inside):9.4f}")
+    print(f"macro_power: the SRAM wrappers' clock gates draw {gate_total:.3f} mW")
 
     # Hold the sum to the run's own macro figure
     report = args.out / "report.json"

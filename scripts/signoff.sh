@@ -71,10 +71,13 @@ if [[ " $revisions " == *" eco "* ]]; then
   check "eco changes" python3 scripts/eco_changes.py --frozen "$eco_results/frozen/final.def" --after "$eco_results/final.def"
 fi
 
-# Report the clock tree and hold figures of both revisions against release 1.0.1
+# Report the clock tree and hold figures of both revisions against release 1.0.1, and their power against
+# release 1.2
 # The goals are reported, not judged, and the step fails only on a missing or unreadable input.
 if [[ " $revisions " == *" base "* && " $revisions " == *" eco "* ]]; then
   check "clock-goals report" python3 scripts/clock_goals.py --base "$results" --eco "$eco_results" \
+    --base-signoff build/signoff/petrolia_dfs --eco-signoff build/signoff/petrolia_dfs_eco
+  check "power-goals report" python3 scripts/power_goals.py \
     --base-signoff build/signoff/petrolia_dfs --eco-signoff build/signoff/petrolia_dfs_eco
 fi
 
