@@ -460,12 +460,14 @@ proc balance_macro_sinks {port offset tolerance rounds} {
       set top [expr {[llength $cells] ? [[lindex $cells end] findITerm A] : $input}]
       set tap [$top getNet]
       set wanted [expr {$end - [slow_arrival_of $port $top] - $error}]
-      # A pin that stays late with only the chain's clkbuf_16 (about 0.2 ns) in front of its gate is fed
-      # from the branch within reach nearest in time above it. In the trial on trial-16's placement, 7 pins
-      # stayed 0.09 ns late on their taps. Release-5's balance left 10 pins up to 0.116 ns late for three
-      # rounds, since it looked for a branch only when the chain needed less than no delay at all.
+      # A pin that stays late with only the chain's clkbuf_16 in front of its gate is fed from the branch
+      # within reach nearest in time above it. In the trial on trial-16's placement, 7 pins stayed 0.09 ns
+      # late on their taps. Release-5's balance left 10 pins up to 0.116 ns late for three rounds, since it
+      # looked for a branch only when the chain needed less than no delay at all. The clkbuf_16 and its net
+      # to the pocket take about 0.45 ns at the slow corner, measured on the chain once it exists.
       lassign [$input getAvgXY] found x y
       set buffer_delay 0.2e-9
+      if {[llength $cells]} { set buffer_delay [expr {$end - [slow_arrival_of $port [[lindex $cells 0] findITerm A]]}] }
       if {$wanted - $buffer_delay < -$tolerance} {
         set needed [expr {[slow_arrival_of $port $top] + $wanted - $buffer_delay}]
         set reach [expr {600 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
@@ -488,8 +490,8 @@ proc balance_macro_sinks {port offset tolerance rounds} {
       # Build it again, ending in a clkbuf_16 that drives the net to the pin's clock gate
       # The legalizer takes the chain to the core's rows, up to 500 um from a pin that faces the core's edge,
       # and in the first build of release 1.2 a delay cell at the end of that net left four pins 0.36 to
-      # 0.51 ns late after routing, though on time at the clock tree stage. The buffer's own 0.2 ns or so comes
-      # off the chain, and the next round takes up the rest.
+      # 0.51 ns late after routing, though on time at the clock tree stage. The buffer's own delay comes off
+      # the chain, and the next round takes up the rest.
       set net [delay_chain $tap [expr {$wanted - $buffer_delay}] [list $x $y] sky130_fd_sc_hd__clkbuf_16]
       if {$net ne $tap} {
         $input disconnect
