@@ -424,9 +424,10 @@ the interface document.
 Every register bank with an enable, and every SRAM clock pin, is clocked
 through ``dfs_clock_gate`` (``sky130_fd_sc_hd__sdlclkp``), whose test
 enable is ``scan_en``. The wrapper instantiates the smallest size. The flow
-gives every gate of a register bank the largest (``sdlclkp_4``) before the
-clock tree is built, and the gate of an SRAM pin keeps the smallest, since it
-drives that pin alone (7 fF). Scan is
+gives every gate the largest (``sdlclkp_4``), a gate of an SRAM pin when it
+places it beside the pin and a gate of a register bank before the clock tree
+is built. Even with the 7 fF of an SRAM clock pin alone, ``sdlclkp_1`` gives
+the pin about 0.16 ns of slew at the slow corner, and ``sdlclkp_4`` 0.09 ns. Scan is
 inserted by the flow into eight chains. Time-based settings (``BURST_GAP``,
 ``BURST_TIMEOUT``, ``WINDOW``) are registers in ``clk_dfs`` cycles, because
 the ECO revision cannot change the function. Software writes the 80 MHz

@@ -34,7 +34,7 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 
 # Drive each gated register bank from the strongest clock gate
 # The wrapper instantiates sdlclkp_1, which gave clock pins behind small gates over 150 ps of slew
-# at the typical corner. A gate beside an SRAM clock pin drives that pin alone and keeps its size.
+# at the typical corner. The gates beside the SRAM clock pins were sized at placement.
 set strong_gate [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set gates [lmap gate [register_clock_gates] { expr {[string match *sdlclkp_1 [[$gate getMaster] getName]] ? $gate : [continue]} }]
 foreach inst $gates { $inst swapMaster $strong_gate }

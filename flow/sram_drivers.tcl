@@ -157,9 +157,11 @@ proc tie_macro_inputs {} {
   puts [format "SRAM inputs: %d tied from a tie cell beside them, at most %.1f um away" $count $farthest]
 }
 
-# Place the clock gate of every SRAM clock pin beside it
-# The wrappers gate each port's clock by its accesses, so the gate takes the place of a pin buffer.
+# Give the clock gate of every SRAM clock pin the largest size, and place it beside the pin
+# The wrappers gate each port's clock by its accesses, so the gate takes the place of a pin buffer. The
+# wrapper's sdlclkp_1 would give the pin about 0.16 ns of slew at the slow corner, and sdlclkp_4 0.09 ns.
 proc place_macro_clock_gates {} {
+  set strong_gate [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
   set count 0
   set farthest 0.0
   foreach inst [instances_of sky130_sram_*] {
@@ -171,11 +173,12 @@ proc place_macro_clock_gates {} {
         fail "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate of its own"
       }
       $net setSigType CLOCK
+      $gate swapMaster $strong_gate
       set farthest [expr {max($farthest, [place_beside $gate $iterm])}]
       incr count
     }
   }
-  puts [format "SRAM clocks: %d pins driven from a clock gate beside them, at most %.1f um away" $count $farthest]
+  puts [format "SRAM clocks: %d pins driven from an sdlclkp_4 beside them, at most %.1f um away" $count $farthest]
 }
 
 # Let the legalizer move the SRAM tie cells that stand in the core's rows, so that it keeps their padding
