@@ -386,11 +386,12 @@ gated by its accesses in the wrapper:
    * - Clock
      - Gate enable
    * - ``clk0`` of every macro
-     - The port's select, the complement of ``csb0``
+     - The port's select (the complement of ``csb0``), or the select of the
+       cycle before
    * - ``clk1`` of a fit window
-     - The read port's select, which is the valid of the sample two stages
-       ahead of the fit, so that only the reads whose word the fit takes
-       are made
+     - The read port's select, or its select of the cycle before. The read
+       select is the valid of the sample two stages ahead of the fit, so
+       that only the reads whose word the fit takes are made.
    * - ``clk1`` of a record or burst macro
      - The register that follows port 0's reads, so that the pin is clocked
        in the cycle after each read, with ``csb1`` held high
@@ -399,15 +400,26 @@ gated by its accesses in the wrapper:
        so that the registers are clocked only in the cycle that a read
        returns
 
+Each access gets the next rising edge as well. The macro registers its
+chip select at the rising edge and opens the addressed row while its clock
+is low, until the next rising edge, so a clock stopped after an access would
+keep the row open, with the sense amplifier or write driver on, until the
+next access. On a fit window the write port would then write the word whose
+row the read port still holds. The register that gives this closing edge has
+no reset, so that an access cut short by a reset also gets it.
+
 Every gate is a ``dfs_clock_gate`` with ``scan_en`` as its test enable. The
 timer counts a clock pin tied to a constant as an unclocked register pin,
 which the sign-off's constraint check does not allow. The port 1 clock of
 the record and burst macros therefore stays clocked, at the rate of the
 reads, and its gate takes a registered enable, because the pin is on the far
-corner of the macro from the select logic. Between reads the read registers hold the last
-word read, as the macro's model holds ``dout`` until its next read, so every
-unit sees the same read data as with free clocks. The register that follows
-a read to its return is reset, so no read register is clocked during reset.
+corner of the macro from the select logic. The read registers take
+``dout`` only in the cycle after a read and hold it until the next read
+returns, so whatever ``dout`` does between reads is never captured. Every
+unit uses the read data in the cycle that it returns, as with free clocks.
+The register that follows a read to its return is reset, so a reset between
+a read and its return leaves the read registers with the older word, which
+no unit uses after reset.
 
 Clocks, resets and test
 -----------------------

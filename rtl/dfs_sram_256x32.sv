@@ -18,14 +18,31 @@ module dfs_sram_256x32 #(
 
   logic        p0_clk;
   logic        p1_clk;
+  logic        p0_accessed;
+  logic        p1_accessed;
   logic        port0_read_issued;
   logic [31:0] p0_dout;
   logic [31:0] p1_dout;
 
-  // Clock each port only in the cycles that access it
+  // Clock each port in the cycles that access it and the cycle after each
+  // The macro holds a port's wordline open while its clock is low, from the select registered at the
+  // rising edge, so each access needs the next edge to close the row. These registers have no reset, so
+  // that an access cut short by a reset still gets that edge.
+  always_ff @(posedge clk) begin
+    p0_accessed <= p0_select;
+  end
+
+  if (PORT1_USED) begin : g_port1_access
+    always_ff @(posedge clk) begin
+      p1_accessed <= p1_select;
+    end
+  end else begin : g_port1_idle
+    assign p1_accessed = 1'b0;
+  end
+
   dfs_clock_gate u_port0_gate (
     .clk         (clk),
-    .enable      (p0_select),
+    .enable      (p0_select | p0_accessed),
     .test_enable (scan_en),
     .gated_clk   (p0_clk)
   );
@@ -35,7 +52,7 @@ module dfs_sram_256x32 #(
   // with csb1 held high, at the rate of the reads.
   dfs_clock_gate u_port1_gate (
     .clk         (clk),
-    .enable      (PORT1_USED ? p1_select : port0_read_issued),
+    .enable      (PORT1_USED ? p1_select | p1_accessed : port0_read_issued),
     .test_enable (scan_en),
     .gated_clk   (p1_clk)
   );

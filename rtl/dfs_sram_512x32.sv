@@ -12,15 +12,23 @@ module dfs_sram_512x32 (
 
   logic        port0_clk;
   logic        port1_clk;
+  logic        accessed;
   logic        read_issued;
   logic        capture_clk;
   logic [31:0] dout;
   logic [31:0] unused_dout;
 
-  // Clock the macro only in the cycles that access it
+  // Clock the macro in the cycles that access it and the cycle after each
+  // The macro holds its wordline open while its clock is low, from the select registered at the rising
+  // edge, so each access needs the next edge to close the row. The register has no reset, so that an
+  // access cut short by a reset still gets that edge.
+  always_ff @(posedge clk) begin
+    accessed <= select;
+  end
+
   dfs_clock_gate u_port0_gate (
     .clk         (clk),
-    .enable      (select),
+    .enable      (select | accessed),
     .test_enable (scan_en),
     .gated_clk   (port0_clk)
   );
