@@ -356,7 +356,7 @@ Memories
      - Ports used
    * - Fit window, 256 x 32, one a lane
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
-     - Port 0 writes every accepted sample, port 1 reads every cycle
+     - Port 0 writes every accepted sample, port 1 reads for every sample two stages before the fit
    * - Pulse records, 512 x 96
      - 3 x ``sky130_sram_2kbyte_1rw1r_32x512_8``, one address
      - Port 0: writer, grouper, record window; port 1 tied off
@@ -367,8 +367,8 @@ Memories
 A fit window word holds ``freq`` in bits [15:0] and ``p16`` in bits [31:16].
 Every macro gives read data after the falling edge of its clock, so each
 ``dout`` goes straight into a register with no logic between, and that path
-has half a cycle. The fit window's read port reads, in every cycle, the word
-that the sample now leaving the CORDIC will overwrite. Its address runs
+has half a cycle. The fit window's read port reads, for every sample now
+leaving the CORDIC, the word that the sample will overwrite. Its address runs
 ahead of the write pointer by the samples in the two frequency stages, which
 covers the wrapper's two-cycle read, so the read register holds ``y_old``
 when the sample reaches the fit. The two ports of a fit window never address
@@ -394,7 +394,7 @@ gated by its accesses in the wrapper:
        that only the reads whose word the fit takes are made.
    * - ``clk1`` of a record or burst macro
      - The register that follows port 0's reads, so that the pin is clocked
-       in the cycle after each read, with ``csb1`` held high
+       in the cycle that each read returns, with ``csb1`` held high
    * - Read registers of a port
      - A register that holds the port's read select of the cycle before,
        so that the registers are clocked only in the cycle that a read
@@ -565,8 +565,8 @@ is placed beside a macro, since a pin there faces a macro's side and can't
 reach its register. The event output registers are placed at the east edge.
 
 Every SRAM input is driven from a cell beside its pin: a ``buf_4`` for a data
-or control input that switches, a ``clkbuf_16`` for a clock pin and a tie
-cell of its own for a constant pin. The macros' tables end at an input slew
+or control input that switches, the port's clock gate (``sdlclkp_4``) for a
+clock pin and a tie cell of its own for a constant pin. The macros' tables end at an input slew
 of 0.04 ns, and a pin that faces the core's edge would otherwise be driven
 from the core across the channel, 400 to 500 um away (0.77 ns at the slow
 corner in release 1.1). So the channel keeps rows where macro inputs face
@@ -678,9 +678,8 @@ corner, and fails where a path is bound other than this section says.
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``2bd7fa6``, the last commit that changed
-``rtl/``, once the first full pass had been routed and signed off with its
-misses listed. A later change to the RTL needs a reason from a report, a
+The RTL was frozen at commit ``2bd7fa6`` once the first full pass had been
+routed and signed off with its misses listed. A later change to the RTL needs a reason from a report, a
 review or a failing test. Until netlist freeze such a change is made in the
 RTL and the base revision is built again, and after it only as an ECO. At freeze the die is 2,861.52 x 1,788.45 um and the core
 2,840.96 x 1,765.28 um, with its lower left corner at (10.12, 10.88) um, and

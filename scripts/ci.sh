@@ -40,6 +40,7 @@ signoff_step() {
 
 step model python3 model/dfs_model.py --self-test
 step function signoff_step PARTIAL signoff/petrolia_dfs.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci-function
+step sram-clocks python3 scripts/sram_clocks.py
 step place make place NUM_THREADS="$threads"
 step early signoff_step PARTIAL signoff/petrolia_dfs.toml --early build/petrolia_dfs/5_place.odb --out build/signoff/ci-early
 step floorplan make check-floorplan NUM_THREADS="$threads"
