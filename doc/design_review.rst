@@ -8,7 +8,10 @@ a reviewer who got only the requirements and the specification, and added
 six cases (C1 to C6). The constraints of release 1.1 were read against the
 requirements and the timing plan by another reviewer who had no part in
 them. One case was known before that reading (K1), and the reviewer added six
-(K2 to K7), each shown in stock ``sta`` on release-3's base revision. Each row gives the failing case, the fix that the
+(K2 to K7), each shown in stock ``sta`` on release-3's base revision. The
+gated SRAM clocks of release 1.3 were read against the requirements by a
+reviewer who had no part in them, on the RTL and on the placed and clock
+tree databases of their first builds, and added six cases (G1 to G6). Each row gives the failing case, the fix that the
 specification carries, and the test or run that covers it. Testbench runs are
 named by their ``+test`` plusarg.
 
@@ -171,3 +174,33 @@ named by their ``+test`` plusarg.
      - The SRAMs' 10% derate covered their read delay only. Their setup and hold times are timing checks, which the derate of cell delays does not reach (setup 0.103 ns and hold 0.056 ns at ``addr0`` as released, 0.113 and 0.062 ns with the derate).
      - The constraints derate the macros' checks by 1.10, late for setup and early for hold.
      - Sign-off timing of both revisions, and the SRAM timing table of ``scripts/sram_pins.py``.
+   * - G1
+     - high
+     - A port whose clock stops right after an access keeps the accessed row open, with its sense amplifier or write driver on, until its next rising edge, because the macro's control logic opens the row while the clock is low from the select registered at the rising edge. With the first gated wrappers, a fit window's write port then wrote the word whose row the read port still held: in a simulation of the fit unit with a monitor of the macro's rows and 10% empty sample cycles, 160 of 18,006 writes did so, and none with free clocks.
+     - Each gated port also gets the rising edge after every access, from a register without reset, so that the row closes as it did with free clocks, after a reset in mid-access too.
+     - ``tests/sram_clocks`` in CI, which checks every access for its closing edge. It fails on the wrappers without the closing edge (3,248 missing edges) and passes on the present ones.
+   * - G2
+     - medium
+     - The wrapper's ``sdlclkp_1`` drove each SRAM clock pin with 0.186 to 0.207 ns of slew at the slow corner on the first clock tree, over the 0.15 ns that the SRAM pin check holds every switching SRAM input to.
+     - The flow gives the gate of every SRAM pin ``sdlclkp_4`` before it places the gate beside the pin.
+     - The SRAM pins check of ``make signoff`` on both revisions.
+   * - G3
+     - medium
+     - The SRAM balance left ten pins up to 0.122 ns late for three rounds, one of them 0.162 ns from the planned lead, because it looked for an earlier branch only when a pin needed less than no delay, ignoring the chain's own ``clkbuf_16``. Release-5's balance stalled the same way.
+     - The balance measures the chain's ``clkbuf_16`` and its net, and feeds a pin that stays late behind it from an earlier branch.
+     - The clock goals report of ``make signoff`` (SRAM pins against the plan at every corner) and the tree stage's log.
+   * - G4
+     - low
+     - A reset asserted between a read and its return clears the register that follows the read, so the read registers keep the older word, where free clocks would have captured the new one. The specification claimed the same read data as with free clocks.
+     - No change to the RTL, since no unit uses read data after a reset without a fresh read. The specification says so.
+     - ``tests/sram_clocks``, which cuts reads by a reset on every port, and the locked testbench's reset runs.
+   * - G5
+     - low
+     - The specification kept the earlier freeze after the RTL changed: the RTL freeze called ``2bd7fa6`` the last commit that changed the RTL, the netlist freeze named an earlier commit and said the RTL stays as it is, and the floorplan section gave a ``clkbuf_16`` as the cell at an SRAM clock pin.
+     - The RTL freeze, netlist freeze and floorplan sections were rewritten for release 1.3.
+     - This document as released. No run covers it.
+   * - G6
+     - low
+     - With the first gated wrappers, the five gates held shut by a constant enable got tie cells beside them in the pockets, and the floorplan check failed on the placed database.
+     - The unused port's gate takes the registered read select, so it has no tie cell.
+     - The floorplan step of CI.
