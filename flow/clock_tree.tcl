@@ -136,8 +136,8 @@ proc build_leaves {net size span prefix} {
 # Every register sits two cells below a tap of an H-tree over the band between the macro rows, a clock
 # gate and a leaf, or for ungated registers a buffer of the tap and a leaf. A gate whose leaves are many
 # or far apart drives them through a buffer and branches, and the balance feeds it from a level higher.
-# The extra sinks (the clock gates of the SRAM pins) hang on the taps directly. A tree of no depth drives its sinks
-# through branches from the pin buffer.
+# The extra sinks (the clock gates of the SRAM pins) hang on the taps directly. A tree of no depth drives
+# its sinks through branches from the pin buffer.
 proc build_clock_tree {port size span depth extra} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $port] getNet]

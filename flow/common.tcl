@@ -135,7 +135,6 @@ proc legalize {} {
   foreach guard $guards { odb::dbBlockage_destroy $guard }
 }
 
-# Instance that drives a net, or empty
 # Names of the clock gates beside the SRAM clock pins, which the register trees leave alone
 proc macro_clock_gates {} {
   set names {}
@@ -155,6 +154,7 @@ proc register_clock_gates {} {
   lmap gate [instances_of *dlclkp*] { expr {[$gate getName] in $macro_gates ? [continue] : $gate} }
 }
 
+# Instance that drives a net, or empty
 proc net_driver_inst {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
