@@ -11,7 +11,7 @@ them. One case was known before that reading (K1), and the reviewer added six
 (K2 to K7), each shown in stock ``sta`` on release-3's base revision. The
 gated SRAM clocks of release 1.3 were read against the requirements by a
 reviewer who had no part in them, on the RTL and on the placed and clock
-tree databases of their first builds, and added six cases (G1 to G6). Each row gives the failing case, the fix that the
+tree databases of their first builds, and added seven cases (G1 to G7). Each row gives the failing case, the fix that the
 specification carries, and the test or run that covers it. Testbench runs are
 named by their ``+test`` plusarg.
 
@@ -204,3 +204,8 @@ named by their ``+test`` plusarg.
      - With the first gated wrappers, the five gates held shut by a constant enable got tie cells beside them in the pockets, and the floorplan check failed on the placed database.
      - The unused port's gate takes the registered read select, so it has no tie cell.
      - The floorplan step of CI.
+   * - G7
+     - medium
+     - The closing edge's OR sits on the select path in front of each port 0 gate, and the gate's setup time is 0.44 ns against the macro's 0.11 ns at ``csb``. On release-6's tree the worst gate enable, at ``u_writer.g_memory[0]``, had +0.327 ns at 12.5 ns at ss against +1.174 ns at its ``csb``, and the tree stage's setup repair stopped at it.
+     - No change to the RTL. The flow's repairs and the ECO rounds size the path. The closing term could instead drive the gate's test enable, since the cell latches the OR of both, but that pin would then carry function.
+     - Sign-off timing of both revisions. In run release-6 the ECO revision's worst setup path at 12.5 ns ends at such an enable (``u_writer.g_memory[2]``, +0.285 ns), and the base revision's does not.

@@ -13,6 +13,8 @@ the chip level. The ports and registers themselves are described in
 Petrolia-DFS interface. The figures come from run release-5, which built
 and signed off both revisions of release 1.2 from a clean checkout of
 commit ``1c432c8``. Where only one figure is given, it holds for both.
+The main branch now builds the candidate of release 1.3, whose SRAM clocks
+are gated in the wrappers, and this page does not yet describe it.
 Figures that rest on the SRAMs' views are marked as estimates, for the
 reasons given at the end of this page.
 
@@ -342,7 +344,7 @@ tables are characterized for input and clock slews of 0.00125 to 0.04 ns
 and for output loads of 1.7 to 27.6 fF.
 
 Every SRAM input that switches is driven from a cell of its own beside the
-pin (a ``buf_4``, or the port's clock gate at a clock pin), and every constant
+pin (a ``buf_4``, or a ``clkbuf_16`` at a clock pin), and every constant
 input from a tie cell of its own. The table gives the worst slew at each
 group of SRAM input pins, constant pins included, on the extracted base revision of release 1.2
 (run release-5), with the number of pins beyond the tables' last point at

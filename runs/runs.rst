@@ -398,6 +398,77 @@ Area is the synthesized standard-cell area.
      - 70,199
      - 0.588
 
+   * - gates-1
+     - clock tree stage of the first gated SRAM wrappers (``9380db9``), stopped in the SRAM balance: no ``clk_dfs`` arrival at the five ``clk1`` pins behind gates held shut
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - 70,238
+     - 0.589
+   * - gates-2
+     - clock tree stage of ``88e0d56``; SRAM balance stalled with ten pins up to 0.122 ns late, SRAM clock pins at 0.186 to 0.207 ns of slew at ss
+     - +0.08 ns (tree stage, placement parasitics)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - 70,238
+     - 0.589
+   * - gates-3
+     - clock tree stage of ``7fbd59d`` on gates-2's placement, stopped after the SRAM balance, which repeated gates-2's rounds
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - 70,238
+     - 0.589
+   * - release-6, base
+     - GDS and sign-off from a clean checkout of ``8347f88`` (the gated SRAM clocks), one ``make`` with the sign-off script run once for each revision side by side; SIGNOFF PASS, own checks passing
+     - -0.046 ns, 3 endpoints (extracted, ECO rounds' report)
+     - -0.062 ns
+     - +0.475 ns (sign-off)
+     - +0.042 ns (sign-off, ff)
+     - 0
+     - 0 DRC
+     - 70,256
+     - 0.589
+   * - release-6, ECO
+     - ECO rounds in the same run; SIGNOFF FAIL on the record check alone, since its sign-off ran without ``--record``; own checks passing
+     - +0.285 ns (sign-off)
+     - 0
+     - not applicable
+     - +0.042 ns (sign-off, ff)
+     - 0
+     - 0 DRC
+     - 70,256, 42 changed
+     - 0.589
+   * - leaves-1
+     - clock tree stage on release-6's placement with groups of one or two clock pins merged into the nearest leaf within twice the leaf span; 742 ``clkbuf`` cells, 24 register clock pins over 150 ps at tt
+     - +0.12 ns (tree stage, placement parasitics)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - 70,256
+     - 0.589
+   * - leaves-2
+     - as leaves-1 within one and a half times the leaf span; 748 ``clkbuf`` cells, 14 pins over 150 ps at tt
+     - +0.17 ns (tree stage, placement parasitics)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - 70,256
+     - 0.589
+
 Run eco-sdf repeated release-4's ECO round 2 on its round 1 database with
 the scan flops open to sizing and stopped before routing (record "Clock gate
 outputs and scan flop sizing").
@@ -436,3 +507,5 @@ cause and the fix of each.
    trial_gate_outputs
    release_1_2
    own_checks
+   trial_sram_clock_gates
+   release_6

@@ -18,6 +18,99 @@ lane 1 in the upper and lower halves of the band between them, the SRAM pin
 cells along the macro faces, and the signal wiring on met1 to met5 (fill
 cells left out).
 
+## Release 1.3, not yet declared
+
+Release 1.2 (commit `1c432c8`) is the current release. Release 1.3 is not
+declared yet: its candidate, commit `8347f88`, misses one of release 1.1's
+goals on its first build (see below). The candidate recovers the power that
+the SRAM clocks drew on every cycle. In release 1.2 every edge of every
+SRAM clock pin cost its full Liberty energy whether the port was selected or
+not, 18.7 mW for the five record and burst macros at tt. The RTL changed
+after freeze, in the SRAM wrappers only, with release 1.2's power report as
+the reason (specification, sections Memories and RTL freeze):
+
+- Each SRAM port's clock passes a `dfs_clock_gate` beside its pin, enabled
+  by the port's select or by its select of the cycle before, which gives
+  every access the rising edge that closes the macro's row. The read
+  registers are clocked only in the cycle that a read returns, and the fit
+  window's read port is selected only for the samples that the fit takes.
+  Port 1 of the record and burst macros is clocked once a read, with `csb1`
+  high, since the timer counts a tied clock pin as an unclocked register pin
+  (design review row C6).
+- The flow places each SRAM pin's gate, sized to `sdlclkp_4`, in the pocket
+  in place of the pin buffer, and the SRAM balance feeds a pin that stays
+  late behind its chain's `clkbuf_16` from an earlier branch
+  ([gated SRAM clocks](runs/trial_sram_clock_gates.rst)).
+- A reviewer who had no part in the gated clocks read them against the
+  requirements and found seven cases, rows G1 to G7 of the design review.
+  The worst (G1) was the macro's row left open behind a stopped clock, now
+  closed by the edge after each access. `tests/sram_clocks`, run by CI,
+  checks every access for that edge, every idle port for no edge and the
+  read registers for the data of a reference array.
+- `scripts/power_goals.py`, run by `make signoff`, reports the SRAM and total
+  power of both revisions against release 1.2, and `scripts/macro_power.py`
+  gives the power of the clock gates inside each SRAM wrapper.
+
+Run release-6 built both revisions from a clean checkout of `8347f88` with
+`make -j3 signoff eco-report SIGNOFF_ARGS=--record` (8 threads, 4 in the ECO
+sessions), with `signoff/pending` empty. The make was stopped as the
+sign-off script began, and `scripts/signoff.sh` was run once for each
+revision side by side, to save an hour, with the goal reports run by hand
+after them. The base revision ended SIGNOFF PASS (29 checks) with every own
+check passing. The ECO revision passed 30 of its 31 checks and every own
+check, but its script was started without `--record`, so its record check
+compared it with release 1.2's `runs/signoff.csv` and failed on the power
+(92.6 against 113.9 mW, the purpose of the change) and the excepted
+endpoints (780 against 772). Its verdict is therefore SIGNOFF FAIL. The
+record [first build of release 1.3](runs/release_6.rst) gives the run, and
+[gated SRAM clocks](runs/trial_sram_clock_gates.rst) the tree stages that
+were judged before it was routed.
+
+The goals of release 1.3, then those of releases 1.2 and 1.1, on the routed
+and extracted layout at tt for power and at ss for timing
+(`scripts/power_goals.py`, `scripts/clock_goals.py`, `scripts/sram_pins.py`):
+
+| Goal | Release 1.2 (release-5, `1c432c8`) | Candidate (release-6, `8347f88`) | Status |
+|---|---|---|---|
+| Liberty power of the five record and burst macros at most a quarter of release 1.2's, the fit windows' no higher | 18.69 mW, fit windows 2.960 and 2.963 mW; ECO 19.47, 3.083 and 3.086 mW | 0.123 mW, fit windows 2.358 mW each; ECO 0.125 and 2.452 mW | met |
+| Total power at least 12 mW below release 1.2's in both revisions, with the clock gates' own power given | 110.85 mW base, 113.94 mW ECO | 90.36 mW base (20.49 mW lower), 92.59 mW ECO (21.35 mW lower); the 21 gates in the SRAM wrappers draw 0.075 and 0.078 mW | met |
+| Read registers clocked only when a read returns | clocked every cycle | clocked in the cycle that a read returns (`tests/sram_clocks`) | met |
+| Function unchanged: the locked testbench on the RTL and every netlist, 2.0 samples a cycle, 20 cycles of latency, netlists equivalent to the new RTL | as required | bench, gate-level runs, equivalence and rtl checks pass in both revisions; 2.000 a cycle, 20 cycles | met |
+| Every switching SRAM input, clock pins included, at most 0.15 ns at ss, both revisions | 0.096 ns, clock pins 0.071 ns | 0.094 ns, clock pins 0.116 ns (the gates' output), the same in the ECO revision | met |
+| `clk_dfs` register arrivals at ss within 1.0 ns, mean no later than 4.269 ns | 2.828 to 3.777 ns, mean 3.381 ns | 2.894 to 3.737 ns (0.842 ns), mean 3.335 ns | met |
+| At most 801 `clkbuf` cells, and 484 hold delay cells base, 481 ECO | 792 and 281 | 837 and 302 in both revisions | missed, first attempt |
+| Clock network and total power at tt below release 1.0.1's (17.07 and 114.66 mW base, 17.76 and 117.90 mW ECO) | 13.70 and 110.85 mW; 14.25 and 113.94 mW | 13.50 and 90.36 mW; 14.05 and 92.59 mW | met |
+| SRAM clock pins at their planned lead (0.3 ns at ss, scaled at tt and ff) within 0.15 ns | -0.442 to -0.134 ns at ss (missed at one pin) | -0.423 to -0.243 ns at ss, -0.248 to -0.153 ns at tt (plan -0.168 ns), -0.166 to -0.103 ns at ff (plan -0.110 ns) | met |
+| ECO setup at 12.5 ns at ss at least +0.100 ns in both modes, changes within 4% | +0.062 ns, 56 cells (0.06%) | +0.285 ns functional, +21.832 ns shift, 42 cells resized (0.05%) | met |
+| Every check of `make signoff` passing for both revisions, with the own checks | SIGNOFF PASS on both | base SIGNOFF PASS; ECO SIGNOFF FAIL on the record check alone, own checks passing | not met |
+
+Power by macro, Liberty power on the workload at tt (mW), from the sign-off's
+power table of each run:
+
+| Macro | Release 1.2 base | Candidate base | Release 1.2 ECO | Candidate ECO |
+|---|---|---|---|---|
+| `u_lane0.u_fit.u_window` (fit window) | 2.960 | 2.358 | 3.083 | 2.452 |
+| `u_lane1.u_fit.u_window` (fit window) | 2.963 | 2.358 | 3.086 | 2.452 |
+| `u_scorer.g_memory[0]` (burst entries) | 2.956 | 0.016 | 3.078 | 0.016 |
+| `u_scorer.g_memory[1]` (burst entries) | 2.956 | 0.016 | 3.078 | 0.016 |
+| `u_writer.g_memory[0]` (pulse records) | 4.260 | 0.031 | 4.436 | 0.031 |
+| `u_writer.g_memory[1]` (pulse records) | 4.260 | 0.031 | 4.436 | 0.031 |
+| `u_writer.g_memory[2]` (pulse records) | 4.260 | 0.031 | 4.436 | 0.031 |
+| Seven macros, with the 5 mW a macro that the analysis adds | 59.61 | 39.84 | 60.63 | 40.03 |
+| Whole block | 110.85 | 90.36 | 113.94 | 92.59 |
+
+The fit windows draw less as well, since their read port now reads only for
+the samples that the fit takes. Release 1.3 is not declared on this run.
+The `clkbuf` count is set at the tree stage: the read registers of the seven
+wrappers form gated domains of their own (31 buffers), and the registers
+that follow the SRAM accesses stand alone near the pin gates, while the 14
+SRAM pin buffers are gone. Two runs of the tree stage that merge leaves of
+one or two clock pins into a nearby leaf (leaves-1 and leaves-2) gave 742
+and 748 `clkbuf` cells, with 24 and 14 register clock pins over 150 ps at
+tt on placement parasitics, which the routed repair would split again. That
+change is the next attempt, judged through the routed repair, and the ECO
+revision's sign-off then runs with `--record`.
+
 ## Release 1.2
 
 Release 1.2 is commit `1c432c8`. It keeps release 1.1's RTL, the
@@ -227,16 +320,20 @@ build](runs/release.rst).
 
 The RTL was frozen at commit `2bd7fa6`. Two changes were made after freeze
 with the sign-off report as their reason (the constant registers that failed
-the rtl check, and the lag product's stages at 12.5 ns), as the
-specification's RTL freeze section records. The netlist is frozen: the
-frozen design is the base revision that `make` builds from the flow and RTL
-of commit `1c432c8` (release-5, release 1.2), and the ECO rounds start from
-its routed database, `build/petrolia_dfs/final.odb`. Release 1.1's frozen
-design was release-3's, built from `b1400ad`, and release 1.0.1's was
-release-2's, built from `5ebf167`. The base flow changed after each freeze
-only for a reason recorded in the specification's netlist freeze section: a
-placement crash, a routed-repair retry that left router violations, release
-1.1's clock trees, and release 1.2's constraints and SRAM pin cells.
+the rtl check, and the lag product's stages at 12.5 ns), and a third, the
+gated SRAM clocks of release 1.3, with release 1.2's power report as its
+reason, as the specification's RTL freeze section records. The netlist is
+frozen: the frozen design is the base revision that `make` builds from the
+flow and RTL of commit `1c432c8` (release-5, release 1.2), and the ECO
+rounds start from its routed database, `build/petrolia_dfs/final.odb`.
+Release 1.1's frozen design was release-3's, built from `b1400ad`, and
+release 1.0.1's was release-2's, built from `5ebf167`. The base flow
+changed after each freeze only for a reason recorded in the specification's
+netlist freeze section: a placement crash, a routed-repair retry that left
+router violations, release 1.1's clock trees, release 1.2's constraints and
+SRAM pin cells, and the gated SRAM clocks of release 1.3's candidate. The
+main branch builds that candidate (commit `8347f88` and later); to build
+release 1.2, check out `1c432c8`.
 
 Closed:
 
@@ -275,6 +372,14 @@ Closed:
   2.452 ns without derate, against a mean of 2.484 ns. These figures were
   read from the hand-off SDC headers and the sign-off report, not timed
   again.
+- The candidate of release 1.3 (`8347f88`, run release-6) meets release
+  1.3's power goals: the record and burst macros draw 0.7% of release 1.2's
+  Liberty power, and the block 20.5 mW less in the base revision and
+  21.3 mW less in the ECO revision. The read registers are clocked only
+  when a read returns, the locked testbench passes on the RTL and on both
+  netlists, and `tests/sram_clocks` (in CI) checks the gating. Its base
+  revision is signed off, and it meets release 1.1's ECO setup goal
+  (+0.285 ns at 12.5 ns) and the SRAM clock lead at every pin.
 - Release 1.1: commit `b1400ad`, run release-3. Release 1.0.1: commit
   `5ebf167`, run release-2. Release 1.0: commit `3656600`, run release-1;
   its placement stage can abort, so it needs release 1.0.1's fix to build
@@ -282,10 +387,27 @@ Closed:
 
 Open:
 
+- Release 1.3 is not declared. Its candidate has 837 `clkbuf` cells
+  against release 1.1's goal of 801 (the first attempt), and its ECO
+  revision's sign-off ran without `--record`, so that revision's record
+  check failed against release 1.2's figures (see Release 1.3 above). The
+  integration notes still describe release 1.2.
+- From the review of the gated SRAM clocks, not shown: the gates at the
+  SRAM clock pins are left out of every clock slew repair, since each hangs
+  on the `clkbuf_16` of its delay chain (their clock pins were within
+  150 ps at tt in release-6, as sign-off checks); a reset asserted within
+  the setup window of a gate's latch could pass a runt pulse to a macro,
+  whose contents no unit uses after a reset, which was not simulated with
+  timing; and the macros' power between accesses is only what their
+  Liberty states.
+- The SRAM balance ends the tree stage with up to four pins 0.074 ns late,
+  for which no earlier branch lies within 600 um (release-6). After
+  routing every pin is within the plan's tolerance.
 - Two goals of release 1.1 are missed in release 1.2 (see the goals
   table): the ECO setup margin at 12.5 ns (+0.062 ns against +0.100 ns,
   after three attempts) and the SRAM clock lead at one pin (0.166 ns from
-  the plan against 0.15 ns, the second miss in release 1.2's builds).
+  the plan against 0.15 ns, the second miss in release 1.2's builds). The
+  candidate of release 1.3 meets both.
 - Shift mode now checks hold between the two clocks and at the reset ports,
   although the tester holds the resets and the synchronizers' values do not
   matter during shift (design review rows K3 and K4). The shift-hold stage
@@ -304,9 +426,10 @@ Open:
   against 1,508 in release-3 (13 exceptions against 14), since the crossing
   bounds now end at registers and gate enables and shift mode has none. The
   count was not broken down further.
-- Port 1 of the record and burst macros is tied off, yet its `clk1` is
-  clocked through a pin buffer (five buffers), because the RTL's SRAM
-  wrappers connect it (design review case C6).
+- Port 1 of the record and burst macros is never selected, yet its `clk1`
+  is clocked once a read (with `csb1` high) through a gate of its own,
+  because the timer counts a tied clock pin as an unclocked register pin
+  (design review case C6).
 - The `p16` half of each fit window word is written but never read.
 - `scan_out` is unknown in functional mode until a pattern has been shifted.
 - Figures that touch an SRAM are estimates. The macros' only view is
@@ -319,16 +442,23 @@ Open:
 - Release 1.1 fails the SRAM pin check, which holds every switching SRAM
   input, the clock pins included, to 0.15 ns at ss: 299 of its 313 switching
   inputs miss it in each mode of both revisions.
-- Two of the 20 control mutants survive, each a lost reset
-  (`u_lane1.u_frequency.partial_valid` and the output flop of
-  `u_regs.u_reg_reset_sync`). Both flops load a value that is held reset at
-  the first clock edge inside a reset, so only a reset shorter than one
-  clock period, which the specification does not allow, could show them.
-  No test was added for them.
+- Three of the 20 control mutants survive, each a lost reset
+  (`u_lane1.u_frequency.partial_valid`, the output flop of
+  `u_regs.u_reg_reset_sync` and `u_lane1.u_fit.fill`). The first two flops
+  load a value that is held reset at the first clock edge inside a reset,
+  so only a reset shorter than one clock period, which the specification
+  does not allow, could show them. The fit's `fill` is loaded by the first
+  sample after a reset, which always carries the restart, and nothing reads
+  it before; release 1.2's sign-off set this mutant aside by its rule for
+  unused reads, and release 1.3's, with the fit window's read port gated,
+  no longer does, nor does its proof decide it. No test was added for them,
+  since the testbench is locked. Of the new gating, one drawn mutant (the
+  fit window's closing edge on its read port inverted) is set aside by the
+  sign-off's rule for a RAM's idle pins, and no mutant of it survives.
 - Code left to mend, for the next flow change: the SRAM pin cells
-  (`drive_macro_inputs`, `tie_macro_inputs`, `buffer_macro_clocks`) and
-  `clock_buffer` each repeat "make a cell, give it a net of its own, move
-  the pin onto it"; `scripts/check_floorplan.py` keeps `covered` beside
+  (`drive_macro_inputs`, `tie_macro_inputs`) and `clock_buffer` each repeat
+  "make a cell, give it a net of its own, move the pin onto it"; the
+  `set_dont_use` list is spelled out in six stage scripts; `scripts/check_floorplan.py` keeps `covered` beside
   `covered_together`, and its `subtract` repeats the blockage split that
   `flow/floorplan.tcl` makes; the pocket boxes are derived from the row
   names both in `legalize` and in the floorplan check.
@@ -353,7 +483,7 @@ The test command is
     make ci
 
 which runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`,
-the flow through placement, `signoff run --early` on the placed database, the
+the SRAM clock test (`scripts/sram_clocks.py`, Icarus Verilog), the flow through placement, `signoff run --early` on the placed database, the
 floorplan and scan check, the scan stitch check, and
 `signoff run --only size,structure,crossings,equiv,gatesim` on the placed
 database. `.ci/run` calls it, and it takes about 20 minutes on
@@ -367,7 +497,7 @@ Other targets:
 | `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `repair`, `final`, `gds` | one stage and those before it |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, plain SDC for each mode and corner, and pin table in `build/petrolia_dfs/handoff/` |
 | `make eco`, `eco-report`, `eco-changes`, `handoff-eco` | the timing ECO rounds of the 80 MHz revision on a copy of the frozen routed database, in `build/petrolia_dfs_eco/`, their timing, change count and hand-off |
-| `make signoff` | both revisions and their hand-off views, then `signoff run` and the own checks on each (`scripts/signoff.sh`); about 3 hours from a clean checkout with `make -j3`, about 35 minutes a revision of it in sign-off and the own checks; `REVISIONS=base` or `eco` judges one; with both, it ends with the clock and hold figures of each revision against release 1.0.1 (`scripts/clock_goals.py`) |
+| `make signoff` | both revisions and their hand-off views, then `signoff run` and the own checks on each (`scripts/signoff.sh`); about 3 hours from a clean checkout with `make -j3`, about 35 minutes a revision of it in sign-off and the own checks; `REVISIONS=base` or `eco` judges one; with both, it ends with the clock and hold figures of each revision against release 1.0.1 (`scripts/clock_goals.py`) and their power against release 1.2 (`scripts/power_goals.py`) |
 | `make report` | placed timing at 12.5 ns and 13.0208 ns |
 | `make check-floorplan` | utilization, outline, macros, channels and their pockets, pin sides, chains, layers and the SRAM input drivers |
 | `make power-sources` | `signoff/power_sources.toml` from the power grid stage |
@@ -402,10 +532,10 @@ run once on a bad input and failed ([own checks](runs/own_checks.rst)).
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | self-checking testbench and behavioural SRAM models |
 | `model/` | reference model and case generator |
-| `tests/` | generated cases and the reset simulation bench |
+| `tests/` | generated cases, the reset simulation bench and the SRAM clock test |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `Makefile` | Yosys, OpenROAD and KLayout scripts, one a stage |
-| `scripts/` | the steps of `make ci` and `make signoff`, and the floorplan, pin order, feed point, SRAM power, hand-off SDC, port binding, SRAM pin, reset, scan and scan-stitch checks |
+| `scripts/` | the steps of `make ci` and `make signoff`, and the floorplan, pin order, feed point, SRAM power, hand-off SDC, port binding, SRAM pin, SRAM clock, reset, scan and scan-stitch checks |
 | `signoff/` | sign-off configuration, the specification's limits, feed points and open items |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table, records and layout pictures |
