@@ -710,8 +710,9 @@ The SRAM wrappers now gate each port's clock by its accesses and clock the
 read registers only when a read returns (section Memories). The change adds
 clock gates and registers, which the ECO rounds do not make, so the base
 revision is built again from the changed RTL, and the netlist freeze moves
-to it once release 1.3 is declared (section Netlist freeze). The testbench is unchanged, and the latency, the throughput and every
-result are the same.
+to it once release 1.3 is declared (section Netlist freeze). The testbench
+is unchanged, and the latency, the throughput and every result are the
+same.
 
 Netlist freeze
 --------------
