@@ -114,10 +114,44 @@ proc build_branches {net items fanout span master prefix} {
   return $level
 }
 
+# Merge each group of one or two pins into the nearest group that stays within size pins and span
+# (width plus height); returns the groups
+# The halving split leaves outlying registers on leaves of their own: release-6 had 78 leaves of one
+# or two pins, each a clkbuf.
+proc merge_small_groups {groups size span} {
+  set small [lmap group $groups { expr {[llength $group] <= 2 ? $group : [continue]} }]
+  set kept [lmap group $groups { expr {[llength $group] > 2 ? $group : [continue]} }]
+  foreach group $small {
+    lassign [centre $group] x y
+    set best -1
+    set distance 1e18
+    set index 0
+    foreach other $kept {
+      set merged [concat $other $group]
+      set xs [lmap item $merged { lindex $item 1 }]
+      set ys [lmap item $merged { lindex $item 2 }]
+      set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      lassign [centre $other] other_x other_y
+      set length [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {[llength $merged] <= $size && $extent <= $span && $length < $distance} {
+        set distance $length
+        set best $index
+      }
+      incr index
+    }
+    if {$best < 0} {
+      lappend kept $group
+    } else {
+      lset kept $best [concat [lindex $kept $best] $group]
+    }
+  }
+  return $kept
+}
+
 # Leaf buffers for the clock pins on a net, in groups of at most size within span; returns their inputs
 proc build_leaves {net size span prefix} {
   set sinks [located [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
-  set groups [split_pins $sinks $size $span]
+  set groups [merge_small_groups [split_pins $sinks $size $span] $size [expr {3 * $span / 2}]]
   set inputs {}
   set index 0
   foreach group $groups {
