@@ -468,7 +468,7 @@ buffers and the gates of the SRAM pins from 64 taps.
    * - Gate
      - Each clock gate is placed at the median of its registers. It drives its leaves directly when they are at most six within 520 um. A larger domain gets a ``clkbuf_16`` beside the gate and a level of ``clkbuf_16`` branches. Once the trees are built, a gate that drives its leaves with over 0.3 ns at the typical corner on placement parasitics drives them through a ``clkbuf_16`` beside it.
    * - Leaf
-     - At most 28 clock pins within 260 um (width plus height), driven by a ``clkbuf_16``, or a ``clkbuf_8`` for eight pins or fewer.
+     - At most 28 clock pins within 260 um (width plus height), driven by a ``clkbuf_16``, or a ``clkbuf_8`` for eight pins or fewer. The split halves each group until it fits, which leaves outlying registers in groups of one or two pins; each such group joins the nearest leaf that then stays within 28 pins and 390 um, and keeps a leaf of its own only where none does.
    * - SRAM pin
      - The clock gate of each ``clk0`` and ``clk1``, placed beside the pin with the other SRAM pin cells at placement, in a pocket of the channel where the pin faces the core's edge (section Floorplan).
 
