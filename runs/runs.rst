@@ -468,6 +468,26 @@ Area is the synthesized standard-cell area.
      - not routed
      - 70,256
      - 0.589
+   * - release-7, base
+     - GDS and sign-off of release 1.3 (``e35c9e8``, the leaf merge of leaves-2 in the flow), one ``make signoff``, both revisions judged side by side; SIGNOFF PASS, own checks passing, 762 ``clkbuf`` cells
+     - -0.014 ns, 3 endpoints (extracted, ECO rounds' report)
+     - -0.031 ns
+     - +0.507 ns (sign-off)
+     - +0.040 ns (sign-off, ff)
+     - 0
+     - 0 DRC
+     - 70,256
+     - 0.589
+   * - release-7, ECO
+     - ECO rounds in the same run; SIGNOFF PASS, own checks passing
+     - +0.277 ns (sign-off)
+     - 0
+     - not applicable
+     - +0.040 ns (sign-off, ff)
+     - 0
+     - 0 DRC
+     - 70,256, 32 changed
+     - 0.589
 
 Run eco-sdf repeated release-4's ECO round 2 on its round 1 database with
 the scan flops open to sizing and stopped before routing (record "Clock gate
@@ -509,3 +529,4 @@ cause and the fix of each.
    own_checks
    trial_sram_clock_gates
    release_6
+   release_1_3

@@ -177,3 +177,39 @@ further, and some of their pins exceed the slew limit on placement
 parasitics. The routed repair would split those leaves again. Neither run
 was routed, so whether the count stays under 801 after routing, with every
 clock pin within 150 ps, is not known, and the change is not in the flow.
+
+The merge of leaves-2 (within one and a half times the leaf span, 390 um)
+went into the flow at commit ``7e6d1f5``, the second attempt at the
+``clkbuf`` goal, and run release-7 built it from a clean checkout. Its tree
+stage gave the same database as leaves-2, byte for byte. On the routed
+database the repair split 11 leaves whose register pins exceeded 130 ps at
+tt, with 14 copies of their buffers, against release-6's 5 leaves and 5
+copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure on the routed, extracted base revision
+     - release-6 (``8347f88``)
+     - release-7 (``7e6d1f5``)
+   * - ``clkbuf`` cells (goal at most 801)
+     - 837
+     - 762
+   * - Hold delay cells
+     - 302
+     - 292
+   * - ``clk_dfs`` register arrival spread at ss
+     - 0.842 ns
+     - 0.783 ns
+   * - ``clk_dfs`` register mean at ss
+     - 3.335 ns
+     - 3.335 ns
+   * - Worst register clock pin slew at tt (plan at most 150 ps)
+     - 0.129 ns
+     - 0.140 ns
+   * - SRAM clock pins against the register mean, ss (plan -0.3 ns within 0.15 ns)
+     - -0.423 to -0.243 ns
+     - -0.352 to -0.227 ns
+
+These are the flow's clock table (``clock_tree_8_repair.txt``); the record
+"Release 1.3 build" gives the run's sign-off.
