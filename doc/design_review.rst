@@ -208,4 +208,4 @@ named by their ``+test`` plusarg.
      - medium
      - The closing edge's OR sits on the select path in front of each port 0 gate, and the gate's setup time is 0.44 ns against the macro's 0.11 ns at ``csb``. On release-6's tree the worst gate enable, at ``u_writer.g_memory[0]``, had +0.327 ns at 12.5 ns at ss against +1.174 ns at its ``csb``, and the tree stage's setup repair stopped at it.
      - No change to the RTL. The flow's repairs and the ECO rounds size the path. The closing term could instead drive the gate's test enable, since the cell latches the OR of both, but that pin would then carry function.
-     - Sign-off timing of both revisions. In run release-6 the ECO revision's worst setup path at 12.5 ns ends at such an enable (``u_writer.g_memory[2]``, +0.285 ns), and the base revision's does not.
+     - Sign-off timing of both revisions. In run release-6 the ECO revision's worst setup path at 12.5 ns ends at such an enable (``u_writer.g_memory[2]``, +0.285 ns), and the base revision's does not. In run release-7 the worst such enable has +0.344 ns at 12.5 ns (``u_scorer.g_memory[1]``, from the grouper's state), behind the worst path of the ECO revision (+0.277 ns, lane 1's slope mean).

@@ -709,8 +709,8 @@ for the five record and burst macros, which are accessed about once a pulse.
 The SRAM wrappers now gate each port's clock by its accesses and clock the
 read registers only when a read returns (section Memories). The change adds
 clock gates and registers, which the ECO rounds do not make, so the base
-revision is built again from the changed RTL, and the netlist freeze moves
-to it once release 1.3 is declared (section Netlist freeze). The testbench
+revision is built again from the changed RTL, and the netlist freeze has
+moved to it (section Netlist freeze). The testbench
 is unchanged, and the latency, the throughput and every result are the
 same.
 
@@ -787,12 +787,16 @@ Release 1.3 changes the RTL in the SRAM wrappers, for the power that the
 SRAM clocks drew in every cycle (section RTL freeze), and with it the flow's
 cell at each SRAM clock pin and the SRAM balance (sections Floorplan and
 Clock trees). The outline, the macros' places and the pin order stay as
-they are. Run release-6 built both revisions from a clean checkout of
-commit ``8347f88``, with the ECO rounds, their scripts unchanged, on its
-base revision's routed database. Release 1.3 is not declared on it,
-because it misses a goal of release 1.1 (the number of ``clkbuf`` cells), so
-the frozen design remains release 1.2's, the base revision that ``make``
-builds from commit ``1c432c8`` (run release-5).
+they are. The first build (run release-6, commit ``8347f88``) missed a goal
+of release 1.1, the number of ``clkbuf`` cells, because the halving split
+left outlying registers on leaves of their own, so the freeze did not move
+on it. The tree stage now merges those small leaves into their neighbours
+(section Clock trees). One ``make signoff`` of commit ``e35c9e8`` (run
+release-7) passed both revisions and met every goal, so the netlist freeze
+has moved: the frozen design is the base revision that ``make`` builds from
+commit ``e35c9e8``, and the ECO rounds start from its routed database with
+their scripts unchanged. Release 1.2's frozen design is that of run
+release-5, built from commit ``1c432c8``.
 
 ECO revision
 ------------
