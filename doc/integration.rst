@@ -10,11 +10,9 @@ routed database, with the same outline, pins and pin order.
 
 This page gives what you need to place, power, time and test the block at
 the chip level. The ports and registers themselves are described in
-Petrolia-DFS interface. The figures come from run release-5, which built
-and signed off both revisions of release 1.2 from a clean checkout of
-commit ``1c432c8``. Where only one figure is given, it holds for both.
-The main branch now builds the candidate of release 1.3, whose SRAM clocks
-are gated in the wrappers, and this page does not yet describe it.
+Petrolia-DFS interface. The figures come from run release-7, which built
+and signed off both revisions of release 1.3 from a checkout of commit
+``e35c9e8``. Where only one figure is given, it holds for both.
 Figures that rest on the SRAMs' views are marked as estimates, for the
 reasons given at the end of this page.
 
@@ -53,7 +51,8 @@ The SDC files need nothing but OpenSTA or another SDC timer, the netlist,
 the kit's Liberty of their corner (the SRAMs' typical view at every corner)
 and the SPEF of the same corner. Each is written by ``write_sdc`` from the
 block's own constraints, so the register lists of the crossing exceptions
-are spelled out and a file is about 1 MB. Read in a stock OpenSTA session
+are spelled out and a functional-mode file is about 2.6 MB (a shift-mode
+file about 80 kB). Read in a stock OpenSTA session
 started outside the repository, they give the sign-off's worst slack at
 every port-path endpoint within 1 ps, at every corner and in both modes of
 both revisions. ``scripts/handoff_sdc.py`` makes that comparison in every
@@ -125,7 +124,7 @@ Clocks
 
 Both clock ports enter buffered trees that were built inside the block. The
 insertion delay is the mean clock arrival at the block's registers, measured
-from the pin with extracted parasitics (release-5, base revision).
+from the pin with extracted parasitics (release-7, base revision).
 
 .. list-table::
    :header-rows: 1
@@ -137,21 +136,21 @@ from the pin with extracted parasitics (release-5, base revision).
      - ff
    * - ``clk_dfs``
      - 13.0208 ns base, 12.5 ns ECO
-     - 3.381 ns
-     - 1.889 ns
-     - 1.242 ns
+     - 3.335 ns
+     - 1.863 ns
+     - 1.227 ns
    * - ``clk_reg``
      - 20 ns
-     - 2.484 ns
-     - 1.360 ns
-     - 0.901 ns
+     - 2.451 ns
+     - 1.341 ns
+     - 0.889 ns
 
 The two clocks are asynchronous. In functional mode every path between
 their registers is bounded to 12.5 ns, and the block handles the crossing
 itself. In scan shift mode both clock ports run at 50 ns in phase, and the
 paths between them are timed as paths of one clock, hold included. At the slow corner the ``clk_dfs`` registers are
-clocked from 2.828 to 3.777 ns after the pin, and the registers on port
-paths lie within 0.279 ns of the mean arrival (``clk_reg``: 0.315 ns).
+clocked from 2.906 to 3.689 ns after the pin, and the registers on port
+paths lie within 0.381 ns of the mean arrival (``clk_reg``: 0.421 ns).
 
 Resets
 ------
@@ -224,22 +223,28 @@ are the feed points of the block's IR-drop analysis.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (release-5, base revision, typical corner)
+   * - Figure (release-7, base revision, typical corner)
      - Value
    * - Power on the sustained workload
-     - 110.9 mW (estimate)
+     - 90.0 mW (estimate)
+   * - Power of the clock network, included above
+     - 13.1 mW (estimate)
    * - Power of the seven SRAMs, included above
-     - 59.6 mW (estimate)
+     - 39.8 mW (estimate)
    * - Static IR drop, worst rail
-     - 3.79 mV, 0.210% of the supply (estimate)
+     - 2.50 mV, 0.139% of the supply (estimate)
 
-The ECO revision draws 113.9 mW on the same workload, 60.6 mW of it in the
-SRAMs, with a worst static drop of 3.87 mV (0.215%), all estimates. Its
-clock insertion delays and port-register spread are those of the base
-revision within 1 ps.
+The ECO revision draws 92.2 mW on the same workload, 13.7 mW of it in the
+clock network and 40.0 mW in the SRAMs, with a worst static drop of 2.53 mV
+(0.141%), all estimates. Its clock insertion delays and port-register
+spread are those of the base revision within 1 ps.
 
-The IR-drop analysis adds 5 mW to each SRAM macro on top of its Liberty
-power. The macro figures used are these:
+The macros' Liberty charges internal power for every edge of a clock pin,
+whether the port is selected or not. Each SRAM port's clock is therefore
+gated by its accesses in the wrapper, and a macro's power follows the
+accesses that the workload makes. The IR-drop analysis adds 5 mW to each
+SRAM macro on top of its Liberty power, and the power figures above include
+these additions. The macro figures used are these:
 
 .. list-table::
    :header-rows: 1
@@ -252,46 +257,46 @@ power. The macro figures used are these:
      - ECO, analysis (mW)
    * - ``u_lane0.u_fit.u_window.u_macro``
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
-     - 2.960
-     - 7.960
-     - 3.083
-     - 8.083
+     - 2.359
+     - 7.359
+     - 2.453
+     - 7.453
    * - ``u_lane1.u_fit.u_window.u_macro``
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
-     - 2.963
-     - 7.963
-     - 3.086
-     - 8.086
+     - 2.358
+     - 7.358
+     - 2.452
+     - 7.452
    * - ``u_scorer.g_memory[0].u_memory.u_macro``
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
-     - 2.956
-     - 7.956
-     - 3.078
-     - 8.078
+     - 0.016
+     - 5.016
+     - 0.016
+     - 5.016
    * - ``u_scorer.g_memory[1].u_memory.u_macro``
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
-     - 2.956
-     - 7.956
-     - 3.078
-     - 8.078
+     - 0.016
+     - 5.016
+     - 0.016
+     - 5.016
    * - ``u_writer.g_memory[0].u_memory.u_macro``
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``
-     - 4.260
-     - 9.260
-     - 4.436
-     - 9.436
+     - 0.031
+     - 5.031
+     - 0.031
+     - 5.031
    * - ``u_writer.g_memory[1].u_memory.u_macro``
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``
-     - 4.260
-     - 9.260
-     - 4.436
-     - 9.436
+     - 0.031
+     - 5.031
+     - 0.031
+     - 5.031
    * - ``u_writer.g_memory[2].u_memory.u_macro``
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``
-     - 4.260
-     - 9.260
-     - 4.436
-     - 9.436
+     - 0.031
+     - 5.031
+     - 0.031
+     - 5.031
 
 Note that your own IR-drop budget and the block's 3% add, since the drops of
 the two levels are in series.
@@ -315,24 +320,20 @@ chain mixes clock domains, and synchronizer flops are not scanned.
      - ``scan_out[0]``
      - ``clk_reg``
      - 77
-   * - 1, 4
-     - ``scan_in[1]``, ``[4]``
-     - ``scan_out[1]``, ``[4]``
+   * - 1 to 7
+     - ``scan_in[1]`` to ``[7]``
+     - ``scan_out[1]`` to ``[7]``
      - ``clk_dfs``
-     - 1,060 each
-   * - 2, 3, 5, 6, 7
-     - ``scan_in[2]``, ``[3]``, ``[5]``, ``[6]``, ``[7]``
-     - ``scan_out[2]``, ``[3]``, ``[5]``, ``[6]``, ``[7]``
-     - ``clk_dfs``
-     - 1,061 each
+     - 1,063 each
 
 To shift, hold ``scan_mode`` and ``scan_en`` high and pulse both clocks at a
 period of 50 ns or longer. ``scan_mode`` holds the synchronized resets
 inactive, and ``scan_en`` selects the scan input of every flop and enables
-every clock gate. A chain is flushed after 1,061 cycles. For capture, lower
-``scan_en`` and keep ``scan_mode`` high. In functional operation both must be
-held low. Every chain was flushed in simulation of the final netlist of
-each revision in release-5.
+every clock gate, the gates of the SRAM clock pins included. A chain is
+flushed after 1,063 cycles. For capture, lower ``scan_en`` and keep
+``scan_mode`` high. In functional operation both must be held low. Every
+chain was flushed in simulation of the final netlist of each revision in
+release-7.
 
 Figures that rest on the SRAMs' views
 -------------------------------------
@@ -344,11 +345,21 @@ tables are characterized for input and clock slews of 0.00125 to 0.04 ns
 and for output loads of 1.7 to 27.6 fF.
 
 Every SRAM input that switches is driven from a cell of its own beside the
-pin (a ``buf_4``, or a ``clkbuf_16`` at a clock pin), and every constant
-input from a tie cell of its own. The table gives the worst slew at each
-group of SRAM input pins, constant pins included, on the extracted base revision of release 1.2
-(run release-5), with the number of pins beyond the tables' last point at
-each corner. The ECO revision's slews are the same within 1 ps.
+pin (a ``buf_4``, or at a clock pin the port's clock gate). Every constant
+input has a tie cell of its own, except the fit windows' write enables,
+which a ``buf_4`` holds low. Each clock gate is a
+``dfs_clock_gate``, mapped to ``sky130_fd_sc_hd__sdlclkp_4``, with
+``scan_en`` as its test enable. It is enabled by the port's select or its
+select of the cycle before. The gate of port 1 on a record or burst macro
+is enabled instead by a register that follows each read of port 0, so that
+the pin is clocked in the cycle that the read returns, with ``csb1`` held
+high. The registers that capture read data are clocked only in the cycle
+that a read returns.
+
+The table gives the worst slew at each group of SRAM input pins, constant
+pins included, on the extracted base revision of release 1.3 (run
+release-7), with the number of pins beyond the tables' last point at each
+corner. The ECO revision's slews are the same within 1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -361,59 +372,60 @@ each corner. The ECO revision's slews are the same within 1 ps.
      - Over 0.04 ns at ss / tt / ff
    * - Address, port 0 (read and write) (``addr0``)
      - 59
-     - 0.092
+     - 0.091
      - 0.056
-     - 0.042
-     - 59 / 59 / 1
+     - 0.041
+     - 59 / 59 / 2
    * - Address, port 1 (read) (``addr1``)
      - 59
-     - 0.096
-     - 0.058
-     - 0.043
+     - 0.092
+     - 0.056
+     - 0.041
      - 16 / 16 / 7
    * - Write data (``din0``)
      - 224
-     - 0.092
-     - 0.054
+     - 0.090
+     - 0.055
      - 0.041
      - 212 / 212 / 1
    * - Write enable (``web0``)
      - 7
-     - 0.102
-     - 0.063
-     - 0.047
+     - 0.098
+     - 0.060
+     - 0.045
      - 7 / 7 / 2
    * - Chip select, port 0 (``csb0``)
      - 7
-     - 0.088
-     - 0.053
-     - 0.039
+     - 0.086
+     - 0.050
+     - 0.038
      - 7 / 7 / 0
    * - Chip select, port 1 (``csb1``)
      - 7
-     - 0.090
-     - 0.055
-     - 0.041
-     - 4 / 4 / 1
+     - 0.081
+     - 0.047
+     - 0.034
+     - 2 / 2 / 0
    * - Clock, port 0 (``clk0``)
      - 7
-     - 0.071
-     - 0.043
-     - 0.032
-     - 7 / 7 / 0
+     - 0.115
+     - 0.063
+     - 0.044
+     - 7 / 7 / 7
    * - Clock, port 1 (``clk1``)
      - 7
-     - 0.070
+     - 0.115
+     - 0.063
      - 0.043
-     - 0.031
-     - 7 / 7 / 0
+     - 7 / 7 / 7
 
 The write masks are constant and see no slew, and the write enable row's
-0.102 ns at ss is at a constant pin of a fit window. The worst switching
-input is a port 1 address pin of the second fit window at 0.096 ns at ss,
-2.4 times the tables' last point, and 0.058 ns at tt, 1.4 times. At ff 12
-input pins lie beyond the tables, by at most 0.007 ns. The
-SRAM outputs drive at most 27.1 fF, inside the tables.
+0.098 ns at ss is at a constant pin of a fit window. The worst switching
+inputs are the clock pins, which their gates drive with up to 0.115 ns at
+ss (``clk1`` of the third record memory), 2.9 times the tables' last point,
+and 0.063 ns at tt, 1.6 times. At ff 26 input pins lie beyond the tables,
+by at most 0.005 ns. The SRAM outputs drive at most 26.9 fF, inside the
+tables.
 
 So the following figures are still read beyond the edge of the tables at
 ss and tt, where the timer extends a table linearly, and at ss and ff also
@@ -424,7 +436,7 @@ from a view of another corner. They are estimates:
 - the SRAMs' share of the power and the power of the workload;
 - the static IR drop, which uses that power.
 
-The extrapolation is now over a slew range of 0.056 ns at ss beyond the
+The extrapolation is now over a slew range of 0.075 ns at ss beyond the
 table (release 1.1: up to 0.73 ns), so the error that it carries is much
 smaller, but its size is not known without views characterized for these
 slews.
@@ -435,10 +447,10 @@ hand-off files in a stock ``sta`` session. The same script holds every SRAM
 input that switches, the clock pins included, to 0.15 ns at ss in both
 modes, and fails with the names of the pins over it (``--slew-limit`` sets
 another limit). An input that the mode's constants hold at 0 or 1 is left
-out of the limit and listed with the cell that drives it. Release 1.2 has
-92 such inputs in functional mode: the port 1 chip selects, the port 1
-addresses of the record and burst memories, the write masks, the fit
-windows' write enables and 12 data bits.
+out of the limit and listed with the cell that drives it. Release 1.3 has
+90 such inputs in functional mode: the port 1 chip selects and addresses of
+the record and burst memories, the write masks, the fit windows' write
+enables and 12 data bits.
 
 The script also records, at each corner in functional mode, the worst setup
 and hold slack of the paths into the SRAM inputs (the clock pins aside) and
@@ -456,53 +468,55 @@ revision's 12.5 ns:
      - Hold out of (ns)
    * - Base
      - ss
-     - 0.407
-     - 3.337
-     - 0.902
-     - 6.598
+     - 0.510
+     - 3.343
+     - 0.917
+     - 6.339
    * - Base
      - tt
-     - 6.314
-     - 4.442
-     - 0.428
-     - 6.656
+     - 6.346
+     - 4.479
+     - 0.503
+     - 6.543
    * - Base
      - ff
-     - 8.653
-     - 4.859
-     - 0.264
-     - 6.710
+     - 8.706
+     - 4.909
+     - 0.324
+     - 6.648
    * - ECO
      - ss
-     - 0.270
-     - 3.077
-     - 0.903
-     - 6.338
+     - 0.429
+     - 3.082
+     - 0.917
+     - 6.078
    * - ECO
      - tt
-     - 5.806
-     - 4.181
-     - 0.429
-     - 6.396
+     - 5.905
+     - 4.219
+     - 0.503
+     - 6.283
    * - ECO
      - ff
-     - 8.124
-     - 4.599
-     - 0.265
-     - 6.450
+     - 8.238
+     - 4.649
+     - 0.324
+     - 6.388
 
 The worst setup path into the SRAMs at ss ends at an address pin of the
-third record memory (``u_writer.g_memory[2]``, ``addr0[0]``) in the base
-revision, where it is the worst setup path of the revision, and at an
-address pin of the second burst memory in the ECO revision. The worst hold path into them ends
-at a write data pin of the first burst memory at every corner.
+third record memory (``u_writer.g_memory[2]``, ``addr0[8]``) in the base
+revision and at an address pin of the second burst memory in the ECO
+revision. In both revisions the worst hold path into them ends at a port 1
+address pin of the second fit window at ss and tt, and at a write data pin
+of the first burst memory at ff.
 
 Open items
 ----------
 
 - The timing models cover functional mode only. Scan shift is timed with
   ``petrolia_dfs_shift_*.sdc`` on the netlist and parasitics.
-- The SRAM clock pins are clocked 0.233 to 0.403 ns before the register
-  mean at the slow corner, against a planned 0.3 ns, and within 0.09 ns of
-  the same share of the mean latency at the typical and fast corners. Every
+- The SRAM clock pins are clocked 0.227 to 0.352 ns before the register
+  mean at the slow corner, against a planned 0.3 ns, and within 0.043 and
+  0.032 ns of the same share of the mean latency at the typical and fast
+  corners. Every
   path into and out of them meets timing in the block's analysis.
