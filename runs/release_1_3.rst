@@ -49,8 +49,14 @@ passed, and the script's last lines were:
 
 The record check is not applicable in a run with ``--record``, which
 wrote both revisions' figures to ``runs/signoff.csv``. ``signoff run
---release`` then ran on both configurations in the same checkout (see
-below).
+--release`` then ran on both configurations in the same checkout, side by
+side with 7 threads each (about 32 minutes), and compared the run with
+that record:
+
+.. code-block:: text
+
+   SIGNOFF PASS petrolia_dfs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS petrolia_dfs_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +84,7 @@ below).
      - -0.352 to -0.227 ns
    * - Worst switching SRAM input slew, data and clock pins
      - 0.096 ns and 0.071 ns
-     - 0.092 ns and 0.116 ns
+     - 0.092 ns and 0.115 ns
    * - Worst setup into an SRAM input at 13.0208 ns, ss / tt / ff
      - +0.407 / +6.314 / +8.653 ns
      - +0.510 / +6.346 / +8.706 ns

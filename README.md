@@ -9,25 +9,24 @@ a scorer raises a detect event when enough consistent bursts fall within a
 12 s window. The block is one flat sky130hd design with seven SRAM macros,
 to be closed at 76.8 MHz and then raised to 80 MHz by timing ECO rounds.
 
-![Routed layout of the ECO revision, run release-5](runs/images/release5_eco_routed.png)
+![Routed layout of the ECO revision, run release-7](runs/images/release7_eco_routed.png)
 
-The picture is the routed ECO revision of run release-5 (commit `1c432c8`,
+The picture is the routed ECO revision of run release-7 (commit `e35c9e8`,
 drawn by `flow/image.py`): the fit windows at the west ends of both macro
 rows, the pulse record and burst entry memories to the east, lane 0 and
 lane 1 in the upper and lower halves of the band between them, the SRAM pin
 cells along the macro faces, and the signal wiring on met1 to met5 (fill
 cells left out).
 
-## Release 1.3, not yet declared
+## Release 1.3
 
-Release 1.2 (commit `1c432c8`) is the current release. Release 1.3 is not
-declared yet: its candidate, commit `8347f88`, misses one of release 1.1's
-goals on its first build (see below). The candidate recovers the power that
-the SRAM clocks drew on every cycle. In release 1.2 every edge of every
-SRAM clock pin cost its full Liberty energy whether the port was selected or
-not, 18.7 mW for the five record and burst macros at tt. The RTL changed
-after freeze, in the SRAM wrappers only, with release 1.2's power report as
-the reason (specification, sections Memories and RTL freeze):
+Release 1.3 is commit `e35c9e8`. It recovers the power that the SRAM clocks
+drew on every cycle. In release 1.2 every edge of every SRAM clock pin cost
+its full Liberty energy whether the port was selected or not, 18.7 mW for
+the five record and burst macros at tt. The RTL changed after freeze, in the
+SRAM wrappers only, with release 1.2's power report as the reason
+(specification, sections Memories and RTL freeze), and the outline, the
+macros' places, the ports and the pin order stay as they are:
 
 - Each SRAM port's clock passes a `dfs_clock_gate` beside its pin, enabled
   by the port's select or by its select of the cycle before, which gives
@@ -39,8 +38,10 @@ the reason (specification, sections Memories and RTL freeze):
   (design review row C6).
 - The flow places each SRAM pin's gate, sized to `sdlclkp_4`, in the pocket
   in place of the pin buffer, and the SRAM balance feeds a pin that stays
-  late behind its chain's `clkbuf_16` from an earlier branch
-  ([gated SRAM clocks](runs/trial_sram_clock_gates.rst)).
+  late behind its chain's `clkbuf_16` from an earlier branch. The tree
+  stage merges each clock leaf of one or two pins into the nearest leaf
+  within 1.5 leaf spans (specification, section Clock trees;
+  [gated SRAM clocks](runs/trial_sram_clock_gates.rst)).
 - A reviewer who had no part in the gated clocks read them against the
   requirements and found seven cases, rows G1 to G7 of the design review.
   The worst (G1) was the macro's row left open behind a stopped clock, now
@@ -50,46 +51,51 @@ the reason (specification, sections Memories and RTL freeze):
 - `scripts/power_goals.py`, run by `make signoff`, reports the SRAM and total
   power of both revisions against release 1.2, and `scripts/macro_power.py`
   gives the power of the clock gates inside each SRAM wrapper.
+  `scripts/signoff.sh` now judges the two revisions side by side.
 
-Run release-6 built both revisions from a clean checkout of `8347f88` with
-`make -j3 signoff eco-report SIGNOFF_ARGS=--record` (8 threads, 4 in the ECO
-sessions), with `signoff/pending` empty. The make was stopped as the
-sign-off script began, and `scripts/signoff.sh` was run once for each
-revision side by side, to save an hour, with the goal reports run by hand
-after them. The base revision ended SIGNOFF PASS (29 checks) with every own
-check passing. The ECO revision passed 30 of its 31 checks and every own
-check, but its script was started without `--record`, so its record check
-compared it with release 1.2's `runs/signoff.csv` and failed on the power
-(92.6 against 113.9 mW, the purpose of the change) and the excepted
-endpoints (780 against 772). Its verdict is therefore SIGNOFF FAIL. The
-record [first build of release 1.3](runs/release_6.rst) gives the run, and
-[gated SRAM clocks](runs/trial_sram_clock_gates.rst) the tree stages that
-were judged before it was routed.
+Both revisions are signed off. Run release-7 built both with one `make -j3
+signoff eco-report SIGNOFF_ARGS=--record` (8 threads, 4 in the ECO
+sessions, 7 in each sign-off), with `signoff/pending` empty, in a clean
+clone of `7e6d1f5` that was fast-forwarded to `e35c9e8` during routing. No
+flow file differs between the two, and the later commit changes only the
+sign-off script and the specification's text. It ended SIGNOFF PASS for
+`petrolia_dfs` (base, 76.8 MHz, 29 checks) and for `petrolia_dfs_eco` (ECO,
+80 MHz, 30 checks), with every own check passing (`signoff.sh: 21 passed,
+0 failed`: the two sign-offs, 9 own checks on the base, 8 on the ECO
+revision and the two goal reports), in 3 h 10 min. `signoff run --release`
+then passed on both configurations in the same checkout, with the lock and
+record checks (SIGNOFF PASS, 30 and 31 checks). The
+netlist freeze moved to release-7's base database (specification, section
+Netlist freeze). The record [release 1.3 build](runs/release_1_3.rst) gives
+the run, and [first build of release 1.3](runs/release_6.rst) the build
+before it (run release-6, `8347f88`), which missed the `clkbuf` goal with
+837 cells. To build release 1.2, check out `1c432c8` and run `make signoff`
+there.
 
 The goals of release 1.3, then those of releases 1.2 and 1.1, on the routed
 and extracted layout at tt for power and at ss for timing
 (`scripts/power_goals.py`, `scripts/clock_goals.py`, `scripts/sram_pins.py`):
 
-| Goal | Release 1.2 (release-5, `1c432c8`) | Candidate (release-6, `8347f88`) | Status |
+| Goal | Release 1.2 (release-5, `1c432c8`) | Release 1.3 (release-7, `e35c9e8`) | Status |
 |---|---|---|---|
-| Liberty power of the five record and burst macros at most a quarter of release 1.2's, the fit windows' no higher | 18.69 mW, fit windows 2.960 and 2.963 mW; ECO 19.47, 3.083 and 3.086 mW | 0.123 mW, fit windows 2.358 mW each; ECO 0.125 and 2.452 mW | met |
-| Total power at least 12 mW below release 1.2's in both revisions, with the clock gates' own power given | 110.85 mW base, 113.94 mW ECO | 90.36 mW base (20.49 mW lower), 92.59 mW ECO (21.35 mW lower); the 21 gates in the SRAM wrappers draw 0.075 and 0.078 mW | met |
+| Liberty power of the five record and burst macros at most a quarter of release 1.2's, the fit windows' no higher | 18.69 mW, fit windows 2.960 and 2.963 mW; ECO 19.47, 3.083 and 3.086 mW | 0.123 mW, fit windows 2.359 and 2.358 mW; ECO 0.125, 2.453 and 2.452 mW | met |
+| Total power at least 12 mW below release 1.2's in both revisions, with the clock gates' own power given | 110.85 mW base, 113.94 mW ECO | 89.99 mW base (20.86 mW lower), 92.21 mW ECO (21.73 mW lower); the 21 gates in the SRAM wrappers draw 0.075 and 0.078 mW | met |
 | Read registers clocked only when a read returns | clocked every cycle | clocked in the cycle that a read returns (`tests/sram_clocks`) | met |
 | Function unchanged: the locked testbench on the RTL and every netlist, 2.0 samples a cycle, 20 cycles of latency, netlists equivalent to the new RTL | as required | bench, gate-level runs, equivalence and rtl checks pass in both revisions; 2.000 a cycle, 20 cycles | met |
-| Every switching SRAM input, clock pins included, at most 0.15 ns at ss, both revisions | 0.096 ns, clock pins 0.071 ns | 0.094 ns, clock pins 0.116 ns (the gates' output), the same in the ECO revision | met |
-| `clk_dfs` register arrivals at ss within 1.0 ns, mean no later than 4.269 ns | 2.828 to 3.777 ns, mean 3.381 ns | 2.894 to 3.737 ns (0.842 ns), mean 3.335 ns | met |
-| At most 801 `clkbuf` cells, and 484 hold delay cells base, 481 ECO | 792 and 281 | 837 and 302 in both revisions | missed, first attempt |
-| Clock network and total power at tt below release 1.0.1's (17.07 and 114.66 mW base, 17.76 and 117.90 mW ECO) | 13.70 and 110.85 mW; 14.25 and 113.94 mW | 13.50 and 90.36 mW; 14.05 and 92.59 mW | met |
-| SRAM clock pins at their planned lead (0.3 ns at ss, scaled at tt and ff) within 0.15 ns | -0.442 to -0.134 ns at ss (missed at one pin) | -0.423 to -0.243 ns at ss, -0.248 to -0.153 ns at tt (plan -0.168 ns), -0.166 to -0.103 ns at ff (plan -0.110 ns) | met |
-| ECO setup at 12.5 ns at ss at least +0.100 ns in both modes, changes within 4% | +0.062 ns, 56 cells (0.06%) | +0.285 ns functional, +21.832 ns shift, 42 cells resized (0.05%) | met |
-| Every check of `make signoff` passing for both revisions, with the own checks | SIGNOFF PASS on both | base SIGNOFF PASS; ECO SIGNOFF FAIL on the record check alone, own checks passing | not met |
+| Every switching SRAM input, clock pins included, at most 0.15 ns at ss, both revisions | 0.096 ns, clock pins 0.071 ns | 0.092 ns, clock pins 0.115 ns (the gates' output), the same in the ECO revision | met |
+| `clk_dfs` register arrivals at ss within 1.0 ns, mean no later than 4.269 ns | 2.828 to 3.777 ns (0.950 ns), mean 3.381 ns | 2.906 to 3.689 ns (0.783 ns), mean 3.335 ns | met |
+| At most 801 `clkbuf` cells, and 484 hold delay cells base, 481 ECO | 792 and 281 | 762 and 292 in both revisions (release-6: 837 and 302) | met, second attempt |
+| Clock network and total power at tt below release 1.0.1's (17.07 and 114.66 mW base, 17.76 and 117.90 mW ECO) | 13.70 and 110.85 mW; 14.25 and 113.94 mW | 13.13 and 89.99 mW; 13.66 and 92.21 mW | met |
+| SRAM clock pins at their planned lead (0.3 ns at ss, scaled at tt and ff) within 0.15 ns | -0.442 to -0.134 ns at ss (missed at one pin) | -0.352 to -0.227 ns at ss, -0.211 to -0.153 ns at tt (plan -0.168 ns), -0.142 to -0.105 ns at ff (plan -0.110 ns) | met |
+| ECO setup at 12.5 ns at ss at least +0.100 ns in both modes, changes within 4% | +0.062 ns, 56 cells (0.06%) | +0.277 ns functional, +21.832 ns shift, 32 cells resized (0.04%) | met |
+| Every check of `make signoff` passing for both revisions, with the own checks | SIGNOFF PASS on both | SIGNOFF PASS on both, 9 and 8 own checks and both goal reports | met |
 
 Power by macro, Liberty power on the workload at tt (mW), from the sign-off's
 power table of each run:
 
-| Macro | Release 1.2 base | Candidate base | Release 1.2 ECO | Candidate ECO |
+| Macro | Release 1.2 base | Release 1.3 base | Release 1.2 ECO | Release 1.3 ECO |
 |---|---|---|---|---|
-| `u_lane0.u_fit.u_window` (fit window) | 2.960 | 2.358 | 3.083 | 2.452 |
+| `u_lane0.u_fit.u_window` (fit window) | 2.960 | 2.359 | 3.083 | 2.453 |
 | `u_lane1.u_fit.u_window` (fit window) | 2.963 | 2.358 | 3.086 | 2.452 |
 | `u_scorer.g_memory[0]` (burst entries) | 2.956 | 0.016 | 3.078 | 0.016 |
 | `u_scorer.g_memory[1]` (burst entries) | 2.956 | 0.016 | 3.078 | 0.016 |
@@ -97,19 +103,52 @@ power table of each run:
 | `u_writer.g_memory[1]` (pulse records) | 4.260 | 0.031 | 4.436 | 0.031 |
 | `u_writer.g_memory[2]` (pulse records) | 4.260 | 0.031 | 4.436 | 0.031 |
 | Seven macros, with the 5 mW a macro that the analysis adds | 59.61 | 39.84 | 60.63 | 40.03 |
-| Whole block | 110.85 | 90.36 | 113.94 | 92.59 |
+| Whole block | 110.85 | 89.99 | 113.94 | 92.21 |
 
 The fit windows draw less as well, since their read port now reads only for
-the samples that the fit takes. Release 1.3 is not declared on this run.
-The `clkbuf` count is set at the tree stage: the read registers of the seven
-wrappers form gated domains of their own (31 buffers), and the registers
-that follow the SRAM accesses stand alone near the pin gates, while the 14
-SRAM pin buffers are gone. Two runs of the tree stage that merge leaves of
-one or two clock pins into a nearby leaf (leaves-1 and leaves-2) gave 742
-and 748 `clkbuf` cells, with 24 and 14 register clock pins over 150 ps at
-tt on placement parasitics, which the routed repair would split again. That
-change is the next attempt, judged through the routed repair, and the ECO
-revision's sign-off then runs with `--record`.
+the samples that the fit takes. The `clkbuf` goal was missed by release-6's
+tree (837 cells), where the read registers of the seven wrappers formed
+gated domains of their own and the registers that follow the SRAM accesses
+stood alone near the pin gates, on leaves of one or two pins. The merge of
+those leaves took the count to 748 at the tree stage, and the routed repair
+split 11 leaves again for slew, which gives 762.
+
+Every target of the specification, with the figure that run release-7
+measured (sign-off, extracted parasitics, ss 1.60 V 100 C for setup, every
+corner for hold), base and ECO:
+
+| Target | Specification | Release 1.3 (release-7, `e35c9e8`), base; ECO | Status |
+|---|---|---|---|
+| `clk_dfs` setup | 13.0208 ns base, 12.5 ns ECO, 0.38 ns uncertainty, 5% OCV | base +0.507 ns (lane 1's slope mean); ECO +0.277 ns on the same path | met |
+| `clk_reg` setup | 20 ns (50 MHz), asynchronous to `clk_dfs` | +6.743 ns at a `clk_reg` register; the same | met |
+| Hold | 50 ps uncertainty, at ss, tt and ff | +0.320, +0.110, +0.040 ns; the same | met |
+| Modes | functional, and scan shift at 20 MHz, judged at every corner | shift setup +21.832 ns (both clocks at 50 ns, no exception), hold +0.040 ns at ff, `scan_out` hold +0.822 ns; the same in the ECO revision | met |
+| West edge, `seg*` inputs | 5.0 ns input delay | setup +4.307 ns, hold +0.287 ns; +3.786 ns, +0.287 ns | met |
+| East edge, `evt_*` outputs | 5.6 ns output delay | setup +3.855 ns, hold +0.455 ns; +3.334 ns, +0.456 ns | met |
+| North edge, `reg_*`, `rst_*`, `scan_*` | 9 ns input and output delay against `clk_reg`, `scan_out` within one `clk_reg` period in functional mode | setup +7.115 ns (`scan_out[7]`, 20 ns bound), +6.289 ns (`rst_dfs_n`), +4.508 ns (`scan_*` inputs), +7.668 ns (`reg_*`); hold +0.125 ns; ECO the same | met |
+| Port-register skew | within 500 ps of the mean arrival (`clk_reg` 600 ps) | 0.381 ns (`clk_dfs`), 0.421 ns (`clk_reg`); the same | met |
+| Clock-pin slew | at most 150 ps at tt | 140.1 ps; the same | met |
+| Port buffers | a buffer at every switching port | 0 ports meet logic without a buffer | met |
+| Slew, capacitance, fanout | 1.0 ns (constraints) and the Liberty limits | no miss; switching SRAM inputs at most 0.115 ns at ss (a clock pin), the same in the ECO revision | met |
+| Throughput | one sample a cycle a lane | 2.000 a cycle, 153.6 and 160 Msps | met |
+| Pulse latency | fixed, at most 24 cycles, the same in both revisions | 20 cycles, spread 0 | met |
+| Size | 37,000 cells estimated, about 71,000 planned, at most 74,000; `CORDIC_ITERATIONS` 10 to 14 | 10 iterations, 70,084 logic cells, 86,677 placed with taps and fill | met |
+| Outline | rectangle 1.6:1, long side east to west, 45% starting utilization | 2,861.52 x 1,788.45 um, 1.6:1, 49.7% final | met |
+| Layers | met1 to met5, power grid on met4 and met5 | as specified | met |
+| Routing, DRC, LVS, antennas | no violation | 0 router violations, 0 DRC markers, LVS clean, no antenna violation, both revisions | met |
+| Static IR drop | 3% a rail, 5 mW a macro | 0.139% (2.50 mV); 0.141% (2.53 mV), estimates | met |
+| Power | recorded | 90.0 mW on the workload at tt, 13.1 mW in the clock network, 39.8 mW in the SRAMs; 92.2, 13.7 and 40.0 mW (estimates) | recorded |
+| Scan and clock gating | full scan, clock gating throughout | 8 chains, 7,518 flops, flushed on both final netlists | met |
+| ECO change count | at most 4% of the frozen standard cells, all rounds | 32 of 86,677 (0.04%), all resized | met |
+| Frozen function, macros, pins, outline | unchanged by the ECO | 0 changes each (logic, pins, pin order, outline) | met |
+| RTL against netlists | equivalence and the bench on the netlists | pass | met |
+| Coverage and mutants | 90% of lines and branches; 85% of mutants, 70% in control | 97.9% and 97.3%; 100% and 85% | met |
+| Hand-off constraints | plain SDC that a stock timer reads with the hand-off files | 49,195 port-path endpoints and 78 port-group slacks equal to sign-off within 1 ps in stock OpenSTA, both revisions | met |
+| Sign-off | SIGNOFF PASS at every target, own checks passing | SIGNOFF PASS, 9 and 8 own checks | met |
+
+Timing on paths that touch an SRAM, and the power and IR-drop figures, are
+estimates, because the macros' only view is typical (see Open below, and
+the integration notes, section Figures that rest on the SRAMs' views).
 
 ## Release 1.2
 
@@ -152,6 +191,8 @@ passing (`signoff.sh: 20 passed, 0 failed`: the two sign-offs, 9 own checks on t
 base database (specification, section Netlist freeze). The record
 [release 1.2 build](runs/release_1_2.rst) gives the run, and
 [first build of release 1.2](runs/release_4.rst) the build before it.
+Release 1.3 supersedes it. To build release 1.2, check out `1c432c8` and
+run `make signoff` there.
 
 The goals of release 1.2 and those of release 1.1, measured on the routed,
 extracted base revision unless the row says otherwise (`scripts/clock_goals.py`,
@@ -324,16 +365,16 @@ the rtl check, and the lag product's stages at 12.5 ns), and a third, the
 gated SRAM clocks of release 1.3, with release 1.2's power report as its
 reason, as the specification's RTL freeze section records. The netlist is
 frozen: the frozen design is the base revision that `make` builds from the
-flow and RTL of commit `1c432c8` (release-5, release 1.2), and the ECO
+flow and RTL of commit `e35c9e8` (release-7, release 1.3), and the ECO
 rounds start from its routed database, `build/petrolia_dfs/final.odb`.
-Release 1.1's frozen design was release-3's, built from `b1400ad`, and
-release 1.0.1's was release-2's, built from `5ebf167`. The base flow
-changed after each freeze only for a reason recorded in the specification's
-netlist freeze section: a placement crash, a routed-repair retry that left
-router violations, release 1.1's clock trees, release 1.2's constraints and
-SRAM pin cells, and the gated SRAM clocks of release 1.3's candidate. The
-main branch builds that candidate (commit `8347f88` and later); to build
-release 1.2, check out `1c432c8`.
+Release 1.2's frozen design was release-5's, built from `1c432c8`, release
+1.1's was release-3's, built from `b1400ad`, and release 1.0.1's was
+release-2's, built from `5ebf167`. The base flow changed after each freeze
+only for a reason recorded in the specification's netlist freeze section: a
+placement crash, a routed-repair retry that left router violations, release
+1.1's clock trees, release 1.2's constraints and SRAM pin cells, and the
+gated SRAM clocks and merged clock leaves of release 1.3. To build release
+1.2, check out `1c432c8`.
 
 Closed:
 
@@ -342,21 +383,25 @@ Closed:
   the RTL and on the synthesized and final netlists, with a throughput of 2.0
   and a fixed latency of 20 cycles.
 - Mutants and coverage, both in CI. The rtl check passes.
-- Release 1.2: one `make signoff` from a clean checkout of `1c432c8` built
-  and judged both revisions (run release-5). The base revision at 76.8 MHz
-  is signed off with every check passing. The constraints bind as the
-  timing plan says, every switching SRAM input is within 0.15 ns at ss in
-  both revisions, and the flow builds both clock trees itself and finishes
-  on the routed database with a repair stage (`flow/repair_routed.tcl`).
+- Release 1.3: one `make signoff` built and judged both revisions of
+  `e35c9e8` (run release-7). The base revision at 76.8 MHz is signed off
+  with every check passing. The SRAM clocks are gated by access, the five
+  record and burst macros draw 0.7% of release 1.2's Liberty power, and
+  the block draws 20.9 mW less in the base revision and 21.7 mW less in the
+  ECO revision. The constraints bind as the timing plan says, every
+  switching SRAM input is within 0.15 ns at ss in both revisions, and the
+  flow builds both clock trees itself and finishes on the routed database
+  with a repair stage (`flow/repair_routed.tcl`).
 - The 80 MHz ECO revision: two rounds in `eco/` on a copy of the frozen
   database (delay cells relieved on the worst paths, then sizing), signed
-  off with 56 changed cells.
+  off with 32 changed cells and +0.277 ns of setup at 12.5 ns.
 - The own checks on the final layout of each revision: pin order, four-state
   reset simulation, scan flush, SRAM power, the hand-off SDC, the port
   bindings and the SRAM pins, with the feed points and floorplan on the base.
-- Release 1.2's goals and release 1.1's goals but two (see the goals
-  table). The flow's clock check counts the clock pins of registers, gates
-  and SRAMs only, its stop is on, and release-5 passed it without help.
+- Release 1.3's goals, and every goal of releases 1.2 and 1.1 (see the
+  goals table of release 1.3). The flow's clock check counts the clock pins
+  of registers, gates and SRAMs only, its stop is on, and release-7 passed
+  it without help.
 - The hand-off SDC of both revisions, read by a stock `sta` outside the
   checkout with the hand-off netlist, the kit's Liberty and the hand-off
   SPEF, gives the sign-off's slack at every port-path endpoint within 1 ps
@@ -369,45 +414,40 @@ Closed:
   the derate it is 2.540 ns (2.668/1.05, and 2.414/0.95 from the early
   arrival) against release-3's mean of 2.530 ns. In release-5 the reference
   `u_port.port_address[1]_reg` arrives at 2.575 ns late and 2.330 ns early,
-  2.452 ns without derate, against a mean of 2.484 ns. These figures were
-  read from the hand-off SDC headers and the sign-off report, not timed
-  again.
-- The candidate of release 1.3 (`8347f88`, run release-6) meets release
-  1.3's power goals: the record and burst macros draw 0.7% of release 1.2's
-  Liberty power, and the block 20.5 mW less in the base revision and
-  21.3 mW less in the ECO revision. The read registers are clocked only
-  when a read returns, the locked testbench passes on the RTL and on both
-  netlists, and `tests/sram_clocks` (in CI) checks the gating. Its base
-  revision is signed off, and it meets release 1.1's ECO setup goal
-  (+0.285 ns at 12.5 ns) and the SRAM clock lead at every pin.
-- Release 1.1: commit `b1400ad`, run release-3. Release 1.0.1: commit
+  2.452 ns without derate, against a mean of 2.484 ns. In release-7 the
+  reference `u_port.reg_rdata[5]_reg` arrives at 2.574 ns late and
+  2.329 ns early, 2.451 ns without derate, against a mean of 2.451 ns.
+  These figures were read from the hand-off SDC headers and the sign-off
+  report, not timed again.
+- The gated SRAM clocks: the read registers are clocked only when a read
+  returns, the locked testbench passes on the RTL and on both netlists, and
+  `tests/sram_clocks` (in CI) checks the gating. Release 1.3's first build
+  (run release-6, `8347f88`) missed only the `clkbuf` goal (837 cells),
+  and its ECO revision's sign-off had been started without `--record`.
+- Release 1.2: commit `1c432c8`, run release-5. Release 1.1: commit
+  `b1400ad`, run release-3. Release 1.0.1: commit
   `5ebf167`, run release-2. Release 1.0: commit `3656600`, run release-1;
   its placement stage can abort, so it needs release 1.0.1's fix to build
   reliably.
 
 Open:
 
-- Release 1.3 is not declared. Its candidate has 837 `clkbuf` cells
-  against release 1.1's goal of 801 (the first attempt), and its ECO
-  revision's sign-off ran without `--record`, so that revision's record
-  check failed against release 1.2's figures (see Release 1.3 above). The
-  integration notes still describe release 1.2.
 - From the review of the gated SRAM clocks, not shown: the gates at the
   SRAM clock pins are left out of every clock slew repair, since each hangs
   on the `clkbuf_16` of its delay chain (their clock pins were within
-  150 ps at tt in release-6, as sign-off checks); a reset asserted within
+  150 ps at tt in release-7, as sign-off checks); a reset asserted within
   the setup window of a gate's latch could pass a runt pulse to a macro,
   whose contents no unit uses after a reset, which was not simulated with
   timing; and the macros' power between accesses is only what their
   Liberty states.
-- The SRAM balance ends the tree stage with up to four pins 0.074 ns late,
-  for which no earlier branch lies within 600 um (release-6). After
-  routing every pin is within the plan's tolerance.
-- Two goals of release 1.1 are missed in release 1.2 (see the goals
+- The SRAM balance ends the tree stage with one pin 0.084 ns late, for
+  which no earlier branch lies within 600 um (release-7; release-6 left
+  four, up to 0.074 ns). After routing every pin is within the plan's
+  tolerance.
+- Two goals of release 1.1 are missed in release 1.2 (see its goals
   table): the ECO setup margin at 12.5 ns (+0.062 ns against +0.100 ns,
   after three attempts) and the SRAM clock lead at one pin (0.166 ns from
-  the plan against 0.15 ns, the second miss in release 1.2's builds). The
-  candidate of release 1.3 meets both.
+  the plan against 0.15 ns). Release 1.3 meets both.
 - Shift mode now checks hold between the two clocks and at the reset ports,
   although the tester holds the resets and the synchronizers' values do not
   matter during shift (design review rows K3 and K4). The shift-hold stage
@@ -422,8 +462,8 @@ Open:
   rounds have not been built twice from the same inputs.
 - The GDS writer puts the date into the GDS header records, so two builds'
   GDS files differ in those bytes.
-- The sign-off's count of excepted endpoints is 772 in release-5's base
-  against 1,508 in release-3 (13 exceptions against 14), since the crossing
+- The sign-off's count of excepted endpoints is 814 in release-7's base
+  (772 in release-5's) against 1,508 in release-3 (13 exceptions against 14), since the crossing
   bounds now end at registers and gate enables and shift mode has none. The
   count was not broken down further.
 - Port 1 of the record and burst macros is never selected, yet its `clk1`
@@ -434,8 +474,9 @@ Open:
 - `scan_out` is unknown in functional mode until a pattern has been shifted.
 - Figures that touch an SRAM are estimates. The macros' only view is
   typical, and its tables cover input slews of 0.00125 to 0.04 ns. Release
-  1.2 drives the switching SRAM inputs at up to 0.096 ns at ss and 0.058 ns
-  at tt (release 1.1: 0.766 and 0.489 ns), still beyond the tables' last
+  1.3 drives the switching SRAM inputs at up to 0.115 ns at ss and 0.063 ns
+  at tt, both at a clock pin (release 1.2: 0.096 and 0.058 ns, release 1.1:
+  0.766 and 0.489 ns), still beyond the tables' last
   point, so every SRAM setup, hold and access time is extrapolated. The
   loads on the SRAM outputs (up to 27.1 fF) lie inside the tables. DRC
   density was not checked.
@@ -465,7 +506,7 @@ Open:
 - The ECO's `remove_fillers` also strips the pocket fill, and its
   legalization could then use pocket sites. This was not observed.
 - What the sign-off reports as left out: the rtl check rests on 20,000
-  random cycles for 89 of 23,452 compare points in each revision,
+  random cycles for 90 of 23,514 compare points in each revision,
   equivalence is compared with `scan_en` and `scan_mode` low and without
   `scan_out`, the SRAMs are black boxes in LVS, glitch power is left out,
   and the crossing search takes `scan_en` and the scan inputs as 0, so
@@ -497,7 +538,7 @@ Other targets:
 | `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `repair`, `final`, `gds` | one stage and those before it |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, plain SDC for each mode and corner, and pin table in `build/petrolia_dfs/handoff/` |
 | `make eco`, `eco-report`, `eco-changes`, `handoff-eco` | the timing ECO rounds of the 80 MHz revision on a copy of the frozen routed database, in `build/petrolia_dfs_eco/`, their timing, change count and hand-off |
-| `make signoff` | both revisions and their hand-off views, then `signoff run` and the own checks on each (`scripts/signoff.sh`); about 3 hours from a clean checkout with `make -j3`, about 35 minutes a revision of it in sign-off and the own checks; `REVISIONS=base` or `eco` judges one; with both, it ends with the clock and hold figures of each revision against release 1.0.1 (`scripts/clock_goals.py`) and their power against release 1.2 (`scripts/power_goals.py`) |
+| `make signoff` | both revisions and their hand-off views, then `signoff run` and the own checks on each (`scripts/signoff.sh`); about 3 hours from a clean checkout with `make -j3`; with both revisions the script judges them side by side, each in a script of its own with 7 threads (`SIDE_THREADS`) and its log in `build/signoff/signoff_base.log` and `signoff_eco.log`, in about an hour, or one after the other with `SIDE_BY_SIDE=0`; `REVISIONS=base` or `eco` judges one; with both, it ends with the clock and hold figures of each revision against release 1.0.1 (`scripts/clock_goals.py`) and their power against release 1.2 (`scripts/power_goals.py`) |
 | `make report` | placed timing at 12.5 ns and 13.0208 ns |
 | `make check-floorplan` | utilization, outline, macros, channels and their pockets, pin sides, chains, layers and the SRAM input drivers |
 | `make power-sources` | `signoff/power_sources.toml` from the power grid stage |
