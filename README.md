@@ -93,7 +93,7 @@ and extracted layout at tt for power and at ss for timing
 Power by macro, Liberty power on the workload at tt (mW), from the sign-off's
 power table of each run:
 
-| Macro | Release 1.2 base | Release 1.3 base | Release 1.2 ECO | Release 1.3 ECO |
+| Macro | Release 1.2 base (release-5, `1c432c8`) | Release 1.3 base (release-7, `e35c9e8`) | Release 1.2 ECO (release-5) | Release 1.3 ECO (release-7) |
 |---|---|---|---|---|
 | `u_lane0.u_fit.u_window` (fit window) | 2.960 | 2.359 | 3.083 | 2.453 |
 | `u_lane1.u_fit.u_window` (fit window) | 2.963 | 2.358 | 3.086 | 2.452 |
