@@ -60,39 +60,45 @@ revision() {
 # With both revisions, judge them side by side, each in a script of its own with 7 threads, and then
 # report the goals that need both
 # Set SIDE_BY_SIDE=0 to judge them one after the other.
-if [[ " $revisions " == *" base "* && " $revisions " == *" eco "* && "${SIDE_BY_SIDE:-1}" == 1 ]]; then
+both=0
+[[ " $revisions " == *" base "* && " $revisions " == *" eco "* ]] && both=1
+if [ "$both" -eq 1 ] && [ "${SIDE_BY_SIDE:-1}" == 1 ]; then
   script="$(pwd)/scripts/signoff.sh"
   mkdir -p build/signoff
+  names=(base eco)
   pids=()
-  for name in base eco; do
+  for name in "${names[@]}"; do
     echo "signoff.sh: judging the $name revision in the background, log build/signoff/signoff_$name.log"
     REVISIONS=$name NUM_THREADS="${SIDE_THREADS:-7}" bash "$script" >"build/signoff/signoff_$name.log" 2>&1 &
     pids+=($!)
   done
-  index=0
-  for name in base eco; do
+  for index in "${!names[@]}"; do
+    name=${names[$index]}
     wait "${pids[$index]}"
     status=$?
-    index=$((index + 1))
     log="build/signoff/signoff_$name.log"
     echo "signoff.sh: ---- $log (exit $status)"
     cat "$log"
+
+    # Add its counts, and fail a script that gives none or exits non-zero with no failed check
     counts=$(grep -E '^signoff\.sh: [0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
     if [[ "$counts" =~ ([0-9]+)\ passed,\ ([0-9]+)\ failed ]]; then
+      reported=${BASH_REMATCH[2]}
       passed=$((passed + BASH_REMATCH[1]))
-      failed=$((failed + BASH_REMATCH[2]))
+      failed=$((failed + reported))
       # shellcheck disable=SC2207
       failures+=($(sed -n 's/^signoff\.sh: \(.*\) FAILED$/\1/p' "$log" | tr ' ' '_'))
     else
+      reported=1
       failed=$((failed + 1))
       failures+=("$name-script-gave-no-count")
     fi
-    if [ "$status" -ne 0 ] && [ "${BASH_REMATCH[2]:-0}" -eq 0 ]; then
+    if [ "$status" -ne 0 ] && [ "$reported" -eq 0 ]; then
       failed=$((failed + 1))
       failures+=("$name-script-exit-$status")
     fi
   done
-  revisions="goals"
+  revisions=""
 fi
 
 # Base revision at 76.8 MHz, with the floorplan and feed-point checks that both revisions share
@@ -112,7 +118,7 @@ fi
 # Report the clock tree and hold figures of both revisions against release 1.0.1, and their power against
 # release 1.2
 # The goals are reported, not judged, and the step fails only on a missing or unreadable input.
-if [[ " $revisions " == *" goals "* || ( " $revisions " == *" base "* && " $revisions " == *" eco "* ) ]]; then
+if [ "$both" -eq 1 ]; then
   check "clock-goals report" python3 scripts/clock_goals.py --base "$results" --eco "$eco_results" \
     --base-signoff build/signoff/petrolia_dfs --eco-signoff build/signoff/petrolia_dfs_eco
   check "power-goals report" python3 scripts/power_goals.py \
