@@ -373,8 +373,11 @@ release-2's, built from `5ebf167`. The base flow changed after each freeze
 only for a reason recorded in the specification's netlist freeze section: a
 placement crash, a routed-repair retry that left router violations, release
 1.1's clock trees, release 1.2's constraints and SRAM pin cells, and the
-gated SRAM clocks and merged clock leaves of release 1.3. To build release
-1.2, check out `1c432c8`.
+gated SRAM clocks and merged clock leaves of release 1.3. After `e35c9e8`
+the main branch changes documents and records, and tidies
+`scripts/signoff.sh` (commit `3f5301d`), which now counts a revision
+script that dies without a count as one failure instead of two; no flow
+file changed. To build release 1.2, check out `1c432c8`.
 
 Closed:
 
