@@ -15,7 +15,11 @@ tree databases of their first builds, and added seven cases (G1 to G7).
 The specification, interface, integration notes, RTL and model of release
 1.3 were then read once more against the requirements' function, working
 cases by hand without simulation, which added three cases (F1 to F3). F1
-and F2 change the netlist's function, so their fix waits for release 1.4.
+and F2 change the netlist's function, so their fix waited for release 1.4.
+Release 1.4's grouper rules, model and RTL were read against the
+requirements by a reviewer who had no part in them, working cases by hand,
+on the model and in a simulation of the record writer and grouper alone,
+which added ten cases (J1 to J10).
 Each row gives the failing case, the fix that the specification carries,
 and the test or run that covers it. Testbench runs are named by their
 ``+test`` plusarg.
@@ -217,15 +221,65 @@ and the test or run that covers it. Testbench runs are named by their
    * - F1
      - high
      - A record is screened before its continuation is seen. At the reset register values, a 6,000-sample chirp with a one-cycle valid gap at sample 1,500 gives a cut first piece of 1,500 samples, which fails ``CHIRP_WIDTH_MIN`` (2,048) and is discarded. The second piece (4,499 samples, ``cont``) finds no open burst that ends with a cut chirp and opens a burst alone, so the entry's width field is 140 against 187 and matches none of the radar's other bursts. A gap anywhere in the first 2,048 samples does the same. Also, when chirp A keeps its cut flag because the piece after a gap five samples from its end is dropped, and chirp B 1 ms later is cut into 1,000 (screened) and 3,000 samples (``cont``), B's second piece is joined to A, because the grouper joins a continuation to any cut last chirp of the lane's open burst. The model does the same, and the cases that cut chirps lower ``CHIRP_WIDTH_MIN`` below their recorded first pieces, so no case sees it.
-     - Release 1.4 changes the grouper. Until then the interface gives register values that lessen it (Petrolia-DFS interface, section Register values for the long-pulse chirp radar).
-     - None yet in release 1.3.1. No testbench case cuts a chirp at the reset register values.
+     - Release 1.4: a continuation joins only the open chirp of its lane, which is the chirp of the lane's most recent record if that record was cut. A cut chirp that fails the screen is held in flip-flops until the lane's next record joins or discards it, so the screen judges the joined chirp, and ``PIECES_DISCARDED`` counts the held pieces that no continuation followed (specification, section Grouper).
+     - Run ``continuation``, first part, at the reset values: gaps within the first 256 + L samples, just below and at ``CHIRP_WIDTH_MIN``, near the end, two gaps in one chirp and a gap past ``CONT_GAP``, each in the first chirp of a burst of three whose entry is read back, and the second case above on both lanes. It fails on release 1.3's RTL.
    * - F2
      - medium
      - The long-pulse chirp radar sends 1 to 3 chirps of 50 to 100 us a burst at a repetition interval of 1,000 to 2,000 us, and 8 to 20 bursts in 12 s. Three 60 us chirps at 1.5 ms leave 110,592 cycles between chirps, over ``BURST_GAP`` (76,800), so each chirp opens a burst of its own. ``DETECT_COUNT`` 8 is then reached after three real bursts, and every entry's chirp count reads 1. No document derived the reset values.
-     - Release 1.4 changes the grouper. Until then the interface gives register values that lessen it (Petrolia-DFS interface, section Register values for the long-pulse chirp radar).
-     - None yet in release 1.3.1. No testbench case sends bursts of two or three chirps at the reset register values.
+     - Release 1.4 derives ``CHIRP_WIDTH_MIN``, ``CHIRP_WIDTH_MAX``, ``BURST_GAP`` and ``BURST_TIMEOUT`` from the waveform (3,072, 8,192, 160,000 and 168,192, specification, section Burst settings), and the driver writes them at both clocks. The reset values stay those of release 1.3, because the testbench's reset check holds them, so this row stays open for the reset values.
+     - Run ``window``, first part: bursts of 2 and 3 chirps at the shortest and longest repetition interval at the driver's values, one entry a burst, chirp counts read back. It passes on release 1.3's RTL too, because the fault lies in the reset values.
    * - F3
      - low
      - The 80 MHz revision keeps the 76.8 MHz reset values, so ``WINDOW`` spans 11.52 s and the other settings in cycles or samples are 4% short in time. The documents gave no 80 MHz values.
      - The interface gives the value of every such register at each clock, and the integration notes say that the 80 MHz driver writes them after every ``clk_dfs`` reset.
      - The table in Petrolia-DFS interface, section Register values by clock, as released. No run covers it.
+   * - J1
+     - high
+     - A continuation joined to the held piece runs the weighted mean, so a record takes about 45 cycles. Both lanes with 8-sample pieces cut by one-cycle gaps, each a continuation of the last, send two records every 9 cycles. In a simulation of the record writer and grouper alone, on a draft of the RTL that took about 41 cycles a record, the record memory overran at cycle 2,596 (34 us) and 915 of 2,400 records were lost, of both lanes, since the memory is shared. The same pieces without continuations, which the screen discards in a few cycles, lose none. Release 1.3 reached the same overrun once a piece of at least ``CHIRP_WIDTH_MIN`` samples had opened a burst, with a 68-cycle mean.
+     - Open in release 1.4, which halves the mean's time. A join of a few cycles needs the held piece kept as width-weighted sums and one division when the chain is grouped, which changes the join's arithmetic. ``RECORD_OVERRUNS`` counts every lost record.
+     - No testbench case. The review's simulation of the record writer and grouper alone showed it on the RTL, and the model has no overrun (row J8).
+   * - J2
+     - medium
+     - A continuation joined to the last chirp of a burst is not screened again. A 12,000-sample chirped pulse cut at sample 4,000 passes with its first piece and takes an entry with width field 375, while the same pulse cut at sample 2,000 is held, fails as a whole and is counted in ``SCREENED``.
+     - Stated in the specification, section Grouper. Removing a chirp from an open burst would need the previous last chirp's time, sign and count kept for each lane. Not changed in release 1.4.
+     - No testbench case.
+   * - J3
+     - medium
+     - The framer counts a piece's samples from its own start, so a piece narrower than 256 + L samples is short. A 6,000-sample chirp with a valid gap every 200 samples gives 30 short pieces, and the joined chirp is short and fails the screen, while the same chirp without gaps gives one entry.
+     - Stated in the specification, section Grouper. Carrying the sample count across a continuation in the framer would remove it. Not changed in release 1.4.
+     - No testbench case.
+   * - J4
+     - high
+     - The long-pulse radar draws the chirp width for each burst, from 50 to 100 us. The scorer matches the width fields of the bursts' first chirps within ``WIDTH_TOL``, 8 units (256 samples) at reset, so 8 bursts of drawn widths almost never match, and the model gives 0 detects for 8 such bursts against 1 for equal widths.
+     - ``WIDTH_TOL`` is derived from the waveform, 128 at both clocks, and the driver writes it (specification, section Burst settings). The reset value stays 8, which the testbench's reset check holds.
+     - Run ``window``, first part: each lane's two bursts have different chirp widths and bands, and the second raises a detect at the driver's values.
+   * - J5
+     - low
+     - The specification said that a continuation's record arrives at most 65,535 samples after it opens and always finds its burst open. A pulse stays open after its width saturates, and a 200,000-cycle continuation finds its burst closed by age in the model.
+     - The specification gives the real bound and what happens beyond it (sections Grouper and Burst settings).
+     - No testbench case. The model shows it.
+   * - J6
+     - low
+     - The order of steps left the age check out, and said that a record that is held closes no burst, while the RTL and the model close aged bursts for a continuation whose own burst has aged, whatever then becomes of the record.
+     - The specification's order of steps has an Age step.
+     - Runs ``continuation`` and ``window``, which match the model, and the model's time-ordered aging.
+   * - J7
+     - low
+     - For a join of two short chirps the specification and the model took the weighted mean of the slopes, and the RTL takes the record's slope. No output shows the difference, since a short chirp fails the screen.
+     - The specification and the model follow the RTL.
+     - Not observable, so no case.
+   * - J8
+     - low
+     - The model has no record overrun, so the rule that an overrun discards both held pieces has no reference and no case.
+     - Open. The rule is specified, and the RTL drops both held pieces in the idle cycle after the record in hand and counts each once.
+     - No testbench case.
+   * - J9
+     - low
+     - The radar places each burst at random within its share of the 12 s, so two bursts can fall within ``BURST_GAP`` and merge into one entry, about once in 10,000 waveforms of 20 bursts.
+     - Stated in the specification, section Burst settings.
+     - None.
+   * - J10
+     - low
+     - Interface wording: the overrun row still said "held" for records in memory, the ``BURST_TIMEOUT`` row did not say that the age must exceed it, ``PIECES_DISCARDED`` left out discards by an overrun, and the burst entry's timestamp did not say which piece of a cut first chirp gives it.
+     - The interface is corrected.
+     - None.

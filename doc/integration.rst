@@ -217,28 +217,19 @@ section Resets.
 Register settings
 -----------------
 
-The registers that count ``clk_dfs`` cycles or samples reset to values for
-76.8 MHz, and the ECO revision has the same reset values. After every
-``clk_dfs`` reset, and before it enables the lanes, the driver of the 80 MHz
-revision must write these registers with their 80 MHz values:
-``CONT_GAP``, ``BURST_GAP``, ``BURST_TIMEOUT``, ``WINDOW``,
-``CHIRP_WIDTH_MIN``, ``CHIRP_WIDTH_MAX`` and ``WIDTH_TOL``, which count
-cycles or samples, and ``FREQ_TOL`` and ``CHIRP_SLOPE_MIN``, whose units
-follow the sample rate. The values are given in Petrolia-DFS interface,
-section Register values by clock (for example ``WINDOW`` 960,000,000 for
-the 12 s window). Without them the 80 MHz revision scores over 11.52 s, and
-its gaps, timeout and widths are 4% short. A ``clk_dfs`` reset turns the
-lane enables off and sets ``DFS_RESET_SEEN`` in ``PORT_STATUS``, so the
-driver can tell when to write them again.
-
-At the reset values the grouper of release 1.3.1 splits the bursts of the
-long-pulse chirp radar and can lose part of a chirp that a valid gap cuts
-(Design review, rows F1 and F2). Release 1.4 changes the grouper. Until
-then the drivers of both revisions should write ``CHIRP_WIDTH_MIN``,
-``BURST_GAP`` and ``BURST_TIMEOUT`` with the values of Petrolia-DFS
-interface, section Register values for the long-pulse chirp radar, in place
-of those above. They lessen both faults, and they have not been run in
-simulation.
+After every ``clk_dfs`` reset, and before it enables the lanes, the driver
+of either revision must write the registers of Petrolia-DFS interface,
+section Register values by clock, with the values for its clock. Five of
+them, ``CHIRP_WIDTH_MIN``, ``CHIRP_WIDTH_MAX``, ``BURST_GAP``,
+``BURST_TIMEOUT`` and ``WIDTH_TOL``, have the same value at both clocks
+(3,072, 8,192, 160,000, 168,192 and 128). At their reset values the block
+splits the bursts of the long-pulse chirp radar and matches only bursts of
+nearly equal chirp width. The others count cycles or samples, or
+use a unit that follows the sample rate, and reset to values for 76.8 MHz,
+so only the 80 MHz driver changes them (for example ``WINDOW`` 960,000,000
+for the 12 s window). A ``clk_dfs`` reset turns the lane enables off and
+sets ``DFS_RESET_SEEN`` in ``PORT_STATUS``, so the driver can tell when to
+write them again.
 
 Port budgets
 ------------
@@ -609,9 +600,17 @@ of the first burst memory at ff.
 Open items
 ----------
 
-- The grouper faults of Design review, rows F1 and F2, remain in release
-  1.3.1, and release 1.4 changes the grouper to remove them. Section
-  Register settings gives the values that lessen them until then.
+- The reset values of ``CHIRP_WIDTH_MIN``, ``BURST_GAP``,
+  ``BURST_TIMEOUT`` and ``WIDTH_TOL`` are those of release 1.3, which the
+  testbench's reset check holds. They split the bursts of the long-pulse
+  chirp radar and keep bursts of different chirp widths from matching
+  (Design review, rows F2 and J4). The driver must write the values of
+  section Register settings.
+- The grouper's own limits (Design review, rows J1 to J3): a long run of
+  short cut pieces that continue each other can overrun the record memory,
+  a cut pulse whose first piece passes the screen alone is grouped whatever
+  its whole width, and a chirp whose valid gaps lie less than 256 + L
+  samples apart is never scored.
 - The model check compares the worst slack of each port group. An arc that
   sets neither worst slack of its group is not compared, and the functional
   reset's setup range is about 4 ns wide at the slow corner. The order of

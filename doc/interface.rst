@@ -229,8 +229,9 @@ Every register is 32 bits wide. Bits not listed read 0 and ignore writes.
 Addresses that are not listed read 0, ignore writes and are acknowledged
 normally. All registers but ``PORT_STATUS`` live in the ``clk_dfs`` domain
 and are reset by ``rst_dfs_n``. Times are in ``clk_dfs`` cycles and widths
-in samples. Their reset values suit the 76.8 MHz revision (see Register
-values by clock).
+in samples. Their reset values suit the 76.8 MHz revision, except for the
+grouper's widths, gap and timeout, which the driver writes at both clocks
+(see Register values by clock).
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +290,7 @@ values by clock).
      - ``BURST_TIMEOUT``
      - RW
      - 153,600
-     - [31:0] age of the last chirp at which an open burst closes
+     - [31:0] age of the last chirp beyond which an open burst closes
    * - 0x0A
      - ``WINDOW``
      - RW
@@ -364,7 +365,7 @@ values by clock).
      - ``SCREENED``
      - RO
      - 0
-     - Records that failed the chirp screen
+     - Chirps that failed the chirp screen and were not cut
    * - 0x27
      - ``BURSTS``
      - RO
@@ -395,6 +396,11 @@ values by clock).
      - RO
      - 0
      - [7:0] next burst entry to be written
+   * - 0x2D
+     - ``PIECES_DISCARDED``
+     - RO
+     - 0
+     - Held cut pieces discarded, because the lane's next record did not continue them or records were overrun
    * - 0x40
      - ``RECORD_INDEX``
      - RW
@@ -429,28 +435,39 @@ Register values by clock
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The registers below count ``clk_dfs`` cycles or samples, or use the
-frequency unit, which is a fraction of the sample rate. The 80 MHz revision
-has the same netlist function and therefore the same reset values. At reset its
-window is 11.52 s, its gaps, timeout and widths are 4% shorter in time, and
-its frequency tolerance and slope limit are 4% and 8.5% larger in hertz.
-The driver of the 80 MHz revision must write the 80 MHz value of every
-register in the table after every ``clk_dfs`` reset, before it enables the
-lanes (for example ``WINDOW`` 960,000,000). ``DFS_RESET_SEEN`` tells it that
-such a reset has occurred. Each 80 MHz value keeps the time or frequency of
-the reset value, rounded down for a minimum and up for a maximum or a
-tolerance.
+frequency unit, which is a fraction of the sample rate. After every
+``clk_dfs`` reset, before it enables the lanes, the driver must write every
+register in the table with the value for its clock. ``DFS_RESET_SEEN`` tells
+it that such a reset has occurred.
+
+``CHIRP_WIDTH_MIN``, ``CHIRP_WIDTH_MAX``, ``BURST_GAP``,
+``BURST_TIMEOUT`` and ``WIDTH_TOL`` are derived from the long-pulse chirp
+radar so that one value holds at both clocks (specification, section Burst
+settings). Their reset values are those of release 1.3. At reset,
+``BURST_GAP`` splits the radar's bursts wherever the space between two
+chirps exceeds 76,800 cycles, and ``WIDTH_TOL`` keeps bursts of different
+chirp widths from matching.
+
+The other values keep the time or frequency of the reset value at 80 MHz,
+rounded down for a minimum and up for a maximum or a tolerance. The 80 MHz
+revision has the same netlist function and therefore the same reset values,
+so at reset its window is 11.52 s, its continuation gap is 4% shorter in
+time, and its frequency tolerance and slope limit are 4% and 8.5% larger in
+hertz.
 
 .. list-table::
    :header-rows: 1
 
    * - Register
      - Unit
-     - 76.8 MHz (reset)
+     - Reset value
+     - 76.8 MHz
      - Equals at 76.8 MHz
      - 80 MHz
      - Equals at 80 MHz
    * - ``MIN_WIDTH``
      - samples
+     - 8
      - 8
      - 0.104 us
      - 8
@@ -458,23 +475,27 @@ tolerance.
    * - ``CONT_GAP``
      - cycles
      - 16
+     - 16
      - 0.208 us
      - 17
      - 0.213 us
    * - ``BURST_GAP``
      - cycles
      - 76,800
-     - 1.000 ms
-     - 80,000
-     - 1.000 ms
+     - 160,000
+     - 2.083 ms
+     - 160,000
+     - 2.000 ms
    * - ``BURST_TIMEOUT``
      - cycles
      - 153,600
-     - 2.000 ms
-     - 160,000
-     - 2.000 ms
+     - 168,192
+     - 2.190 ms
+     - 168,192
+     - 2.102 ms
    * - ``WINDOW``
      - cycles
+     - 921,600,000
      - 921,600,000
      - 12.00 s
      - 960,000,000
@@ -482,29 +503,34 @@ tolerance.
    * - ``CHIRP_WIDTH_MIN``
      - samples
      - 2,048
-     - 26.67 us
-     - 2,133
-     - 26.66 us
+     - 3,072
+     - 40.00 us
+     - 3,072
+     - 38.40 us
    * - ``CHIRP_WIDTH_MAX``
      - samples
      - 8,192
+     - 8,192
      - 106.67 us
-     - 8,534
-     - 106.68 us
+     - 8,192
+     - 102.40 us
    * - ``WIDTH_TOL``
      - 32 samples
      - 8
-     - 3.33 us
-     - 9
-     - 3.60 us
+     - 128
+     - 53.33 us
+     - 128
+     - 51.20 us
    * - ``FREQ_TOL``
      - ``fs / 65536``
+     - 2,048
      - 2,048
      - 2.400 MHz
      - 1,967
      - 2.401 MHz
    * - ``CHIRP_SLOPE_MIN``
      - 2^-10 frequency units a sample
+     - 256
      - 256
      - 22.50 MHz/ms
      - 235
@@ -515,97 +541,12 @@ the timestamps of the memory windows also count cycles, so ``TIME`` wraps
 after 55.9 s at 76.8 MHz and after 53.7 s at 80 MHz. Every other figure in
 cycles on this page holds in both revisions.
 
-Register values for the long-pulse chirp radar
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The long-pulse chirp radar sends bursts of 1 to 3 chirps of 50 to 100 us,
-at a repetition interval of 1,000 to 2,000 us within a burst, and 8 to 20
-bursts in 12 s. At the reset values the grouper of this release splits its
-bursts and can lose part of a chirp that a valid gap cuts (Design review,
-rows F1 and F2). Release 1.4 changes the grouper. Until then you can lessen
-both faults with the values below, which follow from the comparisons that
-the RTL makes. They have not been run in simulation.
-
-The comparisons are these:
-
-- A record that is not joined passes the screen when ``CHIRP_WIDTH_MIN <=
-  W <= CHIRP_WIDTH_MAX``, it is not short and ``abs(slope) >=
-  CHIRP_SLOPE_MIN``. A piece of width ``W`` is short unless ``W >= L + 256``,
-  because at lag ``L`` its first slope-valid sample is sample ``L + 255``,
-  numbered from 0, once the fit window is full.
-- A chirp joins the lane's open burst when the burst holds fewer than three
-  chirps and ``start - last_time <= BURST_GAP``, where ``start`` is the
-  record time less ``W`` and ``last_time`` is the record time of the burst's
-  last chirp. Every record is stamped 20 cycles after its last sample, so
-  the difference is the number of cycles between the last sample of one
-  chirp and the first sample of the next, ``P - W`` for chirps of width
-  ``W`` at an interval ``P``.
-- An open burst is closed when the record time of the next record of
-  either lane that passes the screen or joins, or ``TIME`` while no record
-  waits, is more than ``BURST_TIMEOUT`` after ``last_time``. For the next
-  chirp of a burst that difference is the space before it plus its width.
-- A pulse is a continuation when the lane's last recorded pulse was cut
-  and at most ``CONT_GAP`` cycles lie between that pulse's last sample and
-  the new pulse's first sample. The grouper joins a continuation to the
-  last chirp of the lane's open burst whenever that chirp is cut, whichever
-  pulse it came from.
-
-The values are derived as follows:
-
-- ``BURST_GAP``: the longest space within a burst is 2,000 - 50 = 1,950 us
-  (149,760 cycles at 76.8 MHz, 156,000 at 80 MHz). A gap of 2,000 us adds
-  50 us for chirp edges that fall below the threshold.
-- ``BURST_TIMEOUT``: at least ``BURST_GAP + CHIRP_WIDTH_MAX``, so that no
-  chirp that the gap admits finds its burst closed by age.
-- ``CHIRP_WIDTH_MIN``: ``256 + L`` with ``L`` the larger lag of the two
-  lanes, so that every piece that is not short passes the width test and
-  is kept as a cut chirp, to which its continuation is then joined. 272
-  covers every lag, and the figure is in samples at both clocks. A
-  6,000-sample chirp cut at sample 1,500 then gives one chirp of 5,999
-  samples (width field 187).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - 76.8 MHz
-     - 80 MHz
-     - Rule
-   * - ``CHIRP_WIDTH_MIN``
-     - 272
-     - 272
-     - ``256 + L``
-   * - ``BURST_GAP``
-     - 153,600
-     - 160,000
-     - 2,000 us
-   * - ``BURST_TIMEOUT``
-     - 161,792
-     - 168,534
-     - ``BURST_GAP + CHIRP_WIDTH_MAX``, 2,106.7 us
-
-Every other register takes its value from the table in Register values by
-clock. The values still leave these cases:
-
-- A gap within the first ``L + 255`` samples of a chirp leaves a short first
-  piece, which the screen discards. Its continuation is then grouped
-  without it, up to ``L + 255`` samples narrower (up to 9 width units at lag
-  16, against a ``WIDTH_TOL`` of 8 or 9), or it is joined to the last chirp
-  of the lane's open burst if that chirp is cut.
-- Chirped pulses from ``256 + L`` samples (3.5 us at lag 16 and 76.8 MHz)
-  to 2,047 samples now pass the screen and take burst entries. One that
-  lies within 2 ms of a radar chirp shares its burst, and a burst that it
-  opens carries its width and center frequency.
-- A burst of one or two chirps that ended less than 2 ms before the first
-  chirp of the next burst takes that chirp, up to three chirps in all.
-- Each burst entry, and a detect event that it raises, comes up to 2.1 ms
-  after the burst's last chirp instead of 2 ms.
-
-Raising ``MIN_WIDTH`` to ``256 + L`` instead of lowering
-``CHIRP_WIDTH_MIN`` would make the framer drop every short piece, so that
-no continuation follows it. It would also remove the pulse events of every
-pulse narrower than about 3.5 us, so use it only where the MAC does not
-need them.
+With these values each burst of the long-pulse chirp radar gives one burst
+entry with the exact chirp count at both clocks, as long as the bursts are
+more than ``BURST_GAP`` apart. A chirp that valid gaps cut is scored whole,
+because the grouper holds a cut piece that fails the screen until its
+continuation arrives, and ``PIECES_DISCARDED`` counts the held pieces that no
+continuation followed.
 
 Memory windows
 --------------
@@ -637,7 +578,7 @@ entries are laid out as follows.
      - Field
    * - 0
      - [31:0]
-     - Timestamp of the first chirp's record
+     - Record time that the first chirp had when it opened the burst (for a cut first chirp, the time of the piece that passed the screen)
    * - 1
      - [31]
      - Lane
@@ -679,7 +620,7 @@ Requests that meet
    * - New burst while the burst memory holds 256 valid entries
      - The new burst overwrites the oldest entry, and ``BURSTS_LOST`` counts it.
    * - Pulse record written while the grouper is 512 records behind
-     - The oldest unread record is lost. The grouper skips to the oldest record still held, and ``RECORD_OVERRUNS`` counts each lost one.
+     - The oldest unread record is lost. The grouper skips to the oldest record still in memory, and ``RECORD_OVERRUNS`` counts each lost one.
    * - Write to ``LAG`` or ``CTRL`` while samples are in the pipeline
      - Samples already taken keep the lag they were taken at. The fit restarts when the first sample at the new lag reaches it.
 

@@ -278,51 +278,138 @@ Grouper
 The grouper reads records in the order they were written, at most one in
 four cycles, through a read pointer with a wrap bit. If the writer has
 overwritten records that were not read, the grouper skips to the oldest
-record still held and ``RECORD_OVERRUNS`` counts the lost ones.
+record still in memory and ``RECORD_OVERRUNS`` counts the lost ones.
 
-Each lane has at most one open burst of one to three chirps. A record is
-handled in this order:
+Each lane has at most one open burst of one to three chirps, and at most one
+open chirp. The open chirp is the chirp that the lane's most recent record
+went into, if that record was cut. It is either the last chirp of the lane's
+open burst or the lane's held piece, a cut chirp that failed the screen and
+waits outside the burst for its continuation. Since the framer flags a
+continuation only after the lane's most recent recorded pulse, a
+continuation is joined only to the open chirp of its lane, and never to an
+older chirp.
 
-#. Join. If the record is a continuation and the lane's open burst ends with
-   a cut chirp, the record is joined to that chirp. The widths are added
-   (saturating at 65,535). The center frequency is the width-weighted mean
-   of the two, truncated toward zero, with the widths before saturation as
-   weights. The slope is the weighted mean of the
-   two if both are short or neither is, else the slope of the one that is
-   not short. The joined chirp is short only if both were short, and it is
-   cut if the record is. Joining skips the screen.
-#. Screen. A record that is not joined passes only if
-   ``CHIRP_WIDTH_MIN <= W <= CHIRP_WIDTH_MAX``, it is not short, and
-   ``abs(slope) >= CHIRP_SLOPE_MIN``. A record that fails is counted in
-   ``SCREENED`` and discarded, so ordinary packets, which have no slope,
-   never take a burst entry.
+A record is handled in this order:
+
+#. Held piece. If the lane holds a piece, a continuation is joined to it,
+   and any other record discards it, which ``PIECES_DISCARDED`` counts.
+#. Age. Before a continuation is joined to the last chirp of its lane's open
+   burst, and before a chirp that passes the screen is grouped, every open
+   burst whose ``time - last_time`` for the record exceeds ``BURST_TIMEOUT``
+   is closed, the older burst first. This closes the aged bursts of both
+   lanes, whatever then becomes of the record. If it closes the lane's own
+   burst, the lane has no open chirp, and a continuation is screened as a
+   new chirp.
+#. Burst chirp. A continuation whose open chirp is the last chirp of the
+   lane's open burst is joined to that chirp. It stays in the burst and is
+   not screened again, and the handling ends.
+#. Screen. Any other chirp, which is the record alone or the record joined
+   to the held piece, passes only if ``CHIRP_WIDTH_MIN <= W <=
+   CHIRP_WIDTH_MAX``, it is not short, and ``abs(slope) >=
+   CHIRP_SLOPE_MIN``, where ``W``, ``slope`` and the short flag are the
+   chirp's. A chirp that fails and is cut becomes the lane's held piece. A
+   chirp that fails and is not cut is counted in ``SCREENED`` and
+   discarded, so ordinary packets, which have no slope, never take a burst
+   entry. Neither closes a burst.
 #. Group. The chirp starts at ``start = time - W`` (32-bit arithmetic). It
    joins the lane's open burst if the burst holds fewer than three chirps and
    ``start - last_time``, as a signed 32-bit number, is at most
    ``BURST_GAP``. Otherwise the open burst is closed and a new one is opened
    with this chirp.
 
-An open burst is also closed when it has aged past ``BURST_TIMEOUT``.
-Before a record that passes the screen or joins, every open burst whose
-``time - last_time`` for that record exceeds ``BURST_TIMEOUT`` is closed
-first, the older burst first. When no record is waiting, a burst is closed
-when ``TIME - last_time`` exceeds ``BURST_TIMEOUT``. Both differences are
-unsigned 32-bit numbers, and ``last_time`` is the record time of the burst's
-last chirp. Aging by record time makes the result independent of how far the
-grouper lags the writer. A continuation that arrives after its burst was
-closed starts a new chirp, so ``BURST_TIMEOUT`` should exceed the longest
-chirp.
+A join adds the widths, saturating at 65,535. The center frequency is the
+width-weighted mean of the two, truncated toward zero, with the chirp's
+stored width (at most 65,535) and the record's width as weights. If neither
+is short, the slope is their weighted mean in the same way. If the chirp is
+short, the slope is the record's, and if only the record is short, it is the
+chirp's. The slope of a short chirp is never used, because a short chirp
+fails the screen. The joined chirp is short only if both were short, it is
+cut if the record is, and its record time is that of the record.
+
+After the record, the lane's open chirp is the held piece, or the grouped or
+joined chirp if it is cut, and otherwise the lane has none. The screen
+therefore judges every chirp whole, however many valid gaps cut it, unless
+a piece of it passed on its own. A 6,000-sample chirp cut at sample 1,500,
+at the reset values, gives a held piece of 1,500 samples and then one chirp
+of 5,999 samples (width field 187).
+
+The screen's judgement has three limits. A pulse whose first piece passes
+on its own is grouped at once, and the pieces joined to it later are not
+screened, so a cut pulse wider than ``CHIRP_WIDTH_MAX`` can take an entry.
+The framer counts each piece's samples from the piece's own start, so every
+piece narrower than 256 + L samples is short, and a chirp whose valid gaps
+lie closer together than that is short as a whole and fails. And each join
+runs the weighted mean, about 45 cycles a record, so a long run of narrow
+cut pieces that continue each other, one every few cycles on both lanes,
+can overrun the record memory, which ``RECORD_OVERRUNS`` counts.
+
+The held piece is kept in flip-flops, one for each lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - Valid
+     - 1
+   * - Width ``W``
+     - 16
+   * - Center frequency
+     - 16
+   * - Slope
+     - 16
+   * - Short
+     - 1
+
+A held piece is always cut, and its record time is never used, because a
+joined chirp takes the time of its last record. A held piece has no age
+limit. It stays until the lane's next record joins it or discards it, or
+until a ``clk_dfs`` reset clears it. The continuation's record reaches the
+grouper only when the continuation closes, which can be any time later,
+because a pulse stays open after its width saturates. No limit on the age of
+a held piece would therefore be safe. A record overrun discards both held
+pieces, each of which ``PIECES_DISCARDED`` counts once, and leaves neither
+lane with an open chirp, because the lost records may have been
+continuations.
+
+An open burst is closed by age in the Age step, and also, when no record is
+waiting, when ``TIME - last_time`` exceeds ``BURST_TIMEOUT``. Both differences are unsigned 32-bit
+numbers, and ``last_time`` is the record time of the burst's last chirp.
+Aging by record time makes the result independent of how far the grouper
+lags the writer. When the burst that holds the open chirp is closed, the
+lane has no open chirp, so a continuation that arrives after its burst was
+closed is screened as a new chirp.
+
+Every comparison of the grouper is made on record times, in the order of
+the records, so its outcome does not depend on the cycle in which the
+grouper reads a record. The bounds are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Passes when
+   * - Continuation (framer)
+     - ``gap <= CONT_GAP``, with ``gap`` the cycles strictly between the last sample of the cut pulse and the first sample of the new one
+   * - Screen width
+     - ``CHIRP_WIDTH_MIN <= W <= CHIRP_WIDTH_MAX``, on the joined width
+   * - Screen slope
+     - ``abs(slope) >= CHIRP_SLOPE_MIN``, on the joined slope, and the chirp is not short
+   * - Chirp joins the open burst
+     - Fewer than three chirps and ``start - last_time <= BURST_GAP``, signed
+   * - Burst closed by age
+     - ``time - last_time > BURST_TIMEOUT``, or ``TIME - last_time > BURST_TIMEOUT`` while no record waits, unsigned
 
 A closed burst is written to the entry at the burst pointer, which then
-advances. The entry holds the first chirp's record time, the lane, the chirp
-count, the slope sign (01 when every chirp has a slope of 0 or more, 10 when
-every chirp has a negative slope, 11 when both occur, and 00 when a chirp is
-short), the first chirp's width divided by 32 and its center frequency.
-Since short records fail the screen and a join keeps a chirp that is not
-short, code 00 is reserved and does not occur. A
-valid flag for each entry is kept in flip-flops. If the entry was still
-valid, the oldest burst is lost and ``BURSTS_LOST`` counts it. The grouper
-waits while the scorer is busy.
+advances. The entry holds the record time that the first chirp had when it
+opened the burst, the lane, the chirp count, the slope sign (01 when every
+chirp has a slope of 0 or more, 10 when every chirp has a negative slope, 11
+when both occur, and 00 when a chirp is short), the first chirp's width
+divided by 32 and its center frequency. Since short chirps fail the screen
+and a join keeps a chirp that is not short, code 00 is reserved and does not
+occur. A valid flag for each entry is kept in flip-flops. If the entry was
+still valid, the oldest burst is lost and ``BURSTS_LOST`` counts it. The
+grouper waits while the scorer is busy.
 
 Scorer
 ~~~~~~
@@ -344,6 +431,121 @@ Between scans, the scorer reads one entry every 16 cycles in turn and clears
 the valid flag of an expired one. A whole sweep takes 4,096 cycles, far
 less than the 53 s in which ``TIME`` wraps at 80 MHz, so no entry outlives
 the wrap.
+
+Burst settings
+~~~~~~~~~~~~~~
+
+The grouper's and scorer's settings follow from the long-pulse chirp radar
+of the FCC's DFS test waveforms (FCC 06-96, Memorandum Opinion and Order on
+U-NII devices in the 5 GHz band, section Long Pulse Radar Test Waveform,
+radar type 5). It sends 8 to 20 bursts in 12 s, each of 1 to 3 chirps with
+a repetition interval of 1,000 to 2,000 us between the chirps of a burst.
+The chirp width, 50 to 100 us, and the chirp's band, 5 to 20 MHz, are drawn
+for each burst and are the same for every chirp of the burst. The settings
+count samples or cycles, so one value serves both revisions when it holds at
+the clock where it is tightest: 76.8 MHz for a lower limit on a width, and
+80 MHz for an upper limit on a width, for the gap and for a tolerance. The
+driver of both revisions writes these values after every ``clk_dfs`` reset,
+before it enables the lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Rule
+     - Tightest figure
+     - Value
+     - At 76.8 MHz
+     - At 80 MHz
+     - Reset value
+   * - ``CHIRP_WIDTH_MIN``
+     - Below the shortest chirp
+     - 50 us at 76.8 MHz, 3,840 samples
+     - 3,072
+     - 40.0 us
+     - 38.4 us
+     - 2,048
+   * - ``CHIRP_WIDTH_MAX``
+     - Above the longest chirp
+     - 100 us at 80 MHz, 8,000 samples
+     - 8,192
+     - 106.7 us
+     - 102.4 us
+     - 8,192
+   * - ``BURST_GAP``
+     - At least the longest space within a burst, 2,000 - 50 us
+     - 1,950 us at 80 MHz, 156,000 cycles
+     - 160,000
+     - 2,083 us
+     - 2,000 us
+     - 76,800
+   * - ``BURST_TIMEOUT``
+     - ``BURST_GAP + CHIRP_WIDTH_MAX``
+     - 168,192 cycles
+     - 168,192
+     - 2,190 us
+     - 2,102 us
+     - 153,600
+   * - ``WIDTH_TOL``
+     - At least the spread of chirp widths between bursts, 100 - 50 us
+     - 50 us at 80 MHz, 4,000 samples, 125 units of 32 samples
+     - 128
+     - 53.3 us
+     - 51.2 us
+     - 8
+
+``CHIRP_WIDTH_MIN`` leaves 768 samples (10 us at 76.8 MHz) below the
+shortest chirp, because the framer loses the chirp's first and last samples
+wherever their power lies under the thresholds, and a joined chirp does not
+count the cycles of its valid gaps. ``CHIRP_WIDTH_MAX`` leaves 192 samples
+above the longest chirp at 80 MHz for samples that noise keeps above
+``THR_LOW`` after the chirp ends. Since a cut piece that fails the screen is
+held for its continuation, the minimum width applies to whole chirps, and it
+can lie close to the shortest chirp.
+
+``BURST_GAP`` leaves 4,000 cycles (50 us at 80 MHz) above the longest space,
+for edge samples lost at the end of one chirp and the start of the next, and
+for the valid gaps that a joined chirp leaves out of ``W`` and so of
+``start``. The radar divides its 12 s into equal shares, one for each burst
+(600 ms at 20 bursts), and places each burst at random within its share.
+Two bursts are therefore nearly always far more than ``BURST_GAP`` apart,
+and the next burst's first chirp opens a burst of its own. Two bursts that
+fall within ``BURST_GAP`` of each other merge into one entry, which happens
+about once in 10,000 waveforms of 20 bursts and costs one burst of the
+count.
+
+``BURST_TIMEOUT`` is the sum of the gap and the widest chirp, so that a
+chirp that the screen and the gap admit never finds its burst closed by
+age. For such a chirp ``time - last_time`` is the space before it plus its
+width, at most ``BURST_GAP + CHIRP_WIDTH_MAX``. A continuation of a burst's
+last chirp finds the burst open unless it closes more than
+``BURST_TIMEOUT`` cycles after that chirp's record, which takes a
+continuation of over 168,000 samples, far wider than any chirp of the
+radar. It is then screened as a new chirp, and the burst keeps the pieces
+before it. Each burst entry, and a
+detect event that it raises, comes a few cycles more than 168,193 cycles
+after the record of the burst's last chirp (2.19 ms at 76.8 MHz), unless a
+later chirp of the lane closes the burst first.
+
+For example, three chirps of 60 us at 1.5 ms and 76.8 MHz are 4,608 samples
+wide with 110,592 cycles between them, within ``BURST_GAP``, so they give
+one entry with a chirp count of 3.
+
+The scorer compares the width fields of the bursts' first chirps, and the
+radar draws a new width for each burst, so ``WIDTH_TOL`` covers the whole
+spread of 50 us with 3 units (96 samples) to spare for edge samples. The
+width test then passes for any two chirps of the radar, and for most pairs
+of other chirps that pass the screen, so it adds little. The slope sign and
+the center frequency still have to agree.
+
+The reset values are those of release 1.3, because the testbench's reset
+check of this release holds them. ``BURST_GAP`` at reset groups the radar's
+chirps only where the space between chirps is at most 76,800 cycles (1,000
+us at 76.8 MHz), and ``WIDTH_TOL`` at reset matches only bursts whose widths
+lie within 256 samples, so the driver must write the values above. ``WINDOW`` counts 12 s and can't
+hold at both clocks. Its reset value, 921,600,000, suits 76.8 MHz, and the
+driver of the 80 MHz revision writes 960,000,000 (interface document,
+section Register values by clock).
 
 Memories
 --------
