@@ -2,6 +2,7 @@
 # Petrolia-DFS reference model
 
 import argparse
+import copy
 import math
 import operator
 import random
@@ -48,6 +49,10 @@ DETECTS = 0x29
 TIME = 0x2A
 RECORD_POINTERS = 0x2B
 BURST_POINTER = 0x2C
+PIECES_DISCARDED = 0x2D
+BURST_INDEX = 0x48
+BURST_WORD1 = 0x4A
+BURST_VALID = 0x4B
 
 # Writable registers: mask and reset value
 SETTINGS = {
@@ -66,6 +71,7 @@ SETTINGS = {
     FREQ_TOL: (0xFFFF, 2048),
     WIDTH_TOL: (0x7FF, 8),
     DETECT_COUNT: (0xFF, 8),
+    BURST_INDEX: (0xFF, 0),
 }
 
 
@@ -250,10 +256,10 @@ class Chirp:
     def join(self, record):
         total = self.width + record["width"]
         self.freq = truncate_divide(self.width * self.freq + record["width"] * record["freq"], total)
-        if self.short == record["short"]:
-            self.slope = truncate_divide(self.width * self.slope + record["width"] * record["slope"], total)
-        elif self.short:
+        if self.short:
             self.slope = record["slope"]
+        elif not record["short"]:
+            self.slope = truncate_divide(self.width * self.slope + record["width"] * record["slope"], total)
         self.short = self.short & record["short"]
         self.cut = record["cut"]
         self.width = min(total, 0xFFFF)
@@ -291,12 +297,15 @@ class Backend:
         self.margin = margin
         self.queue = []
         self.open = [None, None]
+        self.held = [None, None]
+        self.target = [None, None]
         self.entries = [None] * 256
         self.valid = [False] * 256
         self.pointer = 0
         self.records_written = 0
         self.records_read = 0
         self.screened = 0
+        self.pieces_discarded = 0
         self.bursts = 0
         self.bursts_lost = 0
         self.detects = 0
@@ -334,47 +343,81 @@ class Backend:
     def counts(self, record, timeout_lane):
         # Only a chirp of the same lane, or one that closes a burst, races a timeout
         burst = self.open[record["lane"]]
-        if record["cont"] and burst and burst.chirps[-1].cut:
+        if record["cont"] and self.target[record["lane"]] == "burst":
             return record["lane"] == timeout_lane
-        if not self.passes(record):
+        chirp = self.chirp_of(record, self.target[record["lane"]])
+        if not self.passes(chirp):
             return False
         if record["lane"] == timeout_lane:
             return True
-        space = wrap(record["time"] - record["width"] - burst.last_time(), 32) if burst else 0
+        space = wrap(chirp.time - chirp.width - burst.last_time(), 32) if burst else 0
         return burst is not None and (len(burst.chirps) == 3 or space > self.settings[BURST_GAP])
 
-    def passes(self, record):
+    def chirp_of(self, record, target):
+        # The chirp that a record makes, joined to the held piece of its lane if it continues it
+        lane = record["lane"]
+        if record["cont"] and target == "held":
+            chirp = copy.copy(self.held[lane])
+            chirp.join(record)
+            return chirp
+        return Chirp(record)
+
+    def passes(self, chirp):
         settings = self.settings
-        return settings[CHIRP_WIDTH_MIN] <= record["width"] <= settings[CHIRP_WIDTH_MAX] \
-            and not record["short"] and abs(record["slope"]) >= settings[CHIRP_SLOPE_MIN]
+        return settings[CHIRP_WIDTH_MIN] <= chirp.width <= settings[CHIRP_WIDTH_MAX] \
+            and not chirp.short and abs(chirp.slope) >= settings[CHIRP_SLOPE_MIN]
 
     def handle(self, record, now):
         settings = self.settings
         lane = record["lane"]
         self.records_read += 1
         burst = self.open[lane]
+        target = self.target[lane]
+        self.target[lane] = None
 
-        # Join a continuation
-        if record["cont"] and burst and burst.chirps[-1].cut:
+        # Join a continuation to the cut chirp that ends the open burst
+        if record["cont"] and target == "burst":
             burst.chirps[-1].join(record)
+            if record["cut"]:
+                self.target[lane] = "burst"
             return
 
-        # Screen
-        width = record["width"]
-        if not self.passes(record):
-            self.screened = (self.screened + 1) & MASK32
+        # Join a continuation to the held piece, or discard a held piece that nothing continues
+        chirp = self.chirp_of(record, target)
+        if target == "held" and not record["cont"]:
+            self.pieces_discarded = (self.pieces_discarded + 1) & MASK32
+        self.held[lane] = None
+
+        # Screen, holding a cut chirp that fails
+        if not self.passes(chirp):
+            if chirp.cut:
+                self.held[lane] = chirp
+                self.target[lane] = "held"
+            else:
+                self.screened = (self.screened + 1) & MASK32
             return
 
         # Group
-        chirp = Chirp(record)
-        start = (record["time"] - width) & MASK32
+        start = (chirp.time - chirp.width) & MASK32
         if burst:
             space = wrap(start - burst.last_time(), 32)
             if len(burst.chirps) < 3 and space <= settings[BURST_GAP]:
                 burst.chirps.append(chirp)
-                return
-            self.close(lane, now)
-        self.open[lane] = Burst(lane, chirp)
+            else:
+                self.close(lane, now)
+                self.open[lane] = Burst(lane, chirp)
+        else:
+            self.open[lane] = Burst(lane, chirp)
+        if chirp.cut:
+            self.target[lane] = "burst"
+
+    def entry_word(self, index, now):
+        # Word 1 of a burst entry as the burst window reads it
+        if not self.still_valid(index, now):
+            return 0
+        entry = self.entries[index]
+        return entry["lane"] << 31 | entry["count"] << 29 | entry["sign"] << 27 | entry["width"] << 16 \
+            | (entry["freq"] & 0xFFFF)
 
     def expired(self, entry, now):
         age = (now - entry["time"]) & MASK32
@@ -402,6 +445,8 @@ class Backend:
     def close(self, lane, now):
         burst = self.open[lane]
         self.open[lane] = None
+        if self.target[lane] == "burst":
+            self.target[lane] = None
         first = burst.chirps[0]
         entry = {"time": burst.first_time & MASK32, "lane": lane, "count": len(burst.chirps),
                  "sign": burst.sign(), "width": min(first.width >> 5, 2047), "freq": first.freq}
@@ -501,6 +546,9 @@ class Block:
             DETECTS: backend.detects,
             RECORD_POINTERS: (backend.records_written % 1024) | (backend.records_read % 1024) << 16,
             BURST_POINTER: backend.pointer,
+            PIECES_DISCARDED: backend.pieces_discarded,
+            BURST_VALID: int(backend.still_valid(self.settings[BURST_INDEX], self.cycle)),
+            BURST_WORD1: backend.entry_word(self.settings[BURST_INDEX], self.cycle),
         }
         if address not in values:
             raise ValueError("register 0x%02x has no predictable value" % address)
@@ -607,6 +655,30 @@ def self_test(corrupt):
     chirp = Chirp(dict(first, freq=-1000, width=3))
     chirp.join({"time": 400, "width": 1, "freq": -1001, "slope": 9, "short": 1, "cut": 1})
     check((chirp.freq, chirp.slope, chirp.short) == (-1000, 2000, 0), "join truncates toward zero, keeps the slope", failures)
+
+    # Hold a cut piece that fails the screen until its continuation
+    settings = {address: reset for address, (mask, reset) in SETTINGS.items()}
+    backend = Backend(settings)
+    piece = {"lane": 0, "time": 10000, "width": 1500, "freq": 100, "slope": 0, "short": 1, "cut": 1, "cont": 0}
+    rest = dict(piece, time=14500, width=4499, freq=200, slope=900, short=0, cut=0, cont=1)
+    for record in (piece, rest):
+        backend.record(record)
+    backend.advance(400000)
+    entry = backend.entries[0]
+    check(backend.bursts == 1 and entry["width"] == 187 and entry["freq"] == 174 and backend.screened == 0,
+          "held piece joined to its continuation, width field 187", failures)
+
+    # Join no continuation to a chirp that an earlier record followed
+    backend = Backend(settings)
+    chirp = dict(piece, width=5000, slope=900, short=0)
+    other = dict(piece, time=60000, width=1000, slope=900, short=0, cont=0)
+    for record in (chirp, other, dict(rest, time=63100, width=3000)):
+        backend.record(record)
+    for record in (dict(piece, time=100000), dict(piece, time=120000, cut=0)):
+        backend.record(record)
+    backend.advance(400000)
+    check(backend.bursts == 1 and backend.entries[0]["count"] == 2 and backend.pieces_discarded == 1
+          and backend.screened == 1, "continuation joins only the lane's last piece", failures)
 
     # Frame a tone and a narrow pulse
     block = Block()
