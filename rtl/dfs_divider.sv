@@ -7,6 +7,7 @@ module dfs_divider #(
   input  logic                      rst_n,
   input  logic                      scan_en,
   input  logic                      start,
+  input  logic [DIVISOR_WIDTH-1:0]  dividend_high,
   input  logic [DIVIDEND_WIDTH-1:0] dividend,
   input  logic [DIVISOR_WIDTH-1:0]  divisor,
   output logic                      done,
@@ -56,9 +57,10 @@ module dfs_divider #(
   );
 
   // The divisor input must stay stable until done.
+  // The high part of the dividend must be less than the divisor, so that the quotient fits.
   always_ff @(posedge datapath_clk) begin
     if (start) begin
-      remainder <= '0;
+      remainder <= {1'b0, dividend_high};
       quotient  <= dividend;
     end else begin
       remainder <= next_remainder[DIVISOR_WIDTH:0];

@@ -13,9 +13,9 @@ module dfs_weighted_mean (
 );
 
   logic        multiplying;
-  logic [4:0]  step;
-  logic        weight_bit;
-  logic [32:0] addend;
+  logic [3:0]  step;
+  logic [32:0] first_addend;
+  logic [32:0] second_addend;
   logic [32:0] accumulator;
   logic [16:0] weight_sum;
   logic        datapath_clk;
@@ -23,41 +23,33 @@ module dfs_weighted_mean (
   logic        divide_start;
   logic        divide_done;
   logic [31:0] magnitude;
-  logic [31:0] quotient;
+  logic [15:0] quotient;
   logic        negative;
 
-  // Sequence the multiply, then the division
+  // Sequence the products, then the division
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       multiplying  <= 1'b0;
-      step         <= 5'd0;
+      step         <= 4'd0;
       divide_start <= 1'b0;
       done         <= 1'b0;
     end else begin
-      divide_start <= multiplying && step == 5'd31;
+      divide_start <= multiplying && step == 4'd15;
       done         <= divide_done;
       if (start) begin
         multiplying <= 1'b1;
-        step        <= 5'd0;
+        step        <= 4'd0;
       end else if (multiplying) begin
-        multiplying <= step != 5'd31;
-        step        <= step + 5'd1;
+        multiplying <= step != 4'd15;
+        step        <= step + 4'd1;
       end
     end
   end
 
-  // Interleave both products
-  // Weight bits are taken most significant first. Even steps double the sum and add the
-  // first value, odd steps add the second, so one adder forms both products and their sum.
-  always_comb begin
-    if (step[0]) begin
-      weight_bit = second_weight[~step[4:1]];
-      addend     = weight_bit ? {{17{second_value[15]}}, second_value} : 33'd0;
-    end else begin
-      weight_bit = first_weight[~step[4:1]];
-      addend     = weight_bit ? {{17{first_value[15]}}, first_value} : 33'd0;
-    end
-  end
+  // Form both products in one pass
+  // Weight bits are taken most significant first, one bit of each weight a step.
+  assign first_addend  = first_weight[~step] ? {{17{first_value[15]}}, first_value} : 33'd0;
+  assign second_addend = second_weight[~step] ? {{17{second_value[15]}}, second_value} : 33'd0;
 
   dfs_clock_gate u_datapath_gate (
     .clk         (clk),
@@ -72,33 +64,32 @@ module dfs_weighted_mean (
       accumulator <= 33'd0;
       weight_sum  <= {1'b0, first_weight} + {1'b0, second_weight};
     end else if (multiplying) begin
-      if (step[0]) begin
-        accumulator <= accumulator + addend;
-      end else begin
-        accumulator <= {accumulator[31:0], 1'b0} + addend;
-      end
+      accumulator <= {accumulator[31:0], 1'b0} + first_addend + second_addend;
     end
     if (divide_done) begin
-      mean <= negative ? 16'd0 - quotient[15:0] : quotient[15:0];
+      mean <= negative ? 16'd0 - quotient : quotient;
     end
   end
 
   // Divide the magnitude and restore the sign
+  // The mean of two 16-bit values fits in 16 bits, so the upper half of the magnitude
+  // is already less than the weight sum and only 16 quotient bits are found.
   assign negative  = accumulator[32];
   assign magnitude = negative ? 32'd0 - accumulator[31:0] : accumulator[31:0];
 
   dfs_divider #(
-    .DIVIDEND_WIDTH (32),
+    .DIVIDEND_WIDTH (16),
     .DIVISOR_WIDTH  (17)
   ) u_divider (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .start    (divide_start),
-    .dividend (magnitude),
-    .divisor  (weight_sum),
-    .done     (divide_done),
-    .quotient (quotient)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .start         (divide_start),
+    .dividend_high ({1'b0, magnitude[31:16]}),
+    .dividend      (magnitude[15:0]),
+    .divisor       (weight_sum),
+    .done          (divide_done),
+    .quotient      (quotient)
   );
 
 endmodule
