@@ -17,6 +17,7 @@ module dfs_grouper (
   output logic [9:0]  read_pointer,
   output logic        record_overrun,
   output logic        screened,
+  output logic        piece_discarded,
   output logic        burst_valid,
   output logic [63:0] burst_entry,
   input  logic        burst_ready
@@ -37,6 +38,7 @@ module dfs_grouper (
     JOIN_SLOPE,
     JOIN_SLOPE_WAIT,
     JOIN_UPDATE,
+    JOIN_STORE,
     GAP_START,
     GAP_DIFFERENCE,
     GAP_TEST,
@@ -55,20 +57,23 @@ module dfs_grouper (
   logic        unread;
   logic        skip;
   logic        stale;
+  logic [1:0]  drop_pending;
+  logic [1:0]  drop;
 
-  logic [16:0] record_slope_magnitude;
-  logic        record_passes;
   logic        capture;
   logic        capture_clk;
+  logic        chirp_load;
+  logic        chirp_clk;
   logic [31:0] record_time;
-  logic [15:0] record_slope;
-  logic [15:0] record_freq;
-  logic [15:0] record_width;
   logic        record_lane;
   logic        record_cut;
   logic        record_cont;
-  logic        record_short;
-  logic        screen_pass;
+  logic [15:0] chirp_width;
+  logic [15:0] chirp_freq;
+  logic [15:0] chirp_slope;
+  logic        chirp_short;
+  logic [16:0] chirp_slope_magnitude;
+  logic        chirp_passes;
 
   logic        subtract_order;
   logic        subtract_age;
@@ -98,10 +103,23 @@ module dfs_grouper (
   logic [15:0] last_width [2];
   logic [15:0] last_freq [2];
   logic [15:0] last_slope [2];
-  logic [1:0]  last_cut;
+  logic [1:0]  last_open;
 
-  logic        joinable;
+  logic [1:0]  held_valid;
+  logic [1:0]  held_clk;
+  logic [15:0] held_width [2];
+  logic [15:0] held_freq [2];
+  logic [15:0] held_slope [2];
+  logic [1:0]  held_short;
+
+  logic        join_burst;
+  logic        join_held;
+  logic        join_piece;
   logic        fits;
+  logic [1:0]  decide_lane;
+  logic [1:0]  hold;
+  logic [1:0]  discard;
+  logic [1:0]  keep_open;
   logic [1:0]  load_new;
   logic [1:0]  add_chirp;
   logic [1:0]  join_chirp;
@@ -111,10 +129,16 @@ module dfs_grouper (
   logic        mean_of_freq;
   logic        mean_done;
   logic [15:0] mean;
+  logic [15:0] first_width_value;
+  logic [15:0] first_freq_value;
+  logic [15:0] first_slope_value;
+  logic        first_short;
+  logic        either_short;
   logic [16:0] width_sum;
   logic [15:0] joined_width;
   logic [15:0] joined_freq;
   logic [15:0] joined_slope;
+  logic        joined_short;
   logic [1:0]  sign_code;
 
   // Track the writer, one cycle late
@@ -146,17 +170,26 @@ module dfs_grouper (
     end
   end
 
+  // Drop both open chirps after an overrun
+  // The lost records were written after the record in hand, so the drop waits for idle.
+  // It takes one lane a cycle, which lets the event counter count both held pieces.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_pending <= 2'b00;
+    end else if (skip) begin
+      drop_pending <= 2'b11;
+    end else begin
+      drop_pending <= drop_pending & ~drop;
+    end
+  end
+
+  assign drop[0] = state == IDLE && drop_pending[0];
+  assign drop[1] = state == IDLE && drop_pending[1] && !drop_pending[0];
+
   // Issue record reads from idle
-  assign record_read  = state == IDLE && !idle_expired && unread && !skip;
+  assign record_read  = state == IDLE && !idle_expired && unread && !skip && drop_pending == 2'b00;
   assign record_index = read_pointer[8:0];
   assign capture      = state == WAIT_RECORD && record_read_done && !stale && !skip;
-
-  // Screen the record as it arrives
-  assign record_slope_magnitude = record[63] ? 17'd0 - {1'b1, record[63:48]} : {1'b0, record[63:48]};
-  assign record_passes          = record[79:64] >= chirp_width_min
-                                  && record[79:64] <= chirp_width_max
-                                  && !record[92]
-                                  && record_slope_magnitude >= {1'b0, chirp_slope_min};
 
   dfs_clock_gate u_capture_gate (
     .clk         (clk),
@@ -166,16 +199,42 @@ module dfs_grouper (
   );
 
   always_ff @(posedge capture_clk) begin
-    record_time  <= record[31:0];
-    record_freq  <= record[47:32];
-    record_slope <= record[63:48];
-    record_width <= record[79:64];
-    record_short <= record[92];
-    record_cont  <= record[93];
-    record_cut   <= record[94];
-    record_lane  <= record[95];
-    screen_pass  <= record_passes;
+    record_time <= record[31:0];
+    record_cont <= record[93];
+    record_cut  <= record[94];
+    record_lane <= record[95];
   end
+
+  // Load the chirp from the record, then from a join with the held piece
+  assign chirp_load = capture || state == JOIN_UPDATE;
+
+  dfs_clock_gate u_chirp_gate (
+    .clk         (clk),
+    .enable      (chirp_load),
+    .test_enable (scan_en),
+    .gated_clk   (chirp_clk)
+  );
+
+  always_ff @(posedge chirp_clk) begin
+    if (capture) begin
+      chirp_freq  <= record[47:32];
+      chirp_slope <= record[63:48];
+      chirp_width <= record[79:64];
+      chirp_short <= record[92];
+    end else begin
+      chirp_freq  <= joined_freq;
+      chirp_slope <= joined_slope;
+      chirp_width <= joined_width;
+      chirp_short <= joined_short;
+    end
+  end
+
+  // Screen the registered chirp
+  assign chirp_slope_magnitude = chirp_slope[15] ? 17'd0 - {1'b1, chirp_slope} : {1'b0, chirp_slope};
+  assign chirp_passes          = chirp_width >= chirp_width_min
+                                 && chirp_width <= chirp_width_max
+                                 && !chirp_short
+                                 && chirp_slope_magnitude >= {1'b0, chirp_slope_min};
 
   // Subtract in one stage, compare in the next
   // The operands are chosen by flags that the state machine registers a cycle ahead,
@@ -191,7 +250,7 @@ module dfs_grouper (
       subtrahend = last_time[check_lane];
     end else if (subtract_start) begin
       minuend    = record_time;
-      subtrahend = {16'd0, record_width};
+      subtrahend = {16'd0, chirp_width};
     end else if (subtract_gap) begin
       minuend    = difference;
       subtrahend = last_time[record_lane];
@@ -228,16 +287,18 @@ module dfs_grouper (
                         && idle_over;
 
   // Decide each record
-  assign joinable = record_cont && burst_open[record_lane] && last_cut[record_lane];
-  assign fits     = burst_open[record_lane] && burst_count[record_lane] != 2'd3 && within_gap;
+  assign join_burst = record_cont && last_open[record_lane];
+  assign join_held  = record_cont && held_valid[record_lane];
+  assign fits       = burst_open[record_lane] && burst_count[record_lane] != 2'd3 && within_gap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state        <= IDLE;
-      close_return <= IDLE;
-      close_lane   <= 1'b0;
-      check_lane   <= 1'b0;
+      state          <= IDLE;
+      close_return   <= IDLE;
+      close_lane     <= 1'b0;
+      check_lane     <= 1'b0;
       second_check   <= 1'b0;
+      join_piece     <= 1'b0;
       screened       <= 1'b0;
       subtract_order <= 1'b0;
       subtract_age   <= 1'b0;
@@ -266,12 +327,20 @@ module dfs_grouper (
             state <= IDLE;
           end
         end
+        // A chirp joined to the held piece comes back here once the piece is cleared,
+        // so the screen judges the whole chirp. A cut chirp that fails is held.
         DECIDE: begin
-          if (joinable || screen_pass) begin
+          join_piece <= join_held;
+          if (join_burst) begin
+            subtract_order <= 1'b1;
+            state          <= AGE_ORDER;
+          end else if (join_held) begin
+            state <= JOIN_FREQ;
+          end else if (chirp_passes) begin
             subtract_order <= 1'b1;
             state          <= AGE_ORDER;
           end else begin
-            screened <= 1'b1;
+            screened <= !record_cut;
             state    <= IDLE;
           end
         end
@@ -308,22 +377,22 @@ module dfs_grouper (
             state        <= AGE_DIFFERENCE;
           end
         end
+        // A continuation whose burst has just closed by age goes back to be screened alone.
         ROUTE: begin
-          if (joinable) begin
+          if (join_burst) begin
             state <= JOIN_FREQ;
-          end else if (screen_pass) begin
+          end else if (chirp_passes) begin
             subtract_start <= 1'b1;
             state          <= GAP_START;
           end else begin
-            screened <= 1'b1;
-            state    <= IDLE;
+            state <= DECIDE;
           end
         end
         JOIN_FREQ: begin
           state <= JOIN_FREQ_WAIT;
         end
         JOIN_FREQ_WAIT: begin
-          if (mean_done && record_short) begin
+          if (mean_done && either_short) begin
             state <= JOIN_UPDATE;
           end else if (mean_done) begin
             state <= JOIN_SLOPE;
@@ -338,6 +407,13 @@ module dfs_grouper (
           end
         end
         JOIN_UPDATE: begin
+          if (join_piece) begin
+            state <= DECIDE;
+          end else begin
+            state <= JOIN_STORE;
+          end
+        end
+        JOIN_STORE: begin
           state <= IDLE;
         end
         GAP_START: begin
@@ -373,19 +449,27 @@ module dfs_grouper (
     end
   end
 
-  // Join a continuation to the cut chirp that ends the burst
+  // Join a continuation to the lane's open chirp
   assign mean_start   = state == JOIN_FREQ || state == JOIN_SLOPE;
   assign mean_of_freq = state == JOIN_FREQ || state == JOIN_FREQ_WAIT;
+
+  // Take the first chirp from the held piece or from the burst
+  // A chirp in a burst has passed the screen, so it is never short.
+  assign first_width_value = join_piece ? held_width[record_lane] : last_width[record_lane];
+  assign first_freq_value  = join_piece ? held_freq[record_lane] : last_freq[record_lane];
+  assign first_slope_value = join_piece ? held_slope[record_lane] : last_slope[record_lane];
+  assign first_short       = join_piece && held_short[record_lane];
+  assign either_short      = first_short || chirp_short;
 
   dfs_weighted_mean u_mean (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .start         (mean_start),
-    .first_value   (mean_of_freq ? last_freq[record_lane] : last_slope[record_lane]),
-    .first_weight  (last_width[record_lane]),
-    .second_value  (mean_of_freq ? record_freq : record_slope),
-    .second_weight (record_width),
+    .first_value   (mean_of_freq ? first_freq_value : first_slope_value),
+    .first_weight  (first_width_value),
+    .second_value  (mean_of_freq ? chirp_freq : chirp_slope),
+    .second_weight (chirp_width),
     .done          (mean_done),
     .mean          (mean)
   );
@@ -397,18 +481,24 @@ module dfs_grouper (
   end
 
   // Combine the joined chirp
-  // A chirp in a burst has passed the screen and is never short, so only the record's slope
-  // can be left out of the mean.
-  assign width_sum    = {1'b0, last_width[record_lane]} + {1'b0, record_width};
+  // No slope mean is run when either chirp is short, which halves the join on a chain of short
+  // pieces. The slope of a short chirp never reaches a burst, because a short chirp fails the
+  // screen and a join with a chirp that is not short takes that chirp's slope.
+  assign width_sum    = {1'b0, first_width_value} + {1'b0, chirp_width};
   assign joined_width = width_sum[16] ? 16'hffff : width_sum[15:0];
-  assign joined_slope = record_short ? last_slope[record_lane] : mean;
+  assign joined_slope = first_short ? chirp_slope : chirp_short ? first_slope_value : mean;
+  assign joined_short = first_short && chirp_short;
 
-  // Update the open bursts
+  // Update the open bursts and the open chirps
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    assign load_new[lane]   = state == OPEN && record_lane == lane;
-    assign add_chirp[lane]  = state == GAP_TEST && fits && record_lane == lane;
-    assign join_chirp[lane] = state == JOIN_UPDATE && record_lane == lane;
-    assign closed[lane]     = state == CLOSE && burst_ready && close_lane == lane;
+    assign decide_lane[lane] = state == DECIDE && record_lane == lane;
+    assign hold[lane]        = decide_lane[lane] && !join_burst && !join_held && !chirp_passes && record_cut;
+    assign discard[lane]     = held_valid[lane] && ((decide_lane[lane] && !record_cont) || drop[lane]);
+    assign load_new[lane]    = state == OPEN && record_lane == lane;
+    assign add_chirp[lane]   = state == GAP_TEST && fits && record_lane == lane;
+    assign join_chirp[lane]  = state == JOIN_STORE && record_lane == lane;
+    assign closed[lane]      = state == CLOSE && burst_ready && close_lane == lane;
+    assign keep_open[lane]   = load_new[lane] || add_chirp[lane] || join_chirp[lane];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -431,6 +521,51 @@ module dfs_grouper (
         end
       end
     end
+
+    // Track the open chirp
+    // Every record of the lane ends its held piece, and a cut chirp that failed the screen
+    // takes its place. The last chirp of the burst stays open only for a continuation.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_open[lane]  <= 1'b0;
+        held_valid[lane] <= 1'b0;
+      end else begin
+        if (drop[lane] || closed[lane] || (decide_lane[lane] && !join_burst)) begin
+          last_open[lane] <= 1'b0;
+        end else if (keep_open[lane]) begin
+          last_open[lane] <= record_cut;
+        end
+        if (drop[lane]) begin
+          held_valid[lane] <= 1'b0;
+        end else if (decide_lane[lane]) begin
+          held_valid[lane] <= hold[lane];
+        end
+      end
+    end
+
+    dfs_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (hold[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk[lane])
+    );
+
+    logic [15:0] stored_held_width;
+    logic [15:0] stored_held_freq;
+    logic [15:0] stored_held_slope;
+    logic        stored_held_short;
+
+    always_ff @(posedge held_clk[lane]) begin
+      stored_held_width <= chirp_width;
+      stored_held_freq  <= chirp_freq;
+      stored_held_slope <= chirp_slope;
+      stored_held_short <= chirp_short;
+    end
+
+    assign held_width[lane] = stored_held_width;
+    assign held_freq[lane]  = stored_held_freq;
+    assign held_slope[lane] = stored_held_slope;
+    assign held_short[lane] = stored_held_short;
 
     dfs_clock_gate u_first_time_gate (
       .clk         (clk),
@@ -458,8 +593,8 @@ module dfs_grouper (
     logic [15:0] stored_first_freq;
 
     always_ff @(posedge first_chirp_clk[lane]) begin
-      stored_first_width <= load_new[lane] ? record_width : joined_width;
-      stored_first_freq  <= load_new[lane] ? record_freq : joined_freq;
+      stored_first_width <= chirp_width;
+      stored_first_freq  <= chirp_freq;
     end
 
     assign first_width[lane] = stored_first_width;
@@ -467,36 +602,36 @@ module dfs_grouper (
 
     dfs_clock_gate u_last_chirp_gate (
       .clk         (clk),
-      .enable      (load_new[lane] || add_chirp[lane] || join_chirp[lane]),
+      .enable      (keep_open[lane]),
       .test_enable (scan_en),
       .gated_clk   (last_chirp_clk[lane])
     );
 
     logic [31:0] stored_last_time;
-    logic        stored_last_cut;
     logic [15:0] stored_last_width;
     logic [15:0] stored_last_freq;
     logic [15:0] stored_last_slope;
 
     always_ff @(posedge last_chirp_clk[lane]) begin
-      stored_last_time <= record_time;
-      stored_last_cut  <= record_cut;
-      if (join_chirp[lane]) begin
-        stored_last_width <= joined_width;
-        stored_last_freq  <= joined_freq;
-        stored_last_slope <= joined_slope;
-      end else begin
-        stored_last_width <= record_width;
-        stored_last_freq  <= record_freq;
-        stored_last_slope <= record_slope;
-      end
+      stored_last_time  <= record_time;
+      stored_last_width <= chirp_width;
+      stored_last_freq  <= chirp_freq;
+      stored_last_slope <= chirp_slope;
     end
 
     assign last_time[lane]  = stored_last_time;
-    assign last_cut[lane]   = stored_last_cut;
     assign last_width[lane] = stored_last_width;
     assign last_freq[lane]  = stored_last_freq;
     assign last_slope[lane] = stored_last_slope;
+  end
+
+  // Count discarded pieces
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      piece_discarded <= 1'b0;
+    end else begin
+      piece_discarded <= discard != 2'b00;
+    end
   end
 
   // Hand the closed burst to the scorer

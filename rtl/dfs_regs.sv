@@ -44,6 +44,7 @@ module dfs_regs (
   input  logic        fifo_overflow,
   input  logic        record_overrun,
   input  logic        screened,
+  input  logic        piece_discarded,
   input  logic        burst_written,
   input  logic        burst_lost,
   input  logic        detect,
@@ -96,6 +97,7 @@ module dfs_regs (
   logic [31:0] fifo_overflow_count;
   logic [31:0] record_overrun_count;
   logic [31:0] screened_count;
+  logic [31:0] pieces_discarded_count;
   logic [31:0] burst_count;
   logic [31:0] burst_lost_count;
   logic [31:0] detect_total;
@@ -401,6 +403,14 @@ module dfs_regs (
     .count     (screened_count)
   );
 
+  dfs_event_counter u_pieces_discarded_count (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .increment (piece_discarded),
+    .count     (pieces_discarded_count)
+  );
+
   dfs_event_counter u_burst_count (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -465,6 +475,7 @@ module dfs_regs (
         read_value[25:16] = read_pointer;
       end
       8'h2C: read_value[7:0] = burst_pointer;
+      8'h2D: read_value = pieces_discarded_count;
       8'h40: read_value[8:0] = record_index;
       8'h48: read_value[7:0] = burst_index;
       default: read_value = '0;

@@ -87,6 +87,7 @@ module petrolia_dfs #(
   logic        fifo_overflow;
   logic        record_overrun;
   logic        screened;
+  logic        piece_discarded;
 
   logic        burst_valid;
   logic [63:0] burst_entry;
@@ -181,6 +182,7 @@ module petrolia_dfs #(
     .fifo_overflow       (fifo_overflow),
     .record_overrun      (record_overrun),
     .screened            (screened),
+    .piece_discarded     (piece_discarded),
     .burst_written       (burst_written),
     .burst_lost          (burst_lost),
     .detect              (evt_detect),
@@ -301,6 +303,7 @@ module petrolia_dfs #(
     .read_pointer     (read_pointer),
     .record_overrun   (record_overrun),
     .screened         (screened),
+    .piece_discarded  (piece_discarded),
     .burst_valid      (burst_valid),
     .burst_entry      (burst_entry),
     .burst_ready      (burst_ready)
