@@ -57,8 +57,8 @@ module dfs_grouper (
   logic        unread;
   logic        skip;
   logic        stale;
-  logic [1:0]  drop_pending;
-  logic [1:0]  drop;
+  logic        drop_pending;
+  logic        drop;
 
   logic        capture;
   logic        capture_clk;
@@ -119,6 +119,7 @@ module dfs_grouper (
   logic [1:0]  decide_lane;
   logic [1:0]  hold;
   logic [1:0]  discard;
+  logic        second_discard;
   logic [1:0]  keep_open;
   logic [1:0]  load_new;
   logic [1:0]  add_chirp;
@@ -172,22 +173,18 @@ module dfs_grouper (
 
   // Drop both open chirps after an overrun
   // The lost records were written after the record in hand, so the drop waits for idle.
-  // It takes one lane a cycle, which lets the event counter count both held pieces.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drop_pending <= 2'b00;
-    end else if (skip) begin
-      drop_pending <= 2'b11;
+      drop_pending <= 1'b0;
     end else begin
-      drop_pending <= drop_pending & ~drop;
+      drop_pending <= skip || (drop_pending && state != IDLE);
     end
   end
 
-  assign drop[0] = state == IDLE && drop_pending[0];
-  assign drop[1] = state == IDLE && drop_pending[1] && !drop_pending[0];
+  assign drop = state == IDLE && drop_pending;
 
   // Issue record reads from idle
-  assign record_read  = state == IDLE && !idle_expired && unread && !skip && drop_pending == 2'b00;
+  assign record_read  = state == IDLE && !idle_expired && unread && !skip;
   assign record_index = read_pointer[8:0];
   assign capture      = state == WAIT_RECORD && record_read_done && !stale && !skip;
 
@@ -493,7 +490,7 @@ module dfs_grouper (
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     assign decide_lane[lane] = state == DECIDE && record_lane == lane;
     assign hold[lane]        = decide_lane[lane] && !join_burst && !join_held && !chirp_passes && record_cut;
-    assign discard[lane]     = held_valid[lane] && ((decide_lane[lane] && !record_cont) || drop[lane]);
+    assign discard[lane]     = held_valid[lane] && ((decide_lane[lane] && !record_cont) || drop);
     assign load_new[lane]    = state == OPEN && record_lane == lane;
     assign add_chirp[lane]   = state == GAP_TEST && fits && record_lane == lane;
     assign join_chirp[lane]  = state == JOIN_STORE && record_lane == lane;
@@ -530,12 +527,12 @@ module dfs_grouper (
         last_open[lane]  <= 1'b0;
         held_valid[lane] <= 1'b0;
       end else begin
-        if (drop[lane] || closed[lane] || (decide_lane[lane] && !join_burst)) begin
+        if (drop || closed[lane] || (decide_lane[lane] && !join_burst)) begin
           last_open[lane] <= 1'b0;
         end else if (keep_open[lane]) begin
           last_open[lane] <= record_cut;
         end
-        if (drop[lane]) begin
+        if (drop) begin
           held_valid[lane] <= 1'b0;
         end else if (decide_lane[lane]) begin
           held_valid[lane] <= hold[lane];
@@ -626,11 +623,15 @@ module dfs_grouper (
   end
 
   // Count discarded pieces
+  // An overrun can discard both held pieces at once, and the second is counted a cycle later.
+  // No record is decided in that cycle, so the two pulses never meet.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       piece_discarded <= 1'b0;
+      second_discard  <= 1'b0;
     end else begin
-      piece_discarded <= discard != 2'b00;
+      piece_discarded <= discard != 2'b00 || second_discard;
+      second_discard  <= discard == 2'b11;
     end
   end
 
