@@ -9,15 +9,15 @@ module dfs_weighted_mean (
   input  logic [15:0] second_value,
   input  logic [15:0] second_weight,
   output logic        done,
-  output logic [15:0] mean
+  output logic [15:0] mean,
+  output logic [16:0] weight_sum
 );
 
   logic        multiplying;
   logic [3:0]  step;
-  logic [32:0] first_addend;
-  logic [32:0] second_addend;
+  logic [16:0] value_sum;
+  logic [32:0] addend;
   logic [32:0] accumulator;
-  logic [16:0] weight_sum;
   logic        datapath_clk;
 
   logic        divide_start;
@@ -47,9 +47,16 @@ module dfs_weighted_mean (
   end
 
   // Form both products in one pass
-  // Weight bits are taken most significant first, one bit of each weight a step.
-  assign first_addend  = first_weight[~step] ? {{17{first_value[15]}}, first_value} : 33'd0;
-  assign second_addend = second_weight[~step] ? {{17{second_value[15]}}, second_value} : 33'd0;
+  // Weight bits are taken most significant first, one bit of each weight a step. The sum of the
+  // two values is formed at the start, so every step needs only one carry-propagate adder.
+  always_comb begin
+    case ({first_weight[~step], second_weight[~step]})
+      2'b10:   addend = {{17{first_value[15]}}, first_value};
+      2'b01:   addend = {{17{second_value[15]}}, second_value};
+      2'b11:   addend = {{16{value_sum[16]}}, value_sum};
+      default: addend = 33'd0;
+    endcase
+  end
 
   dfs_clock_gate u_datapath_gate (
     .clk         (clk),
@@ -63,8 +70,9 @@ module dfs_weighted_mean (
     if (start) begin
       accumulator <= 33'd0;
       weight_sum  <= {1'b0, first_weight} + {1'b0, second_weight};
+      value_sum   <= {first_value[15], first_value} + {second_value[15], second_value};
     end else if (multiplying) begin
-      accumulator <= {accumulator[31:0], 1'b0} + first_addend + second_addend;
+      accumulator <= {accumulator[31:0], 1'b0} + addend;
     end
     if (divide_done) begin
       mean <= negative ? 16'd0 - quotient : quotient;
