@@ -130,12 +130,14 @@ module dfs_grouper (
   logic        mean_of_freq;
   logic        mean_done;
   logic [15:0] mean;
-  logic [15:0] first_width_value;
-  logic [15:0] first_freq_value;
-  logic [15:0] first_slope_value;
-  logic        first_short;
+  logic [16:0] weight_sum;
+  logic        join_start;
+  logic        earlier_clk;
+  logic [15:0] earlier_width;
+  logic [15:0] earlier_freq;
+  logic [15:0] earlier_slope;
+  logic        earlier_short;
   logic        either_short;
-  logic [16:0] width_sum;
   logic [15:0] joined_width;
   logic [15:0] joined_freq;
   logic [15:0] joined_slope;
@@ -450,25 +452,39 @@ module dfs_grouper (
   assign mean_start   = state == JOIN_FREQ || state == JOIN_SLOPE;
   assign mean_of_freq = state == JOIN_FREQ || state == JOIN_FREQ_WAIT;
 
-  // Take the first chirp from the held piece or from the burst
+  // Copy the earlier chirp from the held piece or from the burst
+  // The copy keeps the lane and source selection out of the mean unit's adders.
   // A chirp in a burst has passed the screen, so it is never short.
-  assign first_width_value = join_piece ? held_width[record_lane] : last_width[record_lane];
-  assign first_freq_value  = join_piece ? held_freq[record_lane] : last_freq[record_lane];
-  assign first_slope_value = join_piece ? held_slope[record_lane] : last_slope[record_lane];
-  assign first_short       = join_piece && held_short[record_lane];
-  assign either_short      = first_short || chirp_short;
+  assign join_start = (state == DECIDE && join_held) || (state == ROUTE && join_burst);
+
+  dfs_clock_gate u_earlier_gate (
+    .clk         (clk),
+    .enable      (join_start),
+    .test_enable (scan_en),
+    .gated_clk   (earlier_clk)
+  );
+
+  always_ff @(posedge earlier_clk) begin
+    earlier_width <= join_held ? held_width[record_lane] : last_width[record_lane];
+    earlier_freq  <= join_held ? held_freq[record_lane] : last_freq[record_lane];
+    earlier_slope <= join_held ? held_slope[record_lane] : last_slope[record_lane];
+    earlier_short <= join_held && held_short[record_lane];
+  end
+
+  assign either_short = earlier_short || chirp_short;
 
   dfs_weighted_mean u_mean (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .start         (mean_start),
-    .first_value   (mean_of_freq ? first_freq_value : first_slope_value),
-    .first_weight  (first_width_value),
+    .first_value   (mean_of_freq ? earlier_freq : earlier_slope),
+    .first_weight  (earlier_width),
     .second_value  (mean_of_freq ? chirp_freq : chirp_slope),
     .second_weight (chirp_width),
     .done          (mean_done),
-    .mean          (mean)
+    .mean          (mean),
+    .weight_sum    (weight_sum)
   );
 
   always_ff @(posedge clk) begin
@@ -478,13 +494,13 @@ module dfs_grouper (
   end
 
   // Combine the joined chirp
-  // No slope mean is run when either chirp is short, which halves the join on a chain of short
-  // pieces. The slope of a short chirp never reaches a burst, because a short chirp fails the
-  // screen and a join with a chirp that is not short takes that chirp's slope.
-  assign width_sum    = {1'b0, first_width_value} + {1'b0, chirp_width};
-  assign joined_width = width_sum[16] ? 16'hffff : width_sum[15:0];
-  assign joined_slope = first_short ? chirp_slope : chirp_short ? first_slope_value : mean;
-  assign joined_short = first_short && chirp_short;
+  // The width is the sum of the weights that the mean unit holds. No slope mean is run when
+  // either chirp is short, which halves the join on a chain of short pieces. The slope of a
+  // short chirp never reaches a burst, because a short chirp fails the screen and a join with
+  // a chirp that is not short takes that chirp's slope.
+  assign joined_width = weight_sum[16] ? 16'hffff : weight_sum[15:0];
+  assign joined_slope = earlier_short ? chirp_slope : chirp_short ? earlier_slope : mean;
+  assign joined_short = earlier_short && chirp_short;
 
   // Update the open bursts and the open chirps
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
