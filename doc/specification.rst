@@ -921,6 +921,25 @@ moved to it (section Netlist freeze). The testbench
 is unchanged, and the latency, the throughput and every result are the
 same.
 
+A fourth change came for release 1.4, and its reason is the reading of
+release 1.3's function against the requirements (design review, rows F1 and
+F2). The grouper screened each cut piece before its continuation was seen,
+and joined a continuation to any cut last chirp of the lane's open burst.
+The grouper now keeps a held piece and an open chirp for each lane (section
+Grouper), which adds state that no ECO round on the routed database could
+make, so the base revision is built again and the netlist freeze moves to
+it (section Netlist freeze). The weighted mean unit forms both products in
+one pass and finds 16 quotient bits instead of 32, and the grouper copies
+the earlier chirp of a join into registers before the mean, which keeps the
+new selection off the adders. The register map gains ``PIECES_DISCARDED``,
+and no reset value changes. The testbench file is unchanged, and the cases
+that it plays were written again by the model. Latency and throughput are
+unchanged. In the full synthesis the grouper with its mean unit grows from
+3,439 to 3,445 cells and from 30,908 to 33,208 um2, with 151 more
+flip-flops (597 to 748 in the grouper's own synthesis), 98 of them for the
+held pieces. The divider's shorter quotient offsets most of the new logic's
+cells.
+
 Netlist freeze
 --------------
 
