@@ -77,6 +77,9 @@ The project's files were not changed.
    * - ``scripts/check_floorplan.py``, channels and pockets
      - a placed database of trial-18 from before the legalizer was kept out of the pockets
      - ``FAIL 2 cells other than SRAM pin drivers inside hard channels and pockets ['wire3716', 'load_slew6279']``, exit 1
+   * - ``scripts/old_driver_values.py``
+     - ``--reset-values``, which runs release 1.3's model at its reset values instead of the driver's
+     - ``FAIL`` on all five cases (for example ``count 1 width 140`` for the chirp cut at sample 1,500, and 16 entries and no detect for the drawn widths), ``old driver values: FAIL, 5 scenario(s)``, exit 1
 
 The scan flush ran on a netlist written from the globally placed database
 of trial-3 and on the placed database of trial-7 (8 chains, 7,424 flops,
