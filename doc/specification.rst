@@ -928,7 +928,7 @@ and joined a continuation to any cut last chirp of the lane's open burst.
 The grouper now keeps a held piece and an open chirp for each lane (section
 Grouper), which adds state that no ECO round on the routed database could
 make, so the base revision is built again and the netlist freeze moves to
-it (section Netlist freeze). The weighted mean unit forms both products in
+its first build that passes sign-off (section Netlist freeze). The weighted mean unit forms both products in
 one pass and finds 16 quotient bits instead of 32, and the grouper copies
 the earlier chirp of a join into registers before the mean, which keeps the
 new selection off the adders. The register map gains ``PIECES_DISCARDED``,
@@ -1038,6 +1038,17 @@ clock tree stage mirrors again and gives release-7's database. The netlist
 freeze therefore stays where release 1.3 put it: the frozen design is the
 base revision of run release-7, built from commit ``e35c9e8``, and the ECO
 rounds start from its routed database.
+
+Release 1.4 changes the grouper's RTL (section RTL freeze), which no ECO
+round could carry, so its base revision is built again, and the netlist
+freeze moves to the first build of it that passes sign-off. The first build
+(run release-9, commit ``24bc979``) failed on the capacitance of two SRAM
+output pins and on the ECO revision's bench configuration, so the freeze
+did not move on it. The routed repair had buffered the first output of the
+macro instead of the pin that missed. It now buffers each macro output that
+misses its limit on its own net, at the pin (run record "First build of
+release 1.4"). Until a build of release 1.4 passes, the frozen design stays
+that of run release-7, and the RTL on the main branch is release 1.4's.
 
 ECO revision
 ------------

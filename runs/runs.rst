@@ -508,6 +508,56 @@ Area is the synthesized standard-cell area.
      - 0 DRC
      - 70,256, 32 changed
      - 0.589
+   * - grouper-1
+     - release 1.4's first grouper RTL (held pieces, weighted mean in 35 cycles), placement and clock tree, then stopped
+     - -1.19 ns (placement, after repair), worst in the weighted mean's adders
+     - not reported
+     - not reported
+     - not judged
+     - not routed
+     - not routed
+     - 71,758
+     - 0.600
+   * - grouper-2
+     - as grouper-1 with the mean's operands captured at its start (not kept), placement
+     - -0.086 ns (placement)
+     - -0.09 ns
+     - not reported
+     - not judged
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+   * - grouper-3
+     - release 1.4's final RTL (the earlier chirp copied into registers, the pair of values added once), placement
+     - -0.076 ns (placement)
+     - -0.49 ns
+     - +0.444 ns (placement)
+     - not judged
+     - not routed
+     - not routed
+     - 70,939
+     - 0.595
+   * - release-9, base
+     - GDS and sign-off of release 1.4's first build (``24bc979``), one ``make signoff``; SIGNOFF FAIL on the capacitance of two SRAM output pins, own checks passing
+     - -0.185 ns, 3 endpoints (extracted, ECO rounds' report)
+     - -0.297 ns
+     - +0.336 ns (sign-off)
+     - +0.051 ns (sign-off, ff)
+     - 0
+     - 0 DRC
+     - 70,939
+     - 0.595
+   * - release-9, ECO
+     - ECO rounds in the same run; SIGNOFF FAIL on the same pins and on the bench configuration of the ECO revision, own checks passing
+     - +0.283 ns (sign-off)
+     - 0
+     - not applicable
+     - +0.051 ns (sign-off, ff)
+     - 0
+     - 0 DRC
+     - 70,939, 48 changed
+     - 0.595
 
 Run eco-sdf repeated release-4's ECO round 2 on its round 1 database with
 the scan flops open to sizing and stopped before routing (record "Clock gate
@@ -558,3 +608,4 @@ timing". The records below give the cause and the fix of each.
    release_1_3
    timing_models
    release_1_3_1
+   release_1_4_first

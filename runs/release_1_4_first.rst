@@ -1,0 +1,104 @@
+First build of release 1.4
+==========================
+
+Run release-9 built both revisions from a clean clone of commit ``24bc979``
+(release 1.4's grouper, model, cases and documents) with an empty build
+folder, by ``make -j3 signoff eco-report SIGNOFF_ARGS=--record`` at 8
+threads (4 in the ECO and hand-off sessions). The checkout was not moved
+while it ran. It was meant as release 1.4's build. Both sign-offs failed,
+so release 1.4 was not declared on it, and the figures that ``--record``
+wrote stayed in the run's checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Synthesis to the base revision's GDS
+     - 1 h 31 min
+   * - ECO rounds, hand-off views of both revisions
+     - 30 min
+   * - Sign-off and own checks, both revisions side by side
+     - 31 min (about 24 min of it in the sign-offs)
+
+.. figure:: images/release9_eco_routed.png
+
+   The routed ECO revision of run release-9 (``flow/image.py``, fill left
+   out). The floorplan, the macros and the pins are those of release 1.3.
+
+Results
+-------
+
+The base revision passed 28 of its 29 checks, and the ECO revision 25 of
+its 30. Every own check passed (``signoff.sh: 21 passed, 2 failed``, the
+two being the sign-offs), the ECO rounds changed 48 of 87,123 standard
+cells (0.06%), and no goal of releases 1.1, 1.2 or 1.3 was missed (clock
+goals 0 of 16, power goals 0 of 8).
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed
+     fail capacitance/func/ss_100C_1v60: 2 pins over; worst u_lane1.u_fit.u_window.u_macro/dout0[0]
+          98.09 fF (at most 27.56), u_lane1.u_fit.u_window.u_macro/dout1[4] 29.28 fF (at most 27.56)
+   SIGNOFF FAIL petrolia_dfs (not signed off): 28 passed; failed: electrical
+
+   FAIL  bench        15 of 16 items passed
+     fail run/test=window: BENCH FAIL, after: ERROR at 5000000.0 ns, cycle 400000:
+          watchdog expired after 5000000 ns
+   SIGNOFF FAIL petrolia_dfs_eco (not signed off): 25 passed; failed: bench, coverage, mutants,
+          gatesim, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3.1 (release-8)
+     - Release-9
+   * - ``clk_dfs`` setup, base at 13.0208 ns
+     - +0.507 ns
+     - +0.336 ns
+   * - ``clk_dfs`` setup, ECO at 12.5 ns
+     - +0.277 ns
+     - +0.283 ns
+   * - Hold at ff, both revisions
+     - +0.040 ns
+     - +0.051 ns
+   * - Logic cells, placed cells
+     - 70,084, 86,677
+     - 70,766, 87,123
+   * - ECO cells changed
+     - 32 (0.04%)
+     - 48 (0.06%)
+   * - Power, sign-off total with the IR-drop analysis' 35 mW, base and ECO
+     - 89.99 and 92.20 mW
+     - 89.97 and 92.19 mW
+   * - Worst SRAM output load at ss
+     - 26.86 fF
+     - 98.09 fF (29.28 fF at the pin that missed)
+
+Causes and fixes
+----------------
+
+Three things failed, and none of them is in the RTL.
+
+The capacitance limit of the SRAM outputs, 27.56 fF, had 0.7 fF to spare in
+release-8. In release-9 the placement put the buffer that ``dout1[4]`` of
+lane 1's fit window drives 105 um from the pin, and after routing the pin
+saw 29.28 fF. The routed repair's clock pass found the pin over the limit
+and, since a macro has no larger size, inserted a ``buf_8`` at the driver.
+It took the instance's first output pin for the driver, which for the macro
+is the unloaded ``dout0[0]``. That buffer was placed at the pin and then
+legalized 343 um away, which put 98.09 fF on ``dout0[0]``, and ``dout1[4]``
+kept its load. The routed repair now buffers each macro output that misses
+on its own net, at its pin (commit ``e95dcfd``).
+
+The ECO revision's bench runs are listed in ``design_eco.json``, which still
+gave the window run without the watchdog that its long-pulse bursts need
+(11.2 ms against the default 5 ms), so the bench, coverage, mutant and
+gate-level checks of the ECO revision stopped on it. Its runs now carry the
+same watchdogs as the base's (commit ``0d9336b``).
+
+The base revision's setup at 12.5 ns after the routed repair was -0.185 ns
+(release-8: -0.013 ns), on a path from the grouper's state through the
+scorer to the clock gate of a burst memory port. The ECO rounds took it to
++0.283 ns with 48 resized cells, against 32 in release-8.

@@ -46,13 +46,28 @@ Power is on the testbench's sustained workload at tt. The IR-drop analysis assum
 
 ## Status
 
-Release 1.3.1 (commit `bc0443b`, run release-8) is the current release, and both revisions are signed off by one `make signoff` from a clean checkout and by `signoff run --release`. It is release 1.3 (commit `e35c9e8`, run release-7) made fit for chip integration, with the same RTL, netlist and databases: the shared flow code mended, a shift-mode timing model at every corner, the models written without the ports' driving cells, which release 1.3's functional models held in every arc, and checked against flat timing in `make signoff`, power given apart from the IR-drop analysis' assumption, and the register values that the 80 MHz driver must write. After `bc0443b`, main holds documents, records and one refactor of `scripts/timing_models.py` (commit `3de263b`) that writes the same tables on release-8's hand-off. The [release notes](doc/release_notes.rst) give every release's commit, run, goals and changes.
+Release 1.3.1 (commit `bc0443b`, run release-8) is the current release, and both revisions are signed off by one `make signoff` from a clean checkout and by `signoff run --release`. It is release 1.3 (commit `e35c9e8`, run release-7) made fit for chip integration, with the same RTL, netlist and databases. The [release notes](doc/release_notes.rst) give every release's commit, run, goals and changes. The figures above are release 1.3.1's.
 
-The RTL was frozen at commit `2bd7fa6`. It changed after freeze twice with the sign-off report as the reason (the constant registers that failed the rtl check, and the lag product's stages at 12.5 ns), and once more for the gated SRAM clocks of release 1.3, with release 1.2's power report as the reason (specification, section RTL freeze). The netlist is frozen. The frozen design is the base revision that `make` builds from the flow and RTL of `e35c9e8` (run release-7), which `bc0443b` builds byte for byte, and the ECO rounds start from its routed database, `build/petrolia_dfs/final.odb` (specification, section Netlist freeze).
+The main branch holds release 1.4, which is not yet released. It changes the grouper for two faults in what the block decides (design review, rows F1 and F2): a continuation joins only its lane's open chirp, and a cut piece that fails the screen is held until its continuation arrives, so the screen judges the whole chirp. The grouper's settings and `WIDTH_TOL` are derived from the long-pulse chirp radar as values that the driver writes at both clocks (specification, section Burst settings). The reset values stay release 1.3's, because the testbench's reset check holds them. Its first build, run release-9 of commit `24bc979`, passed every check but two: the capacitance of two SRAM output pins in both revisions, and the ECO revision's bench configuration, which lacked the long window run's watchdog. Every own check passed, the ECO rounds changed 48 of 87,123 cells, and no goal of releases 1.1 to 1.3 was missed ([record](runs/release_1_4_first.rst)). Both causes are fixed on main, and release 1.4 waits for one `make signoff` from a clean checkout of the fixed commit.
+
+The RTL was frozen at commit `2bd7fa6`. It changed after freeze twice with the sign-off report as the reason (the constant registers that failed the rtl check, and the lag product's stages at 12.5 ns), once for the gated SRAM clocks of release 1.3, with release 1.2's power report as the reason, and once for release 1.4's grouper, with the reading of release 1.3's function as the reason (specification, section RTL freeze). The frozen design is still the base revision that `make` builds from the flow and RTL of `e35c9e8` (run release-7), and the ECO rounds of release 1.3.1 start from its routed database. The freeze moves to release 1.4's base database once a build of it passes (specification, section Netlist freeze).
+
+### Drivers of releases 1.3 and 1.3.1
+
+Releases 1.3 (`e35c9e8`) and 1.3.1 (`bc0443b`) have the grouper faults of rows F1 and F2, and row J4 holds for them too. A driver of those releases lessens them by writing, after every `clk_dfs` reset, the values below in place of the reset values, with every other register as the interface of its release gives it (release 1.3.1's interface, subsection "Register values for the long-pulse chirp radar").
+
+| Register | 76.8 MHz | 80 MHz | What it does |
+|---|---|---|---|
+| `CHIRP_WIDTH_MIN` | 272 | 272 | every piece that is not short passes the screen, so its continuation is joined to it |
+| `BURST_GAP` | 153,600 | 160,000 | chirps up to 2,000 us apart share a burst |
+| `BURST_TIMEOUT` | 161,792 | 168,534 | no chirp that the gap admits finds its burst closed by age |
+| `WIDTH_TOL` | 128 | 128 | bursts of different chirp widths match |
+
+`scripts/old_driver_values.py` runs release 1.3's model, taken from the repository's history, on five cases at these values and at each clock: a chirp cut at sample 1,500, a continuation that release 1.3 joins to an earlier chirp, three chirps at 1.5 ms and at 2 ms, and eight bursts of drawn widths. All five group as the radar sends them, and all five fail at the reset values. The script feeds records to the model's grouper, not samples to the block, so it does not show what the framer makes of a real chirp. These values still leave a gap within the first 256 + L samples of a chirp, which gives a short first piece that the screen discards, and they admit chirped pulses from about 3.5 us wide into bursts.
 
 Closed:
 
-- The specification, interface and review table (`doc/`), the bit-accurate reference model (`model/`) and the twelve testbench runs, which all pass on the RTL and on the synthesized and final netlists, with a throughput of 2.0 and a fixed latency of 20 cycles.
+- The specification, interface and review table (`doc/`), the bit-accurate reference model (`model/`) and the twelve testbench runs, which all pass on the RTL and on the synthesized and final netlists, with a throughput of 2.0 and a fixed latency of 20 cycles. On main they are release 1.4's: the `continuation` run first plays cut chirps at the reset values, with a gap at every stretch of a chirp, and the `window` run first plays bursts of two and three chirps at the shortest and longest interval, with drawn widths, at the driver's values. The cut-chirp part fails on release 1.3's RTL.
 - Mutants and coverage, both in CI. The rtl check passes.
 - Release 1.3: one `make signoff` built and judged both revisions of `e35c9e8`. The SRAM clocks are gated by access, and the read registers are clocked only when a read returns. The locked testbench passes on the RTL and on both netlists, and `tests/sram_clocks` (in CI) checks the gating. The constraints bind as the timing plan says, every switching SRAM input is within 0.15 ns at ss in both revisions, and the flow builds both clock trees itself and finishes on the routed database with a repair stage (`flow/repair_routed.tcl`).
 - The 80 MHz ECO revision: two rounds in `eco/` on a copy of the frozen database (delay cells relieved on the worst paths, then sizing), signed off with 32 changed cells and +0.277 ns of setup at 12.5 ns.
@@ -63,8 +78,10 @@ Closed:
 
 Open:
 
-- Chirps cut by a valid gap (design review row F1). A chirp whose first piece fails the screen (`CHIRP_WIDTH_MIN`) is scored without that piece, and a continuation can join the cut last chirp of an earlier burst. Release 1.4 will fix it.
-- Long-pulse chirp radar (row F2). The reset values of `BURST_GAP` and `BURST_TIMEOUT` split its bursts: three 60 us chirps at 1.5 ms leave 110,592 cycles between chirps, over `BURST_GAP`'s 76,800. Release 1.4 will fix it. Until then, the interface's subsection "Register values for the long-pulse chirp radar" gives register values that lessen both faults.
+- Release 1.4 is not released: its first build failed sign-off on two SRAM output pins and on the ECO revision's bench configuration (above).
+- The grouper faults of rows F1 and F2 remain in releases 1.3 and 1.3.1 (see Drivers of releases 1.3 and 1.3.1). In release 1.4 the reset values of `CHIRP_WIDTH_MIN`, `BURST_GAP`, `BURST_TIMEOUT` and `WIDTH_TOL` stay release 1.3's, because the testbench's reset check holds them, and they still split the long-pulse radar's bursts and keep bursts of different widths from matching until the driver writes the values of the interface's "Register values by clock".
+- Release 1.4's grouper has three limits found by its review (rows J1 to J3): a long run of narrow cut pieces that continue each other, one every few cycles on both lanes, can overrun the record memory, since a join runs the weighted mean in about 45 cycles; a cut pulse whose first piece passes the screen alone is grouped whatever its whole width; and a chirp whose valid gaps lie less than 256 + L samples apart is never scored. The model has no record overrun, so the overrun rule for held pieces has no case (row J8).
+- The long-pulse radar draws a chirp width for each burst (row J4). The width tolerance that release 1.4 derives for it, 128, makes the width test pass for nearly every pair of chirps that pass the screen. This rests on a vendor's description of the FCC test waveform, and the standard's section number was not confirmed here.
 - Time-valued registers at 80 MHz (row F3). The 80 MHz revision keeps the 76.8 MHz reset values of its time-valued registers (`WINDOW` gives 11.52 s), which its driver must write after every `clk_dfs` reset (interface, subsection "Register values by clock").
 - From the review of the gated SRAM clocks, not shown: the gates at the SRAM clock pins are left out of every clock slew repair, since each hangs on the `clkbuf_16` of its delay chain (their clock pins were within 150 ps at tt in release-7, as sign-off checks). A reset asserted within the setup window of a gate's latch could pass a runt pulse to a macro, whose contents no unit uses after a reset, and this was not simulated with timing. The macros' power between accesses is only what their Liberty states.
 - The SRAM balance ends the tree stage with one pin 0.084 ns late, for which no earlier branch lies within 600 um (release-7; release-6 left four, up to 0.074 ns). After routing every pin is within the plan's tolerance.
@@ -76,7 +93,7 @@ Open:
 - The `p16` half of each fit window word is written but never read.
 - `scan_out` is unknown in functional mode until a pattern has been shifted.
 - Figures that touch an SRAM are estimates. The macros' only view is typical, and its tables cover input slews of 0.00125 to 0.04 ns. Release 1.3 drives the switching SRAM inputs at up to 0.115 ns at ss and 0.063 ns at tt, both at a clock pin (release 1.2: 0.096 and 0.058 ns, release 1.1: 0.766 and 0.489 ns), still beyond the tables' last point, so every SRAM setup, hold and access time is extrapolated. The loads on the SRAM outputs (up to 27.1 fF) lie inside the tables. DRC density was not checked.
-- Three of the 20 control mutants survive, each a lost reset (`u_lane1.u_frequency.partial_valid`, the output flop of `u_regs.u_reg_reset_sync` and `u_lane1.u_fit.fill`). The first two flops load a value that is held reset at the first clock edge inside a reset, so only a reset shorter than one clock period, which the specification does not allow, could show them. The fit's `fill` is loaded by the first sample after a reset, which always carries the restart, and nothing reads it before. Release 1.2's sign-off set this mutant aside by its rule for unused reads, and release 1.3's, with the fit window's read port gated, no longer does, nor does its proof decide it. No test was added for them, since the testbench is locked. Of the new gating, one drawn mutant (the fit window's closing edge on its read port inverted) is set aside by the sign-off's rule for a RAM's idle pins, and no mutant of it survives.
+- Three of the 20 control mutants survive, each a lost reset (`u_lane1.u_frequency.partial_valid`, the output flop of `u_regs.u_reg_reset_sync` and `u_lane1.u_fit.fill`). The first two flops load a value that is held reset at the first clock edge inside a reset, so only a reset shorter than one clock period, which the specification does not allow, could show them. The fit's `fill` is loaded by the first sample after a reset, which always carries the restart, and nothing reads it before. Release 1.2's sign-off set this mutant aside by its rule for unused reads, and release 1.3's, with the fit window's read port gated, no longer does, nor does its proof decide it. No test was added for them, since the testbench is locked. Of the new gating, one drawn mutant (the fit window's closing edge on its read port inverted) is set aside by the sign-off's rule for a RAM's idle pins, and no mutant of it survives. On main's release 1.4 RTL a fourth survives (16 of 20 caught, 80% against 70%): `state == ROUTE` stuck at 1 in the grouper's `join_start`, which makes the copy registers of a join load the same values again in cycles when no join reads them. It costs only clock power, and the sign-off's proof did not decide it. A first run also left lane 1's held-piece short flag stuck at 1 alive, and the `continuation` run now joins a cut first piece that is not short but narrower than `CHIRP_WIDTH_MIN` to a short continuation on both lanes, which catches it.
 - The buffer trees of high-fanout nets (`build_buffer_tree`) still make their cells themselves, since they connect the loads before the buffer output and the shared `insert_cell` would reverse the output net's pin list.
 - 51 of the 303 SRAM input drivers are placed rather than fixed in the routed base database (32 after global route), 16 of them in pockets. The cause was not found. The ECO rounds keep every SRAM input driver out of their sizing, so the rounds' legalization cannot move one out of its pocket.
 - The model check compares the worst slack of each port group, so an arc that sets neither worst of its group is not compared, and the functional reset's setup range is about 4 ns wide at ss (integration notes, section Hand-off views).
@@ -106,6 +123,7 @@ It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mu
 | `make scan-flush` | shift through every chain of the placed netlist |
 | `make check-dead-drivers` | the scan stitch's removal of the tie-off and buffer cells on the power-grid database, in the visiting order that crashed release 1.0 |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
+| `python3 scripts/old_driver_values.py [--clock 80]` | release 1.3's model from history at the register values for drivers of releases 1.3 and 1.3.1 (add `--reset-values` to see the faults) |
 
 With both revisions, `make signoff` judges them side by side in about an hour, each in a script of its own with 7 threads (`SIDE_THREADS`) and its log in `build/signoff/signoff_base.log` and `signoff_eco.log`, or one after the other with `SIDE_BY_SIDE=0`. `REVISIONS=base` or `eco` judges one. With both, it ends with the clock and hold figures of each revision against release 1.0.1 (`scripts/clock_goals.py`) and their power against release 1.2 (`scripts/power_goals.py`).
 
