@@ -57,6 +57,69 @@ in these notes is that sign-off total, which includes the 35 mW
 assumption. Clock network figures are standard-cell power, and SRAM figures
 are labeled as Liberty power or as including the 5 mW a macro.
 
+Release 1.4, not yet released
+-----------------------------
+
+Release 1.4 changes the grouper for two faults in what the block decides,
+found when release 1.3's function was read against the requirements
+(design review, rows F1 and F2). The RTL changed after freeze in the
+grouper, its weighted mean unit and the register map, with that reading as
+the reason (specification, section RTL freeze). The outline, the macros'
+places, the ports, the pin order and the constraints stay as they are, and
+the ECO rounds run again on the new base database with their scripts
+unchanged. Its first build, run release-9 of commit ``24bc979``, failed
+sign-off, so the release is not declared and the netlist freeze stays at
+release 1.3's (see Build below).
+
+Changes
+~~~~~~~
+
+- A continuation joins only its lane's open chirp, the chirp of the lane's
+  most recent record if that record was cut. A cut chirp that fails the
+  screen is held in flip-flops until the lane's next record joins or
+  discards it, so the screen judges the joined chirp, and the new counter
+  ``PIECES_DISCARDED`` (0x2D) counts the held pieces that no continuation
+  followed. ``SCREENED`` now counts only chirps that fail and are not cut.
+- The grouper's settings and ``WIDTH_TOL`` are derived from the long-pulse
+  chirp radar (specification, section Burst settings). The driver of both
+  revisions writes ``CHIRP_WIDTH_MIN`` 3,072, ``CHIRP_WIDTH_MAX`` 8,192,
+  ``BURST_GAP`` 160,000, ``BURST_TIMEOUT`` 168,192 and ``WIDTH_TOL`` 128
+  after every ``clk_dfs`` reset. The reset values stay those of release
+  1.3, because the testbench's reset check holds them.
+- The weighted mean unit forms both products in one pass and finds 16
+  quotient bits, so a mean takes 35 cycles instead of 68, and the grouper
+  copies the earlier chirp of a join into registers before the mean.
+- The new rules and RTL were read against the requirements apart from
+  their design, and the ten cases found are rows J1 to J10 of the design
+  review. Three of them stay open as limits of the grouper (J1 to J3), with
+  the model's missing record overrun (J8).
+- The cases that the testbench plays were written again by the model. The
+  ``continuation`` run first plays cut chirps at the reset values, with a
+  gap at every stretch of a chirp, and the ``window`` run first plays
+  bursts of two and three chirps at the shortest and longest interval, with
+  drawn widths, at the driver's values. The testbench file is unchanged.
+- ``scripts/old_driver_values.py`` runs release 1.3's model at the register
+  values that a driver of releases 1.3 and 1.3.1 can write to lessen both
+  faults (README, section Status).
+- The routed repair buffers a macro output that misses its slew or
+  capacitance limit on its own net, at its pin, and ``design_eco.json``
+  gives the ECO revision's bench runs the same watchdogs as the base's.
+
+Build
+~~~~~
+
+Run release-9 built both revisions of ``24bc979`` with one ``make -j3
+signoff eco-report SIGNOFF_ARGS=--record`` in a clean clone with an empty
+build folder. The base revision passed 28 of its 29 checks and the ECO
+revision 25 of its 30. Every own check passed, the ECO rounds changed 48 of
+87,123 standard cells (0.06%), and no goal of releases 1.1, 1.2 or 1.3 was
+missed. Two SRAM output pins exceeded their 27.56 fF limit in both
+revisions (98.09 and 29.28 fF at ss), because the routed repair buffered
+the macro's first output instead of the pin that missed, and the ECO
+revision's bench stopped on the window run's watchdog (run record "First
+build of release 1.4"). Both causes are fixed, and the release waits for one
+``make signoff`` from a clean checkout of the fixed commit.
+
 Release 1.3.1
 -------------
 
