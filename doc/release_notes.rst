@@ -117,8 +117,10 @@ missed. Two SRAM output pins exceeded their 27.56 fF limit in both
 revisions (98.09 and 29.28 fF at ss), because the routed repair buffered
 the macro's first output instead of the pin that missed, and the ECO
 revision's bench stopped on the window run's watchdog (run record "First
-build of release 1.4"). Both causes are fixed, and the release waits for one
-``make signoff`` from a clean checkout of the fixed commit.
+build of release 1.4"). Both causes are fixed. A rerun from the routed repair on release-9's
+own routed database (run fix-1, not a clean build) passed every check of
+both revisions but the record comparison, and the release waits for one
+``make signoff`` from a clean checkout.
 
 Release 1.3.1
 -------------

@@ -76,6 +76,21 @@ goals 0 of 16, power goals 0 of 8).
      - 26.86 fF
      - 98.09 fF (29.28 fF at the pin that missed)
 
+Placement of the new grouper
+----------------------------
+
+Before the build, three placements of the grouper RTL were timed at 12.5 ns
+(``make report``). The first RTL (run grouper-1) ended placement at
+-1.19 ns, against -0.04 ns for release-8, with the worst paths ending in the
+weighted mean's weight sum and accumulator. Their start was the selection
+of the join's earlier chirp by lane and by source, which fed a three-input
+adder through a bit select of the weight. Capturing the mean's operands at
+its start (grouper-2, not kept) gave -0.086 ns. The final RTL copies the
+earlier chirp into registers and adds the pair of values once at the start,
+so that each step needs one carry-propagate adder (grouper-3). It gave
+-0.076 ns, with 11 endpoints under 0 in the CORDICs, the mean and the
+grouper's path to the burst memories' clock gates.
+
 Causes and fixes
 ----------------
 
@@ -102,3 +117,39 @@ The base revision's setup at 12.5 ns after the routed repair was -0.185 ns
 (release-8: -0.013 ns), on a path from the grouper's state through the
 scorer to the clock gate of a burst memory port. The ECO rounds took it to
 +0.283 ns with 48 resized cells, against 32 in release-8.
+
+Rerun from the routed repair (run fix-1)
+----------------------------------------
+
+Run fix-1 checked both fixes on release-9's own stages. It copied
+release-9's base build folder, checked out commit ``e95dcfd``, whose stage
+inputs up to the routed database are release-9's, and ran ``make repair``
+at 8 threads and then ``make -j3 signoff eco-report``. ``make`` found every
+stage up to the routed database unchanged and redid the routed repair and
+everything after it. This is not a clean build, so it cannot stand for the
+release.
+
+The clock pass now buffered ``p1_dout[4]`` with a ``buf_8`` that the
+legalizer placed at (201.48, 440.64) um, 6 um from the pin, and left
+``dout0[0]`` unloaded as in release-8. No pin was over its slew or
+capacitance limit at the next pass.
+
+.. code-block:: text
+
+   Routed repair: net u_lane1.u_fit.u_window.p1_dout\[4\] of u_lane1.u_fit.u_window.u_macro/dout1[4] buffered at its pin
+   PASS  electrical   19 of 19 items passed
+     capacitance/func/ss_100C_1v60: 0 pins over; worst u_lane1.u_fit.u_window.u_macro/dout1[8] 26.5 fF (at most 27.56)
+   PASS  bench        16 of 16 items passed        (ECO revision)
+   FAIL  record       19 of 21 items passed
+     fail excepted_endpoints: 788, recorded as 814 (within 0.02)
+     fail timed_endpoints: 41464, recorded as 40509 (within 810)
+
+Both revisions passed every check but the record check, which compared the
+run with release-8's ``runs/signoff.csv`` because fix-1 ran without
+``--record``. The changed netlist has 26 fewer excepted and 955 more timed
+endpoints, and a release run writes its own figures with ``--record``. The
+lock check had nothing to compare in a folder outside the project. Setup
+was +0.335 ns in the base revision and +0.283 ns at 12.5 ns in the ECO
+revision, hold +0.051 ns at ff, and the ECO rounds changed 49 cells and
+moved 32. Release 1.4 still needs one ``make signoff`` from a clean
+checkout.

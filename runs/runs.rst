@@ -558,6 +558,26 @@ Area is the synthesized standard-cell area.
      - 0 DRC
      - 70,939, 48 changed
      - 0.595
+   * - fix-1, base
+     - release-9's build folder from its routed database on, at ``e95dcfd`` (the routed repair buffers a macro output on its own net); sign-off passes but for the record check, not a clean build
+     - -0.186 ns (extracted, routed repair's report)
+     - not recorded
+     - +0.335 ns (sign-off)
+     - +0.051 ns (sign-off, ff)
+     - 0
+     - 0 DRC
+     - 70,939
+     - 0.595
+   * - fix-1, ECO
+     - ECO rounds in the same run; sign-off passes but for the record check
+     - +0.283 ns (sign-off)
+     - 0
+     - not applicable
+     - +0.051 ns (sign-off, ff)
+     - 0
+     - 0 DRC
+     - 70,939, 49 resized, 32 moved
+     - 0.595
 
 Run eco-sdf repeated release-4's ECO round 2 on its round 1 database with
 the scan flops open to sizing and stopped before routing (record "Clock gate
@@ -577,7 +597,7 @@ from release-7's frozen database), eco-guard (the rounds without
 sizing) and models-1 and models-2 (the hand-off timing models of release-7's
 databases against flat timing) made no build of their own and are listed in
 the records "Release 1.3.1" and "Hand-off timing models against flat
-timing". The records below give the cause and the fix of each.
+timing". Runs grouper-1 to grouper-3 placed release 1.4's grouper RTL and are listed, with release-9 and fix-1, in the record "First build of release 1.4". The records below give the cause and the fix of each.
 
 .. toctree::
 

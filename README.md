@@ -48,7 +48,7 @@ Power is on the testbench's sustained workload at tt. The IR-drop analysis assum
 
 Release 1.3.1 (commit `bc0443b`, run release-8) is the current release, and both revisions are signed off by one `make signoff` from a clean checkout and by `signoff run --release`. It is release 1.3 (commit `e35c9e8`, run release-7) made fit for chip integration, with the same RTL, netlist and databases. The [release notes](doc/release_notes.rst) give every release's commit, run, goals and changes. The figures above are release 1.3.1's.
 
-The main branch holds release 1.4, which is not yet released. It changes the grouper for two faults in what the block decides (design review, rows F1 and F2): a continuation joins only its lane's open chirp, and a cut piece that fails the screen is held until its continuation arrives, so the screen judges the whole chirp. The grouper's settings and `WIDTH_TOL` are derived from the long-pulse chirp radar as values that the driver writes at both clocks (specification, section Burst settings). The reset values stay release 1.3's, because the testbench's reset check holds them. Its first build, run release-9 of commit `24bc979`, passed every check but two: the capacitance of two SRAM output pins in both revisions, and the ECO revision's bench configuration, which lacked the long window run's watchdog. Every own check passed, the ECO rounds changed 48 of 87,123 cells, and no goal of releases 1.1 to 1.3 was missed ([record](runs/release_1_4_first.rst)). Both causes are fixed on main, and release 1.4 waits for one `make signoff` from a clean checkout of the fixed commit.
+The main branch holds release 1.4, which is not yet released. It changes the grouper for two faults in what the block decides (design review, rows F1 and F2): a continuation joins only its lane's open chirp, and a cut piece that fails the screen is held until its continuation arrives, so the screen judges the whole chirp. The grouper's settings and `WIDTH_TOL` are derived from the long-pulse chirp radar as values that the driver writes at both clocks (specification, section Burst settings). The reset values stay release 1.3's, because the testbench's reset check holds them. Its first build, run release-9 of commit `24bc979`, passed every check but two: the capacitance of two SRAM output pins in both revisions, and the ECO revision's bench configuration, which lacked the long window run's watchdog. Every own check passed, the ECO rounds changed 48 of 87,123 cells, and no goal of releases 1.1 to 1.3 was missed ([record](runs/release_1_4_first.rst)). Both causes are fixed on main. A rerun from the routed repair on release-9's own routed database (run fix-1, commit `e95dcfd`, not a clean build) passed every check of both revisions but the record comparison, which a release run writes with `--record`, with +0.335 ns of setup at base, +0.283 ns at 12.5 ns and the worst SRAM output at 26.5 fF. Release 1.4 waits for one `make signoff` from a clean checkout.
 
 The RTL was frozen at commit `2bd7fa6`. It changed after freeze twice with the sign-off report as the reason (the constant registers that failed the rtl check, and the lag product's stages at 12.5 ns), once for the gated SRAM clocks of release 1.3, with release 1.2's power report as the reason, and once for release 1.4's grouper, with the reading of release 1.3's function as the reason (specification, section RTL freeze). The frozen design is still the base revision that `make` builds from the flow and RTL of `e35c9e8` (run release-7), and the ECO rounds of release 1.3.1 start from its routed database. The freeze moves to release 1.4's base database once a build of it passes (specification, section Netlist freeze).
 
