@@ -117,7 +117,6 @@ if {$mode eq "clock"} {
   # four times its own, or the largest there is.
   sta::with_output_to_variable violators { report_check_types -scenes slow -max_slew -max_capacitance -violators }
   set drivers [dict create]
-  set macro_outputs [dict create]
   foreach {match name} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} { error "Routed repair: pin $name of the slew report not found" }
@@ -125,41 +124,33 @@ if {$mode eq "clock"} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     foreach pin [[$iterm getNet] getITerms] {
       if {![$pin isOutputSignal]} continue
-      if {[[[$pin getInst] getMaster] isBlock]} {
-        dict set macro_outputs [[$iterm getNet] getName] $pin
-      } else {
-        dict set drivers [[$pin getInst] getName] [$pin getInst]
-      }
+      set inst_name [[$pin getInst] getName]
+      if {![dict exists $drivers $inst_name] || $pin ni [dict get $drivers $inst_name]} { dict lappend drivers $inst_name $pin }
     }
   }
   set ::slew_buffers 0
-
-  # Buffer each macro output over its limit at its own pin
-  # A macro has many outputs and no larger size, so the buffer goes on the net that missed, placed at
-  # the pin, and the legalizer takes it to the nearest free site. Release-9 buffered the macro's first
-  # output instead, an unloaded dout0[0], whose buffer landed 343 um away at 98 fF.
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
-  foreach {name output} $macro_outputs {
-    lassign [$output getAvgXY] found x y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $name \
-      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name slew_buffer_[incr ::slew_buffers]
-    puts "Routed repair: net $name of [[$output getInst] getName]/[[$output getMTerm] getName] buffered at its pin"
-  }
-  foreach {name inst} $drivers {
+  foreach {name outputs} $drivers {
+    set inst [[lindex $outputs 0] getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(.*)_([0-9]+)$} $master match family size]} continue
-    set sizes [lsort -unique -integer [lmap cell [get_lib_cells -quiet */${family}_*] {
-      if {![regexp {_([0-9]+)$} [get_name $cell] match other] || $other <= $size} continue
-      set other
-    }]]
+    set sizes {}
+    if {![[$inst getMaster] isBlock]} {
+      if {![regexp {^(.*)_([0-9]+)$} $master match family size]} continue
+      set sizes [lsort -unique -integer [lmap cell [get_lib_cells -quiet */${family}_*] {
+        if {![regexp {_([0-9]+)$} [get_name $cell] match other] || $other <= $size} continue
+        set other
+      }]]
+    }
     if {![llength $sizes]} {
-      # Buffer the net at its driver where no larger cell exists
-      set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
-      lassign [$output getAvgXY] found x y
-      set units [[ord::get_db_tech] getDbUnitsPerMicron]
-      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [[$output getNet] getName] \
-        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name slew_buffer_[incr ::slew_buffers]
-      puts "Routed repair: net [[$output getNet] getName] of $name ($master) buffered"
+      # Buffer each net that missed at its driver pin, where no larger cell exists or the driver is a macro
+      # The buffer goes on the net that missed, since a macro drives many. Release-9 buffered the macro's
+      # first output instead, an unloaded dout0[0], whose buffer landed 343 um away at 98 fF.
+      foreach output $outputs {
+        lassign [$output getAvgXY] found x y
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [[$output getNet] getName] \
+          -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name slew_buffer_[incr ::slew_buffers]
+        puts "Routed repair: net [[$output getNet] getName] of $name/[[$output getMTerm] getName] ($master) buffered"
+      }
       continue
     }
     set choice [lindex $sizes end]

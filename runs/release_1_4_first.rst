@@ -155,3 +155,12 @@ moved 32. Every own check passed (``signoff.sh: 21 passed, 2 failed``, the
 two being the sign-offs), and no goal was missed (clock goals 0 of 16,
 power goals 0 of 8). Release 1.4 still needs one ``make signoff`` from a clean
 checkout.
+
+After fix-1 the repair's two buffer steps became one: each driver now
+keeps the output pins whose nets missed, and a macro, or a cell with no
+larger size, has a buffer at each of those pins. A standard cell at its
+largest size with two outputs over the limit now has both buffered, where
+the first output alone was before. The clock pass repeated on release-9's
+routed database with that code gave the same resize, the same three
+buffered nets and a database whose cells, masters, places and
+orientations equal fix-1's; only the buffers' names differ.
