@@ -78,7 +78,7 @@ Closed:
 
 Open:
 
-- Release 1.4 is not released: its first build failed sign-off on two SRAM output pins and on the ECO revision's bench configuration (above).
+- Release 1.4 is not released: its first build failed sign-off on two SRAM output pins and on the ECO revision's bench configuration (above). `signoff/pending` lists the record check's two endpoint counts for both configurations, since `runs/signoff.csv` still holds release 1.3.1's (814 excepted and 40,509 timed endpoints against release 1.4's 788 and 41,464 in run fix-1). A `make signoff` without `--record` shows them as open, and the release build records them and then drops the rows.
 - The grouper faults of rows F1 and F2 remain in releases 1.3 and 1.3.1 (see Drivers of releases 1.3 and 1.3.1). In release 1.4 the reset values of `CHIRP_WIDTH_MIN`, `BURST_GAP`, `BURST_TIMEOUT` and `WIDTH_TOL` stay release 1.3's, because the testbench's reset check holds them, and they still split the long-pulse radar's bursts and keep bursts of different widths from matching until the driver writes the values of the interface's "Register values by clock".
 - Release 1.4's grouper has three limits found by its review (rows J1 to J3): a long run of narrow cut pieces that continue each other, one every few cycles on both lanes, can overrun the record memory, since a join runs the weighted mean in about 45 cycles; a cut pulse whose first piece passes the screen alone is grouped whatever its whole width; and a chirp whose valid gaps lie less than 256 + L samples apart is never scored. The model has no record overrun, so the overrun rule for held pieces has no case (row J8).
 - The long-pulse radar draws a chirp width for each burst (row J4). The width tolerance that release 1.4 derives for it, 128, makes the width test pass for nearly every pair of chirps that pass the screen. This rests on a vendor's description of the FCC test waveform, and the standard's section number was not confirmed here.
