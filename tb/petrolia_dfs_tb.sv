@@ -913,14 +913,14 @@ module petrolia_dfs_tb;
     expect_register(ADDR_THR_LOW, 32'h0080, "THR_LOW");
     expect_register(ADDR_MIN_WIDTH, 32'd8, "MIN_WIDTH");
     expect_register(8'h07, 32'd16, "CONT_GAP");
-    expect_register(ADDR_BURST_GAP, 32'd76800, "BURST_GAP");
-    expect_register(8'h09, 32'd153600, "BURST_TIMEOUT");
+    expect_register(ADDR_BURST_GAP, 32'd160000, "BURST_GAP");
+    expect_register(8'h09, 32'd168192, "BURST_TIMEOUT");
     expect_register(ADDR_WINDOW, 32'd921600000, "WINDOW");
-    expect_register(8'h0B, 32'd2048, "CHIRP_WIDTH_MIN");
+    expect_register(8'h0B, 32'd3072, "CHIRP_WIDTH_MIN");
     expect_register(8'h0C, 32'd8192, "CHIRP_WIDTH_MAX");
     expect_register(8'h0D, 32'd256, "CHIRP_SLOPE_MIN");
     expect_register(8'h0E, 32'd2048, "FREQ_TOL");
-    expect_register(8'h0F, 32'd8, "WIDTH_TOL");
+    expect_register(8'h0F, 32'd128, "WIDTH_TOL");
     expect_register(ADDR_DETECT_COUNT, 32'd8, "DETECT_COUNT");
     expect_register(ADDR_STATUS, 32'd0, "STATUS");
     for (int address = 8'h20; address <= 8'h2C; address++)
