@@ -69,7 +69,7 @@
       "+test=mean_slope",
       "+test=screen",
       "+test=continuation +watchdog_ns=8000000",
-      "+test=window +watchdog_ns=15000000",
+      "+test=window +watchdog_ns=25000000",
       "+test=dfs_reset",
       "+test=reg_reset",
       "+test=reset_sweep +seed=1"

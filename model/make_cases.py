@@ -113,6 +113,7 @@ class Case:
         self.idle_run = 1 << 30
         self.notes = []
         self.intents = {}
+        self.entry_intents = []
 
     def idle(self, count):
         if count <= 0:
@@ -164,11 +165,15 @@ class Case:
         self.commands.append(("reset",))
         self.idle_run = 1 << 30
 
-    def entries(self, count):
-        # Read back word 1 and the valid flag of the first burst entries
+    def entries(self, count, expect=None):
+        # Read back word 1 and the valid flag of the first burst entries, with the (lane, chirp count)
+        # that each entry is meant to hold, if given
         for index in range(count):
             self.write(BURST_INDEX, index)
             self.read(BURST_WORD1)
+            if expect:
+                reads = sum(1 for command in self.commands if command[0] == "read")
+                self.entry_intents.append((reads - 1, index, expect[index]))
             self.read(BURST_VALID)
 
     def intend(self, **values):
@@ -284,6 +289,11 @@ def write_case(case, directory, iterations):
         actual = reads[len(read_addresses) - 1 - read_addresses[::-1].index(getattr(model, name))]
         if actual != value:
             raise RuntimeError("%s: %s is %d, meant to be %d" % (case.name, name, actual, value))
+    for position, index, (lane, count) in case.entry_intents:
+        actual = (reads[position] >> 31 & 1, reads[position] >> 29 & 3)
+        if actual != (lane, count):
+            raise RuntimeError("%s: entry %d holds lane %d with %d chirps, meant to hold lane %d with %d"
+                               % (case.name, index, actual[0], actual[1], lane, count))
 
     reads_text = ", ".join("%02x=%d" % (command[1], value) for command, value in
                            zip([c for c in case.commands if c[0] == "read"], reads))
@@ -630,8 +640,8 @@ def continuation():
     case.counters(BURST_SETTLE)
     case.entries(14)
 
-    # Short chirps at a lower CHIRP_WIDTH_MIN
-    case.configure([(CHIRP_WIDTH_MIN, 300), (BURST_GAP, 200), (BURST_TIMEOUT, 1500)])
+    # Short chirps at a lower CHIRP_WIDTH_MIN, with a width tolerance that keeps their bursts from matching
+    case.configure([(CHIRP_WIDTH_MIN, 300), (BURST_GAP, 200), (BURST_TIMEOUT, 1500), (WIDTH_TOL, 8)])
     lane0 = Track(801)
     lane1 = Track(802)
 
@@ -682,7 +692,7 @@ def window():
     case.configure([(CTRL, 3)])
     long_bursts(case)
     case.counters(1000)
-    case.entries(4)
+    case.entries(8, expect=[(0, 3), (1, 3), (0, 2), (1, 2), (0, 2), (1, 2), (0, 3), (1, 3)])
 
     # Short bursts in a short window
     case.configure([(CHIRP_WIDTH_MIN, 300), (CHIRP_WIDTH_MAX, 1000), (BURST_GAP, 300), (BURST_TIMEOUT, 700),
@@ -710,7 +720,7 @@ def window():
     case.play(lane0, lane1)
 
     case.counters(3000)
-    case.intend(DETECTS=5, BURSTS=17, BURSTS_LOST=0)
+    case.intend(DETECTS=5, BURSTS=21, BURSTS_LOST=0)
     case.finish()
     return case
 
@@ -794,8 +804,8 @@ def cut_chirps(case):
     # Gaps in the first 256 + L samples, just below and at CHIRP_WIDTH_MIN, and near the end
     burst(lane0, [100, 5899], [1], 1)
     burst(lane0, [1500, 4499], [1], 1)
-    burst(lane0, [2047, 3952], [1], 1)
-    burst(lane0, [2048, 3951], [1], 1)
+    burst(lane0, [3071, 2928], [1], 1)
+    burst(lane0, [3072, 2927], [1], 1)
     burst(lane0, [5995, 4], [1], 1)
 
     # A dropped first piece, a recorded last piece, two gaps, and a gap past CONT_GAP
@@ -807,8 +817,8 @@ def cut_chirps(case):
     burst(lane1, [2000, 3999], [17], -1)
 
     # A first piece that is not short but too narrow, joined to a short continuation
-    burst(lane0, [1900, 200], [1], 1)
-    burst(lane1, [1900, 200], [1], -1)
+    burst(lane0, [2900, 200], [1], 1)
+    burst(lane1, [2900, 200], [1], -1)
 
     # Pieces that stay too narrow when joined
     for lane, sign in ((lane0, 1), (lane1, -1)):
@@ -836,29 +846,31 @@ def stale_cut(case):
 
 
 def long_bursts(case):
-    # Bursts of two and three chirps of the long-pulse radar, at the driver's settings
-    case.configure([(CHIRP_WIDTH_MIN, 3072), (CHIRP_WIDTH_MAX, 8192), (BURST_GAP, 160000), (BURST_TIMEOUT, 168192),
-                    (WIDTH_TOL, 128), (DETECT_COUNT, 2)])
+    # Bursts of two and three chirps of the long-pulse radar, at the reset values of the burst settings
+    case.configure([(DETECT_COUNT, 4)])
     lane0 = Track(1501)
     lane1 = Track(1502)
 
-    # Lane 0 has the shortest interval, 1,000 us at 76.8 MHz, and lane 1 the longest in cycles,
-    # 2,000 us at 80 MHz. Each burst draws its own chirp width and band, as the radar does, and
-    # the second burst of each lane raises a detect through the driver's width tolerance.
-    def bursts(lane, interval, shapes, sign):
-        for chirps, (width, band) in zip((2, 3), shapes):
+    # Each lane gets four bursts: 3 chirps at 1,000 us, 2 at 2,000 us, 2 at 1,000 us and 3 at 2,000 us,
+    # in cycles of 76.8 MHz on lane 0 and of 80 MHz on lane 1. Each burst draws its own chirp width
+    # (50 to 100 us) and band (5 to 20 MHz), as the radar does, with one center frequency and one
+    # slope sign a lane. Every burst opens its own entry, and the fourth raises a detect with count 4.
+    def bursts(lane, cycles_per_us, widths, sign):
+        for (chirps, interval), width in zip(((3, 1000), (2, 2000), (2, 1000), (3, 2000)), widths):
+            band = lane.random.uniform(5, 20) * MHZ
+            samples = round(width * cycles_per_us)
             for index in range(chirps):
                 start = len(lane)
                 lane.noise(20)
-                lane.chirp(width, sign * -band / 2, sign * band / 2, 1000)
+                lane.chirp(samples, sign * -band / 2, sign * band / 2, 1500)
                 lane.noise(10)
                 if index < chirps - 1:
-                    lane.off(start + interval - len(lane))
+                    lane.off(start + round(interval * cycles_per_us) - len(lane))
             lane.off(BURST_SETTLE)
 
-    bursts(lane0, 76800, [(7680, 5 * MHZ), (4608, 12 * MHZ)], 1)
+    bursts(lane0, 76.8, [50, 62.5, 75, 87.5], 1)
     lane1.off(500)
-    bursts(lane1, 160000, [(3840, 20 * MHZ), (6912, 8 * MHZ)], -1)
+    bursts(lane1, 80, [100, 87.5, 62.5, 50], -1)
     case.play(lane0, lane1)
 
 

@@ -222,7 +222,7 @@ module dfs_regs (
     .value   (continuation_gap)
   );
 
-  dfs_setting #(.WIDTH(32), .RESET_VALUE(32'd76_800)) u_burst_gap (
+  dfs_setting #(.WIDTH(32), .RESET_VALUE(32'd160_000)) u_burst_gap (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
@@ -231,7 +231,7 @@ module dfs_regs (
     .value   (burst_gap)
   );
 
-  dfs_setting #(.WIDTH(32), .RESET_VALUE(32'd153_600)) u_burst_timeout (
+  dfs_setting #(.WIDTH(32), .RESET_VALUE(32'd168_192)) u_burst_timeout (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
@@ -249,7 +249,7 @@ module dfs_regs (
     .value   (window)
   );
 
-  dfs_setting #(.WIDTH(16), .RESET_VALUE(16'd2048)) u_chirp_width_min (
+  dfs_setting #(.WIDTH(16), .RESET_VALUE(16'd3072)) u_chirp_width_min (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
@@ -285,7 +285,7 @@ module dfs_regs (
     .value   (freq_tol)
   );
 
-  dfs_setting #(.WIDTH(11), .RESET_VALUE(11'd8)) u_width_tol (
+  dfs_setting #(.WIDTH(11), .RESET_VALUE(11'd128)) u_width_tol (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
