@@ -226,8 +226,8 @@ and the test or run that covers it. Testbench runs are named by their
    * - F2
      - medium
      - The long-pulse chirp radar sends 1 to 3 chirps of 50 to 100 us a burst at a repetition interval of 1,000 to 2,000 us, and 8 to 20 bursts in 12 s. Three 60 us chirps at 1.5 ms leave 110,592 cycles between chirps, over ``BURST_GAP`` (76,800), so each chirp opens a burst of its own. ``DETECT_COUNT`` 8 is then reached after three real bursts, and every entry's chirp count reads 1. No document derived the reset values.
-     - Release 1.4 derives ``CHIRP_WIDTH_MIN``, ``CHIRP_WIDTH_MAX``, ``BURST_GAP`` and ``BURST_TIMEOUT`` from the waveform (3,072, 8,192, 160,000 and 168,192, specification, section Burst settings), and the driver writes them at both clocks. The reset values stay those of release 1.3, because the testbench's reset check holds them, so this row stays open for the reset values.
-     - Run ``window``, first part: bursts of 2 and 3 chirps at the shortest and longest repetition interval at the driver's values, one entry a burst, chirp counts read back. It passes on release 1.3's RTL too, because the fault lies in the reset values.
+     - Release 1.4 derives ``CHIRP_WIDTH_MIN``, ``CHIRP_WIDTH_MAX``, ``BURST_GAP`` and ``BURST_TIMEOUT`` from the waveform (3,072, 8,192, 160,000 and 168,192, specification, section Burst settings). They are the reset values, and one value holds at both clocks.
+     - Run ``window``, first part, at the reset values, with only ``CTRL`` and ``DETECT_COUNT`` (4) written: four bursts a lane of 3, 2, 2 and 3 chirps at 1,000, 2,000, 1,000 and 2,000 us, in cycles of 76.8 MHz on lane 0 and of 80 MHz on lane 1, each burst with its own drawn width and band. Every entry's lane and chirp count is read back, and each lane's fourth burst raises a detect with count 4. On the RTL with release 1.3's reset values it fails: 14 entries against 8, with chirp counts of 1, and no detect.
    * - F3
      - low
      - The 80 MHz revision keeps the 76.8 MHz reset values, so ``WINDOW`` spans 11.52 s and the other settings in cycles or samples are 4% short in time. The documents gave no 80 MHz values.
@@ -251,8 +251,8 @@ and the test or run that covers it. Testbench runs are named by their
    * - J4
      - high
      - The long-pulse radar draws the chirp width for each burst, from 50 to 100 us. The scorer matches the width fields of the bursts' first chirps within ``WIDTH_TOL``, 8 units (256 samples) at reset, so 8 bursts of drawn widths almost never match, and the model gives 0 detects for 8 such bursts against 1 for equal widths.
-     - ``WIDTH_TOL`` is derived from the waveform, 128 at both clocks, and the driver writes it (specification, section Burst settings). The reset value stays 8, which the testbench's reset check holds.
-     - Run ``window``, first part: each lane's two bursts have different chirp widths and bands, and the second raises a detect at the driver's values.
+     - ``WIDTH_TOL`` is derived from the waveform, 128 at both clocks, and it is the reset value (specification, section Burst settings).
+     - Run ``window``, first part: each lane's four bursts have chirp widths of 50, 62.5, 75 and 87.5 us (lane 0) or 100, 87.5, 62.5 and 50 us (lane 1) and a drawn band each, and the fourth raises a detect at the reset values.
    * - J5
      - low
      - The specification said that a continuation's record arrives at most 65,535 samples after it opens and always finds its burst open. A pulse stays open after its width saturates, and a 200,000-cycle continuation finds its burst closed by age in the model.

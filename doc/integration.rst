@@ -222,9 +222,8 @@ of either revision must write the registers of Petrolia-DFS interface,
 section Register values by clock, with the values for its clock. Five of
 them, ``CHIRP_WIDTH_MIN``, ``CHIRP_WIDTH_MAX``, ``BURST_GAP``,
 ``BURST_TIMEOUT`` and ``WIDTH_TOL``, have the same value at both clocks
-(3,072, 8,192, 160,000, 168,192 and 128). At their reset values the block
-splits the bursts of the long-pulse chirp radar and matches only bursts of
-nearly equal chirp width. The others count cycles or samples, or
+(3,072, 8,192, 160,000, 168,192 and 128), which are also their reset
+values. The others count cycles or samples, or
 use a unit that follows the sample rate, and reset to values for 76.8 MHz,
 so only the 80 MHz driver changes them (for example ``WINDOW`` 960,000,000
 for the 12 s window). A ``clk_dfs`` reset turns the lane enables off and
@@ -600,12 +599,6 @@ of the first burst memory at ff.
 Open items
 ----------
 
-- The reset values of ``CHIRP_WIDTH_MIN``, ``BURST_GAP``,
-  ``BURST_TIMEOUT`` and ``WIDTH_TOL`` are those of release 1.3, which the
-  testbench's reset check holds. They split the bursts of the long-pulse
-  chirp radar and keep bursts of different chirp widths from matching
-  (Design review, rows F2 and J4). The driver must write the values of
-  section Register settings.
 - The grouper's own limits (Design review, rows J1 to J3): a long run of
   short cut pieces that continue each other can overrun the record memory,
   a cut pulse whose first piece passes the screen alone is grouped whatever

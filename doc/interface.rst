@@ -229,9 +229,9 @@ Every register is 32 bits wide. Bits not listed read 0 and ignore writes.
 Addresses that are not listed read 0, ignore writes and are acknowledged
 normally. All registers but ``PORT_STATUS`` live in the ``clk_dfs`` domain
 and are reset by ``rst_dfs_n``. Times are in ``clk_dfs`` cycles and widths
-in samples. Their reset values suit the 76.8 MHz revision, except for the
-grouper's widths, gap and timeout, which the driver writes at both clocks
-(see Register values by clock).
+in samples. Their reset values suit the 76.8 MHz revision, and those of
+the grouper's widths, gap and timeout and of ``WIDTH_TOL`` hold at both
+clocks (see Register values by clock).
 
 .. list-table::
    :header-rows: 1
@@ -284,12 +284,12 @@ grouper's widths, gap and timeout, which the driver writes at both clocks
    * - 0x08
      - ``BURST_GAP``
      - RW
-     - 76,800
+     - 160,000
      - [31:0] longest space between chirps of one burst
    * - 0x09
      - ``BURST_TIMEOUT``
      - RW
-     - 153,600
+     - 168,192
      - [31:0] age of the last chirp beyond which an open burst closes
    * - 0x0A
      - ``WINDOW``
@@ -299,7 +299,7 @@ grouper's widths, gap and timeout, which the driver writes at both clocks
    * - 0x0B
      - ``CHIRP_WIDTH_MIN``
      - RW
-     - 2,048
+     - 3,072
      - [15:0] narrowest chirp admitted to a burst
    * - 0x0C
      - ``CHIRP_WIDTH_MAX``
@@ -319,7 +319,7 @@ grouper's widths, gap and timeout, which the driver writes at both clocks
    * - 0x0F
      - ``WIDTH_TOL``
      - RW
-     - 8
+     - 128
      - [10:0] width tolerance between bursts, in units of 32 samples
    * - 0x10
      - ``DETECT_COUNT``
@@ -443,10 +443,7 @@ it that such a reset has occurred.
 ``CHIRP_WIDTH_MIN``, ``CHIRP_WIDTH_MAX``, ``BURST_GAP``,
 ``BURST_TIMEOUT`` and ``WIDTH_TOL`` are derived from the long-pulse chirp
 radar so that one value holds at both clocks (specification, section Burst
-settings). Their reset values are those of release 1.3. At reset,
-``BURST_GAP`` splits the radar's bursts wherever the space between two
-chirps exceeds 76,800 cycles, and ``WIDTH_TOL`` keeps bursts of different
-chirp widths from matching.
+settings), and they reset to that value.
 
 The other values keep the time or frequency of the reset value at 80 MHz,
 rounded down for a minimum and up for a maximum or a tolerance. The 80 MHz
@@ -481,14 +478,14 @@ hertz.
      - 0.213 us
    * - ``BURST_GAP``
      - cycles
-     - 76,800
+     - 160,000
      - 160,000
      - 2.083 ms
      - 160,000
      - 2.000 ms
    * - ``BURST_TIMEOUT``
      - cycles
-     - 153,600
+     - 168,192
      - 168,192
      - 2.190 ms
      - 168,192
@@ -502,7 +499,7 @@ hertz.
      - 12.00 s
    * - ``CHIRP_WIDTH_MIN``
      - samples
-     - 2,048
+     - 3,072
      - 3,072
      - 40.00 us
      - 3,072
@@ -516,7 +513,7 @@ hertz.
      - 102.40 us
    * - ``WIDTH_TOL``
      - 32 samples
-     - 8
+     - 128
      - 128
      - 53.33 us
      - 128

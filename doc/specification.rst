@@ -444,9 +444,9 @@ The chirp width, 50 to 100 us, and the chirp's band, 5 to 20 MHz, are drawn
 for each burst and are the same for every chirp of the burst. The settings
 count samples or cycles, so one value serves both revisions when it holds at
 the clock where it is tightest: 76.8 MHz for a lower limit on a width, and
-80 MHz for an upper limit on a width, for the gap and for a tolerance. The
-driver of both revisions writes these values after every ``clk_dfs`` reset,
-before it enables the lanes.
+80 MHz for an upper limit on a width, for the gap and for a tolerance. These
+values are the registers' reset values, so they hold in both revisions
+without a write.
 
 .. list-table::
    :header-rows: 1
@@ -454,45 +454,39 @@ before it enables the lanes.
    * - Register
      - Rule
      - Tightest figure
-     - Value
+     - Reset value
      - At 76.8 MHz
      - At 80 MHz
-     - Reset value
    * - ``CHIRP_WIDTH_MIN``
      - Below the shortest chirp
      - 50 us at 76.8 MHz, 3,840 samples
      - 3,072
      - 40.0 us
      - 38.4 us
-     - 2,048
    * - ``CHIRP_WIDTH_MAX``
      - Above the longest chirp
      - 100 us at 80 MHz, 8,000 samples
      - 8,192
      - 106.7 us
      - 102.4 us
-     - 8,192
    * - ``BURST_GAP``
      - At least the longest space within a burst, 2,000 - 50 us
      - 1,950 us at 80 MHz, 156,000 cycles
      - 160,000
      - 2,083 us
      - 2,000 us
-     - 76,800
    * - ``BURST_TIMEOUT``
      - ``BURST_GAP + CHIRP_WIDTH_MAX``
      - 168,192 cycles
      - 168,192
      - 2,190 us
      - 2,102 us
-     - 153,600
    * - ``WIDTH_TOL``
      - At least the spread of chirp widths between bursts, 100 - 50 us
      - 50 us at 80 MHz, 4,000 samples, 125 units of 32 samples
      - 128
      - 53.3 us
      - 51.2 us
-     - 8
 
 ``CHIRP_WIDTH_MIN`` leaves 768 samples (10 us at 76.8 MHz) below the
 shortest chirp, because the framer loses the chirp's first and last samples
@@ -538,14 +532,9 @@ width test then passes for any two chirps of the radar, and for most pairs
 of other chirps that pass the screen, so it adds little. The slope sign and
 the center frequency still have to agree.
 
-The reset values are those of release 1.3, because the testbench's reset
-check of this release holds them. ``BURST_GAP`` at reset groups the radar's
-chirps only where the space between chirps is at most 76,800 cycles (1,000
-us at 76.8 MHz), and ``WIDTH_TOL`` at reset matches only bursts whose widths
-lie within 256 samples, so the driver must write the values above. ``WINDOW`` counts 12 s and can't
-hold at both clocks. Its reset value, 921,600,000, suits 76.8 MHz, and the
-driver of the 80 MHz revision writes 960,000,000 (interface document,
-section Register values by clock).
+``WINDOW`` counts 12 s and can't hold at both clocks. Its reset value,
+921,600,000, suits 76.8 MHz, and the driver of the 80 MHz revision writes
+960,000,000 (interface document, section Register values by clock).
 
 Memories
 --------
@@ -932,9 +921,10 @@ its first build that passes sign-off (section Netlist freeze). The weighted mean
 one pass and finds 16 quotient bits instead of 32, and the grouper copies
 the earlier chirp of a join into registers before the mean, which keeps the
 new selection off the adders. The register map gains ``PIECES_DISCARDED``,
-and no reset value changes. The testbench file is unchanged, and the cases
-that it plays were written again by the model. Latency and throughput are
-unchanged. In the full synthesis the grouper with its mean unit grows from
+and ``BURST_GAP``, ``BURST_TIMEOUT``, ``CHIRP_WIDTH_MIN`` and ``WIDTH_TOL``
+reset to the values of section Burst settings. The testbench's reset check
+expects those values, and the cases that it plays were written again by the
+model. Latency and throughput are unchanged. In the full synthesis the grouper with its mean unit grows from
 3,439 to 3,445 cells and from 30,908 to 33,208 um2, with 151 more
 flip-flops (597 to 748 in the grouper's own synthesis), 98 of them for the
 held pieces. The divider's shorter quotient offsets most of the new logic's
