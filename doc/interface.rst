@@ -541,8 +541,9 @@ cycles on this page holds in both revisions.
 With these values each burst of the long-pulse chirp radar gives one burst
 entry with the exact chirp count at both clocks, as long as the bursts are
 more than ``BURST_GAP`` apart. A chirp that valid gaps cut is scored whole,
-because the grouper holds a cut piece that fails the screen until its
-continuation arrives, and ``PIECES_DISCARDED`` counts the held pieces that no
+as long as one of its pieces is at least 256 + L samples wide, because the
+grouper holds a cut piece that fails the screen until its continuation
+arrives, and ``PIECES_DISCARDED`` counts the held pieces that no
 continuation followed.
 
 Memory windows
@@ -620,6 +621,8 @@ Requests that meet
      - The oldest unread record is lost. The grouper skips to the oldest record still in memory, and ``RECORD_OVERRUNS`` counts each lost one.
    * - Write to ``LAG`` or ``CTRL`` while samples are in the pipeline
      - Samples already taken keep the lag they were taken at. The fit restarts when the first sample at the new lag reaches it.
+   * - Write to ``CONT_GAP`` or ``MIN_WIDTH`` while a pulse is open
+     - ``CONT_GAP`` applies when a pulse opens, ``MIN_WIDTH`` when it closes.
 
 Resets
 ------
@@ -644,7 +647,7 @@ and the release synchronizer of each domain.
    * - ``rst_reg_n`` alone
      - Clears the port front end and ``PORT_STATUS``. The ``clk_dfs`` registers and the lanes are not touched.
    * - both
-     - Both effects. ``DFS_RESET_SEEN`` reads 1 afterwards only if ``rst_dfs_n`` is released at least two ``clk_reg`` cycles after ``rst_reg_n``.
+     - Both effects. ``DFS_RESET_SEEN`` reads 1 afterwards if ``rst_dfs_n`` is released at least three ``clk_reg`` cycles after ``rst_reg_n``, and 0 if less than two. For an access in progress, where the two columns of section Reset during a register access differ, the ``rst_reg_n`` column holds.
 
 Reset during a register access
 ------------------------------

@@ -166,7 +166,8 @@ The framer decides pulse boundaries on ``p16``. A pulse opens on a valid
 sample with ``p16 >= THR_HIGH`` and takes every following valid sample with
 ``p16 >= THR_LOW``. It is closed by the first cycle that has either a valid
 sample with ``p16 < THR_LOW`` or no valid sample. The closing sample is not
-part of the pulse. A pulse closed by a cycle without a valid sample is cut.
+part of the pulse and opens none. A pulse closed by a cycle without a valid
+sample is cut.
 
 The pulse's samples are numbered ``k = 0 .. W-1``, where ``W`` is the width.
 Counting and summing stop at ``W = 65,535``, and the pulse stays open. Each
@@ -296,7 +297,8 @@ A record is handled in this order:
 #. Age. Before a continuation is joined to the last chirp of its lane's open
    burst, and before a chirp that passes the screen is grouped, every open
    burst whose ``time - last_time`` for the record exceeds ``BURST_TIMEOUT``
-   is closed, the older burst first. This closes the aged bursts of both
+   is closed, in the order of their ``last_time``, lane 0 first when
+   equal. This closes the aged bursts of both
    lanes, whatever then becomes of the record. If it closes the lane's own
    burst, the lane has no open chirp, and a continuation is screened as a
    new chirp.
@@ -396,7 +398,7 @@ grouper reads a record. The bounds are these:
    * - Screen slope
      - ``abs(slope) >= CHIRP_SLOPE_MIN``, on the joined slope, and the chirp is not short
    * - Chirp joins the open burst
-     - Fewer than three chirps and ``start - last_time <= BURST_GAP``, signed
+     - Fewer than three chirps and ``start - last_time <= BURST_GAP``, the difference signed, ``BURST_GAP`` unsigned
    * - Burst closed by age
      - ``time - last_time > BURST_TIMEOUT``, or ``TIME - last_time > BURST_TIMEOUT`` while no record waits, unsigned
 
@@ -516,10 +518,11 @@ last chirp finds the burst open unless it closes more than
 ``BURST_TIMEOUT`` cycles after that chirp's record, which takes a
 continuation of over 168,000 samples, far wider than any chirp of the
 radar. It is then screened as a new chirp, and the burst keeps the pieces
-before it. Each burst entry, and a
-detect event that it raises, comes a few cycles more than 168,193 cycles
+before it. Each burst entry comes a few cycles more than 168,193 cycles
 after the record of the burst's last chirp (2.19 ms at 76.8 MHz), unless a
-later chirp of the lane closes the burst first.
+later chirp of the lane closes the burst first. A detect event that the
+entry raises comes when the entry's scan of the other 255 entries ends,
+about 260 cycles later, or about 168,458 cycles after the record.
 
 For example, three chirps of 60 us at 1.5 ms and 76.8 MHz are 4,608 samples
 wide with 110,592 cycles between them, within ``BURST_GAP``, so they give
