@@ -1032,16 +1032,19 @@ freeze therefore stays where release 1.3 put it: the frozen design is the
 base revision of run release-7, built from commit ``e35c9e8``, and the ECO
 rounds start from its routed database.
 
-Release 1.4 changes the grouper's RTL (section RTL freeze), which no ECO
-round could carry, so its base revision is built again, and the netlist
-freeze moves to the first build of it that passes sign-off. The first build
-(run release-9, commit ``24bc979``) failed on the capacitance of two SRAM
-output pins and on the ECO revision's bench configuration, so the freeze
-did not move on it. The routed repair had buffered the first output of the
-macro instead of the pin that missed. It now buffers each macro output that
-misses its limit on its own net, at the pin (run record "First build of
-release 1.4"). Until a build of release 1.4 passes, the frozen design stays
-that of run release-7, and the RTL on the main branch is release 1.4's.
+Release 1.4 changes the grouper's RTL and four reset values (section RTL
+freeze), which no ECO round could carry, so its base revision is built
+again. Its first build (run release-9, commit ``24bc979``) failed on the
+capacitance of two SRAM output pins and on the ECO revision's bench
+configuration, because the routed repair had buffered the first output of
+the macro instead of the pin that missed. The routed repair now buffers
+each macro output that misses its limit on its own net, at the pin (run
+record "First build of release 1.4"). Run release-10 built commit
+``427c943``, and both revisions passed sign-off, so the netlist freeze has
+moved: the frozen design is the base revision that ``make`` builds from
+commit ``427c943``, and the ECO rounds start from its routed database with
+their scripts unchanged. Release 1.3's frozen design is that of run
+release-7, built from commit ``e35c9e8``.
 
 ECO revision
 ------------
