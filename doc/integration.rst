@@ -10,13 +10,9 @@ routed database, with the same outline, pins and pin order.
 
 This page gives what you need to place, power, time and test the block at
 the chip level. The ports and registers themselves are described in
-Petrolia-DFS interface. The figures come from run release-7, which built
-and signed off both revisions of release 1.3 from a checkout of commit
-``e35c9e8``. Run release-8 built release 1.3.1 from commit ``bc0443b``,
-and every database and sign-off figure it made equals release-7's, so the
-figures hold for release 1.3.1 too. Only the timing models differ, as
-section Hand-off views says. Where only one figure is given, it holds for
-both revisions.
+Petrolia-DFS interface. The figures come from run release-10, which built
+and signed off both revisions of release 1.4 from a checkout of commit
+``427c943``. Where only one figure is given, it holds for both revisions.
 Figures that rest on the SRAMs' views are marked as estimates, for the
 reasons given at the end of this page.
 
@@ -59,7 +55,7 @@ driving cell into every arc of that port. Release 1.3's functional models
 were written with them, so their clock tree paths and every arc held the
 driving cell's delay (39.6 ps at the clock port at the slow corner), which
 your level then adds a second time (run record "Hand-off timing models
-against flat timing"). Replace those models with release 1.3.1's.
+against flat timing"). Replace those models with those of release 1.3.1 or later.
 
 ``make signoff`` times every model in a stock ``sta`` as the one instance
 of a top level under the hand-off SDC of its mode and corner, and compares
@@ -175,7 +171,7 @@ Clocks
 
 Both clock ports enter buffered trees that were built inside the block. The
 insertion delay is the mean clock arrival at the block's registers, measured
-from the pin with extracted parasitics (release-7, base revision).
+from the pin with extracted parasitics (release-10, base revision).
 
 .. list-table::
    :header-rows: 1
@@ -187,22 +183,22 @@ from the pin with extracted parasitics (release-7, base revision).
      - ff
    * - ``clk_dfs``
      - 13.0208 ns base, 12.5 ns ECO
-     - 3.335 ns
-     - 1.863 ns
-     - 1.227 ns
+     - 3.358 ns
+     - 1.882 ns
+     - 1.238 ns
    * - ``clk_reg``
      - 20 ns
-     - 2.451 ns
-     - 1.341 ns
-     - 0.889 ns
+     - 2.322 ns
+     - 1.281 ns
+     - 0.843 ns
 
 The two clocks are asynchronous. In functional mode every path between
 their registers is bounded to 12.5 ns, and the block handles the crossing
 itself. In scan shift mode both clock ports run at 50 ns in phase, and the
 paths between them are timed as paths of one clock, hold included. At the
-slow corner the ``clk_dfs`` registers are clocked from 2.906 to 3.689 ns
-after the pin, and the registers on port paths lie within 0.381 ns of the
-mean arrival (``clk_reg``: 0.421 ns). The ECO revision's insertion delays and
+slow corner the ``clk_dfs`` registers are clocked from 2.925 to 3.735 ns
+after the pin, and the registers on port paths lie within 0.369 ns of the
+mean arrival (``clk_reg``: 0.130 ns). The ECO revision's insertion delays and
 port-register spread are those of the base revision within 1 ps.
 
 Resets
@@ -301,30 +297,30 @@ apart from the standard cells and the SRAMs' Liberty power.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (release-7, typical corner)
+   * - Figure (release-10, typical corner)
      - Base revision
      - ECO revision
    * - Standard cells, clock network
-     - 13.13 mW
-     - 13.66 mW
+     - 12.95 mW
+     - 13.48 mW
    * - Standard cells, registers and logic
-     - 37.03 mW
-     - 38.52 mW
+     - 37.24 mW
+     - 38.75 mW
    * - Standard cells, all
-     - 50.15 mW
-     - 52.18 mW
+     - 50.19 mW
+     - 52.23 mW
    * - SRAMs, Liberty power
-     - 4.84 mW (estimate)
-     - 5.03 mW (estimate)
+     - 4.83 mW (estimate)
+     - 5.02 mW (estimate)
    * - Block, standard cells and SRAM Liberty power
-     - 54.99 mW (estimate)
-     - 57.20 mW (estimate)
+     - 55.03 mW (estimate)
+     - 57.25 mW (estimate)
    * - Sign-off power total, with the 35 mW assumed for the IR-drop analysis
-     - 89.99 mW (estimate)
-     - 92.20 mW (estimate)
+     - 90.03 mW (estimate)
+     - 92.25 mW (estimate)
    * - Static IR drop, worst rail, with 5 mW assumed for each SRAM macro
-     - 2.50 mV, 0.139% of the supply (estimate)
-     - 2.53 mV, 0.141% (estimate)
+     - 2.49 mV, 0.139% of the supply (estimate)
+     - 2.52 mV, 0.140% (estimate)
 
 The macros' Liberty charges internal power for every edge of a clock pin,
 whether the port is selected or not. Each SRAM port's clock is therefore
@@ -343,16 +339,16 @@ and with the 5 mW that the IR-drop analysis assumes:
      - ECO, with 5 mW assumed (mW)
    * - ``u_lane0.u_fit.u_window.u_macro``
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
-     - 2.359
-     - 7.359
-     - 2.453
-     - 7.453
+     - 2.354
+     - 7.354
+     - 2.448
+     - 7.448
    * - ``u_lane1.u_fit.u_window.u_macro``
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
-     - 2.358
-     - 7.358
-     - 2.452
-     - 7.452
+     - 2.356
+     - 7.356
+     - 2.450
+     - 7.450
    * - ``u_scorer.g_memory[0].u_memory.u_macro``
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - 0.016
@@ -406,20 +402,25 @@ chain mixes clock domains, and synchronizer flops are not scanned.
      - ``scan_out[0]``
      - ``clk_reg``
      - 77
-   * - 1 to 7
-     - ``scan_in[1]`` to ``[7]``
-     - ``scan_out[1]`` to ``[7]``
+   * - 1 to 6
+     - ``scan_in[1]`` to ``[6]``
+     - ``scan_out[1]`` to ``[6]``
      - ``clk_dfs``
-     - 1,063 each
+     - 1,089 each
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``clk_dfs``
+     - 1,090
 
 To shift, hold ``scan_mode`` and ``scan_en`` high and pulse both clocks at a
 period of 50 ns or longer. ``scan_mode`` holds the synchronized resets
 inactive, and ``scan_en`` selects the scan input of every flop and enables
 every clock gate, the gates of the SRAM clock pins included. A chain is
-flushed after 1,063 cycles. For capture, lower ``scan_en`` and keep
+flushed after 1,090 cycles. For capture, lower ``scan_en`` and keep
 ``scan_mode`` high. In functional operation both must be held low. Every
 chain was flushed in simulation of the final netlist of each revision in
-release-7.
+release-10.
 
 Figures that rest on the SRAMs' views
 -------------------------------------
@@ -443,8 +444,8 @@ high. The registers that capture read data are clocked only in the cycle
 that a read returns.
 
 The table gives the worst slew at each group of SRAM input pins, constant
-pins included, on the extracted base revision of release 1.3 (run
-release-7), with the number of pins beyond the tables' last point at each
+pins included, on the extracted base revision of release 1.4 (run
+release-10), with the number of pins beyond the tables' last point at each
 corner. The ECO revision's slews are the same within 1 ps.
 
 .. list-table::
@@ -458,37 +459,37 @@ corner. The ECO revision's slews are the same within 1 ps.
      - Over 0.04 ns at ss / tt / ff
    * - Address, port 0 (read and write) (``addr0``)
      - 59
-     - 0.091
-     - 0.056
-     - 0.041
-     - 59 / 59 / 2
+     - 0.089
+     - 0.054
+     - 0.040
+     - 59 / 59 / 0
    * - Address, port 1 (read) (``addr1``)
      - 59
-     - 0.092
-     - 0.056
-     - 0.041
-     - 16 / 16 / 7
+     - 0.097
+     - 0.059
+     - 0.043
+     - 16 / 16 / 6
    * - Write data (``din0``)
      - 224
-     - 0.090
+     - 0.091
      - 0.055
      - 0.041
      - 212 / 212 / 1
    * - Write enable (``web0``)
      - 7
-     - 0.098
-     - 0.060
+     - 0.099
+     - 0.061
      - 0.045
      - 7 / 7 / 2
    * - Chip select, port 0 (``csb0``)
      - 7
-     - 0.086
-     - 0.050
-     - 0.038
+     - 0.087
+     - 0.052
+     - 0.039
      - 7 / 7 / 0
    * - Chip select, port 1 (``csb1``)
      - 7
-     - 0.081
+     - 0.080
      - 0.047
      - 0.034
      - 2 / 2 / 0
@@ -500,17 +501,17 @@ corner. The ECO revision's slews are the same within 1 ps.
      - 7 / 7 / 7
    * - Clock, port 1 (``clk1``)
      - 7
-     - 0.115
-     - 0.063
+     - 0.114
+     - 0.062
      - 0.043
      - 7 / 7 / 7
 
 The write masks are constant and see no slew, and the write enable row's
-0.098 ns at ss is at a constant pin of a fit window. The worst switching
+0.099 ns at ss is at a constant pin of a fit window. The worst switching
 inputs are the clock pins, which their gates drive with up to 0.115 ns at
-ss (``clk1`` of the third record memory), 2.9 times the tables' last point,
-and 0.063 ns at tt, 1.6 times. At ff 26 input pins lie beyond the tables,
-by at most 0.005 ns. The SRAM outputs drive at most 26.9 fF, inside the
+ss (``clk0`` of the second fit window), 2.9 times the tables' last point,
+and 0.063 ns at tt, 1.6 times. At ff 23 input pins lie beyond the tables,
+by at most 0.005 ns. The SRAM outputs drive at most 24.9 fF, inside the
 tables.
 
 So the following figures are still read beyond the edge of the tables at
@@ -554,45 +555,44 @@ revision's 12.5 ns:
      - Hold out of (ns)
    * - Base
      - ss
-     - 0.510
-     - 3.343
-     - 0.917
-     - 6.339
+     - 0.626
+     - 3.307
+     - 0.907
+     - 6.378
    * - Base
      - tt
-     - 6.346
-     - 4.479
-     - 0.503
-     - 6.543
+     - 6.374
+     - 4.465
+     - 0.495
+     - 6.574
    * - Base
      - ff
-     - 8.706
-     - 4.909
-     - 0.324
-     - 6.648
+     - 8.716
+     - 4.904
+     - 0.320
+     - 6.682
    * - ECO
      - ss
-     - 0.429
-     - 3.082
-     - 0.917
-     - 6.078
+     - 0.546
+     - 3.047
+     - 0.907
+     - 6.117
    * - ECO
      - tt
-     - 5.905
-     - 4.219
-     - 0.503
-     - 6.283
+     - 6.010
+     - 4.205
+     - 0.495
+     - 6.314
    * - ECO
      - ff
-     - 8.238
-     - 4.649
-     - 0.324
-     - 6.388
+     - 8.247
+     - 4.644
+     - 0.320
+     - 6.422
 
-The worst setup path into the SRAMs at ss ends at an address pin of the
-third record memory (``u_writer.g_memory[2]``, ``addr0[8]``) in the base
-revision and at an address pin of the second burst memory in the ECO
-revision. In both revisions the worst hold path into them ends at a port 1
+The worst setup path into the SRAMs at ss ends at the port 0 chip select
+of the second burst memory (``u_scorer.g_memory[1]``, ``csb0``) in both
+revisions. In both revisions the worst hold path into them ends at a port 1
 address pin of the second fit window at ss and tt, and at a write data pin
 of the first burst memory at ff.
 

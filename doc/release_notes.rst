@@ -5,11 +5,11 @@ A release of the DFS detector block is one commit of this repository. One
 ``make signoff`` from a clean checkout of that commit builds the base
 revision (``clk_dfs`` at 76.8 MHz) and the ECO revision (80 MHz), and judges
 both. To build an earlier release, check out its commit and run ``make
-signoff`` there. From release 1.0.1 to release 1.3, each release moved the
-netlist freeze to the base database of its own run (specification, section
-Netlist freeze), and the ECO rounds start from that routed database.
-Release 1.3.1 builds the same databases as release 1.3 and keeps its
-freeze.
+signoff`` there. From release 1.0.1 to release 1.3, and in release 1.4,
+each release moved the netlist freeze to the base database of its own run
+(specification, section Netlist freeze), and the ECO rounds start from that
+routed database. Release 1.3.1 builds the same databases as release 1.3
+and keeps its freeze.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +18,10 @@ freeze.
      - Commit
      - Run
      - Run record
+   * - 1.4
+     - ``427c943``
+     - release-10
+     - `Release 1.4 <../runs/release_1_4.rst>`_
    * - 1.3.1
      - ``bc0443b``
      - release-8
@@ -47,7 +51,8 @@ The base flow changed after each freeze only for a reason recorded in the
 specification's Netlist freeze section: a placement crash (release 1.0.1),
 a routed-repair retry that left router violations, the clock trees of
 release 1.1, the constraints and SRAM pin cells of release 1.2, and the
-gated SRAM clocks and merged clock leaves of release 1.3. The RTL changed
+gated SRAM clocks and merged clock leaves of release 1.3, and the routed
+repair's buffer on a macro output of release 1.4. The RTL changed
 after freeze only as the specification's RTL freeze section records.
 
 Power figures are on the testbench's sustained workload at the typical
@@ -57,19 +62,18 @@ in these notes is that sign-off total, which includes the 35 mW
 assumption. Clock network figures are standard-cell power, and SRAM figures
 are labeled as Liberty power or as including the 5 mW a macro.
 
-Release 1.4, not yet released
------------------------------
+Release 1.4
+-----------
 
-Release 1.4 changes the grouper for two faults in what the block decides,
-found when release 1.3's function was read against the requirements
-(design review, rows F1 and F2). The RTL changed after freeze in the
-grouper, its weighted mean unit and the register map, with that reading as
-the reason (specification, section RTL freeze). The outline, the macros'
-places, the ports, the pin order and the constraints stay as they are, and
-the ECO rounds run again on the new base database with their scripts
-unchanged. Its first build, run release-9 of commit ``24bc979``, failed
-sign-off, so the release is not declared and the netlist freeze stays at
-release 1.3's (see Build below).
+Release 1.4 is commit ``427c943``, built by run release-10. It changes the
+grouper for two faults in what the block decides, found when release 1.3's
+function was read against the requirements (design review, rows F1 and
+F2). The RTL changed after freeze in the grouper, its weighted mean unit,
+the register map and four reset values, with that reading as the reason
+(specification, section RTL freeze). The outline, the macros' places, the
+ports, the pin order and the constraints stay as they are, and the ECO
+rounds ran again on the new base database with their scripts unchanged.
+The netlist freeze moves to release-10's base database.
 
 Changes
 ~~~~~~~
@@ -81,11 +85,11 @@ Changes
   ``PIECES_DISCARDED`` (0x2D) counts the held pieces that no continuation
   followed. ``SCREENED`` now counts only chirps that fail and are not cut.
 - The grouper's settings and ``WIDTH_TOL`` are derived from the long-pulse
-  chirp radar (specification, section Burst settings). The driver of both
-  revisions writes ``CHIRP_WIDTH_MIN`` 3,072, ``CHIRP_WIDTH_MAX`` 8,192,
-  ``BURST_GAP`` 160,000, ``BURST_TIMEOUT`` 168,192 and ``WIDTH_TOL`` 128
-  after every ``clk_dfs`` reset. The reset values stay those of release
-  1.3, because the testbench's reset check holds them.
+  chirp radar (specification, section Burst settings), and one value holds
+  at both clocks. ``CHIRP_WIDTH_MIN`` resets to 3,072 (was 2,048),
+  ``BURST_GAP`` to 160,000 (was 76,800), ``BURST_TIMEOUT`` to 168,192 (was
+  153,600) and ``WIDTH_TOL`` to 128 (was 8), and ``CHIRP_WIDTH_MAX`` stays
+  8,192. A driver that wrote release 1.3's values must now leave them out.
 - The weighted mean unit forms both products in one pass and finds 16
   quotient bits, so a mean takes 35 cycles instead of 68, and the grouper
   copies the earlier chirp of a join into registers before the mean.
@@ -93,34 +97,73 @@ Changes
   their design, and the ten cases found are rows J1 to J10 of the design
   review. Three of them stay open as limits of the grouper (J1 to J3), with
   the model's missing record overrun (J8).
-- The cases that the testbench plays were written again by the model. The
-  ``continuation`` run first plays cut chirps at the reset values, with a
-  gap at every stretch of a chirp, and the ``window`` run first plays
-  bursts of two and three chirps at the shortest and longest interval, with
-  drawn widths, at the driver's values. The testbench file is unchanged.
+- The testbench's reset check expects the new reset values, and the cases
+  that it plays were written again by the model. The ``continuation`` run
+  first plays cut chirps at the reset values, with a gap at every stretch
+  of a chirp. The ``window`` run first plays, at the reset values with only
+  ``CTRL`` and ``DETECT_COUNT`` written, four bursts a lane of 3, 2, 2 and 3
+  chirps at 1,000 and 2,000 us, in cycles of either clock, each with its
+  own drawn width and band, and checks every entry's chirp count and the
+  detect at the fourth. Both parts fail on release 1.3's RTL.
 - ``scripts/old_driver_values.py`` runs release 1.3's model at the register
   values that a driver of releases 1.3 and 1.3.1 can write to lessen both
   faults (README, section Status).
 - The routed repair buffers a macro output that misses its slew or
   capacitance limit on its own net, at its pin, and ``design_eco.json``
   gives the ECO revision's bench runs the same watchdogs as the base's.
+- The specification and interface state where a reader looks for them the
+  rules that were missing or wrong: a framer's closing sample opens no
+  pulse, ``DFS_RESET_SEEN`` after both resets, settings written while a
+  pulse is open, the order in which aged bursts close, the sign of the
+  burst gap test, when a detect event comes, and when a cut chirp is
+  scored whole.
 
 Build
 ~~~~~
 
-Run release-9 built both revisions of ``24bc979`` with one ``make -j3
+Run release-9 built both revisions of ``24bc979``, the first commit with
+the new grouper, and failed sign-off: two SRAM output pins exceeded their
+27.56 fF limit in both revisions (98.09 and 29.28 fF at ss), because the
+routed repair buffered the macro's first output instead of the pin that
+missed, and the ECO revision's bench stopped on the window run's watchdog
+(run record "First build of release 1.4"). Both causes were fixed.
+
+Run release-10 built both revisions of ``427c943`` with one ``make -j3
 signoff eco-report SIGNOFF_ARGS=--record`` in a clean clone with an empty
-build folder. The base revision passed 28 of its 29 checks and the ECO
-revision 25 of its 30. Every own check passed, the ECO rounds changed 48 of
-87,123 standard cells (0.06%), and no goal of releases 1.1, 1.2 or 1.3 was
-missed. Two SRAM output pins exceeded their 27.56 fF limit in both
-revisions (98.09 and 29.28 fF at ss), because the routed repair buffered
-the macro's first output instead of the pin that missed, and the ECO
-revision's bench stopped on the window run's watchdog (run record "First
-build of release 1.4"). Both causes are fixed. A rerun from the routed repair on release-9's
-own routed database (run fix-1, not a clean build) passed every check of
-both revisions but the record comparison, and the release waits for one
-``make signoff`` from a clean checkout.
+build folder, in 3 h 34 min. Both revisions passed sign-off (29 and 30
+checks), every own check passed (10 on the base, 9 on the ECO revision),
+the ECO rounds changed 49 of 86,954 standard cells (0.06%), and no goal of
+releases 1.1, 1.2 or 1.3 was missed (clock goals 0 of 16, power goals 0 of
+8). ``signoff run --release`` then passed on both configurations (run
+record "Release 1.4").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3.1
+     - Release 1.4
+   * - ``clk_dfs`` setup, base at 13.0208 ns and ECO at 12.5 ns
+     - +0.507 and +0.277 ns
+     - +0.376 and +0.294 ns
+   * - Hold at ss, tt and ff
+     - +0.320, +0.110 and +0.040 ns
+     - +0.206, +0.102 and +0.051 ns
+   * - Logic cells, placed cells
+     - 70,084, 86,677
+     - 70,766, 86,954
+   * - ECO cells changed
+     - 32 (0.04%)
+     - 49 (0.06%)
+   * - Power, standard cells and SRAM Liberty, base and ECO
+     - 54.99 and 57.20 mW
+     - 55.03 and 57.25 mW
+   * - Clock network power, base and ECO
+     - 13.13 and 13.66 mW
+     - 12.95 and 13.48 mW
+   * - Worst switching SRAM input slew at ss, worst SRAM output load
+     - 0.115 ns, 26.86 fF
+     - 0.115 ns, 24.87 fF
 
 Release 1.3.1
 -------------

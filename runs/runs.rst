@@ -578,6 +578,26 @@ Area is the synthesized standard-cell area.
      - 0 DRC
      - 70,939, 49 resized, 32 moved
      - 0.595
+   * - release-10, base
+     - GDS and sign-off of release 1.4 (``427c943``), one ``make signoff`` from a clean clone; SIGNOFF PASS, own checks passing
+     - -0.145 ns, 2 endpoints (extracted, ECO rounds' report)
+     - -0.189 ns
+     - +0.376 ns (sign-off)
+     - +0.051 ns (sign-off, ff)
+     - 0
+     - 0 DRC
+     - 70,932
+     - 0.595
+   * - release-10, ECO
+     - ECO rounds in the same run; SIGNOFF PASS, own checks passing
+     - +0.294 ns (sign-off)
+     - 0
+     - not applicable
+     - +0.051 ns (sign-off, ff)
+     - 0
+     - 0 DRC
+     - 70,932, 49 resized, 33 moved
+     - 0.595
 
 Run eco-sdf repeated release-4's ECO round 2 on its round 1 database with
 the scan flops open to sizing and stopped before routing (record "Clock gate
@@ -597,7 +617,7 @@ from release-7's frozen database), eco-guard (the rounds without
 sizing) and models-1 and models-2 (the hand-off timing models of release-7's
 databases against flat timing) made no build of their own and are listed in
 the records "Release 1.3.1" and "Hand-off timing models against flat
-timing". Runs grouper-1 to grouper-3 placed release 1.4's grouper RTL and are listed, with release-9 and fix-1, in the record "First build of release 1.4". The records below give the cause and the fix of each.
+timing". Runs grouper-1 to grouper-3 placed release 1.4's grouper RTL and are listed, with release-9 and fix-1, in the record "First build of release 1.4". Run release-10 is release 1.4's build, in the record "Release 1.4". The records below give the cause and the fix of each.
 
 .. toctree::
 
@@ -629,3 +649,4 @@ timing". Runs grouper-1 to grouper-3 placed release 1.4's grouper RTL and are li
    timing_models
    release_1_3_1
    release_1_4_first
+   release_1_4
