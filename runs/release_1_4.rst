@@ -129,7 +129,7 @@ only ``CTRL`` and ``DETECT_COUNT`` (4) written, four bursts on each lane of
 3, 2, 2 and 3 chirps at 1,000, 2,000, 1,000 and 2,000 us, in cycles of 76.8
 MHz on lane 0 and of 80 MHz on lane 1, with chirp widths of 50, 62.5, 75
 and 87.5 us on lane 0 and 100, 87.5, 62.5 and 50 us on lane 1, each burst
-with its own band. On the RTL of ``6c735cf`` (release 1.4's grouper with
+with its own band. On the RTL of ``c835d74`` (release 1.4's grouper with
 release 1.3's reset values), with the cases of ``ee0a2af``, it failed:
 
 .. code-block:: text
