@@ -141,7 +141,12 @@ release 1.3's reset values), with the cases of ``ee0a2af``, it failed:
 ``BURSTS`` (0x27) read 14 against 8, ``DETECTS`` (0x29) 0 against 2, and
 the first entry's chirp count 1 against 3. The ``continuation`` run failed
 on the same RTL at its first entry read (line 93856), and the ``dfs_reset``
-run at the reset check. With the derived reset values (``ee0a2af``) all
+run at the reset check. The same cases on release 1.3's RTL (``e35c9e8``)
+fail in ``window`` at the same read (``BURSTS`` 14 against 8), in
+``continuation`` at its first ``SCREENED`` read (0x26, 13 against 2), in
+``dfs_reset`` at the reset check, and in ``short_pulses`` and ``screen`` on
+``SCREENED``, which release 1.4 counts only for chirps that are not cut.
+With the derived reset values (``ee0a2af``) all
 twelve runs pass, and the eight entries read back hold the chirp counts 3,
 3, 2, 2, 2, 2, 3 and 3 in the order that the lanes close them.
 
